@@ -76,6 +76,23 @@ set_input_delay  {*}$core_outside -min 0.0 $scan_data_in
 set_output_delay {*}$core_outside -max 6.0 $scan_data_out
 set_output_delay {*}$core_outside -min 0.0 $scan_data_out
 
+# The pclk registers close chain 0, and the stitcher may put one next to a
+# scan port. With scan_en held low no register takes scan data, and scan_out
+# is sampled only in shift mode, where the tester runs both clocks at one
+# period. The clk-timed ports are therefore cut from pclk registers here.
+set_false_path -from $scan_data_in -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -to $scan_data_out
+
+# Chain 0 also links a clk register to a pclk register, or a pclk register or
+# its lockup latch to a clk register. Those links carry scan data only, which
+# no register takes while scan_en is held low, so they are cut between the
+# clocks. The netlist before scan replacement has no scan pins.
+set scan_links [get_pins -quiet */SCD]
+if {[llength $scan_links]} {
+    set_false_path -from [get_clocks clk]  -through $scan_links -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through $scan_links -to [get_clocks clk]
+}
+
 # ------------------------------------------------------------------------------
 # APB, pclk
 # ------------------------------------------------------------------------------

@@ -25,7 +25,6 @@ read_constraints $sdc_func
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set root_buffer   sky130_fd_sc_hd__clkbuf_16
 set sram_buffer   sky130_fd_sc_hd__clkbuf_8
-set setup_margin  0.05
 set hold_margin   0.10
 set port_window   0.25
 set wire_weight   0.001

@@ -23,11 +23,14 @@ check_supplies
 # ------------------------------------------------------------------------------
 # conb_1 abutting some cells breaks the kit's npc.2 rule.
 set_placement_padding -masters $tie_cell -left 1 -right 1
-foreach {layer adjustment} $layer_adjust {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_placement -timing_driven -density $place_density \
-    -timing_driven_net_reweight_overflow $timing_overflow
+
+# The placer reads the routing layer adjustments as well, and its timing mode
+# keeps the buffers of its trial repairs. Together they took run r02 from 52%
+# to 67% of the rows, packed to 95% in places. The adjustments are set only
+# for global routing, and the placement is driven by wirelength. Its trial
+# repairs took an hour a round at this size (run r06), and repair_timing on
+# the placed cells recovers more (run r07).
+global_placement -density $place_density
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -78,6 +81,7 @@ repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 foreach port $test_ports value $test_values {
     set_case_analysis $value $port
 }
+repair_timing -setup -setup_margin $setup_margin
 
 # ------------------------------------------------------------------------------
 # Detailed placement
@@ -168,6 +172,9 @@ report_design_area
 # ------------------------------------------------------------------------------
 # Congestion estimate
 # ------------------------------------------------------------------------------
+foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 utl::teeFileBegin $reports/place_congestion.rpt
 global_route -allow_congestion -congestion_iterations 3 -verbose -congestion_report_file $reports/place_congestion.drc
 utl::teeFileEnd

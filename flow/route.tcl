@@ -25,7 +25,6 @@ if {$step eq "global"} {
 }
 
 set diode_cell   sky130_fd_sc_hd__diode_2
-set setup_margin 0.05
 set hold_margin  0.10
 
 # Setup repair cannot close a path that misses by whole nanoseconds: it then
@@ -46,15 +45,6 @@ proc repair_setup {} {
 # legalizer's default reach, so cells may move up to a macro's size.
 set macro_reach {700 500}
 
-# Routing resources left to the detailed router on each layer. met1 carries
-# the rails and most pin access, met4 the vertical straps.
-set route_adjust {
-    met1 0.45
-    met2 0.35
-    met3 0.15
-    met4 0.15
-}
-
 proc report_timing_summary {file} {
     report_worst_slack -max -digits 3 > $file
     report_worst_slack -min -digits 3 >> $file
@@ -70,7 +60,7 @@ if {$step eq "global"} {
     # --------------------------------------------------------------------------
     # An overflow ends the run here: the database is written for inspection
     # with the congestion report, and no detailed route is started.
-    foreach {layer adjustment} $route_adjust {
+    foreach {layer adjustment} $layer_adjust {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set_placement_padding -masters $tie_cell -left 1 -right 1

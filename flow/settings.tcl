@@ -62,10 +62,11 @@ set sdc_shift       constraints/unmix_shift.sdc
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The die is a 3:1 strip whose height gives the scan-inserted netlist about 45%
-# utilization. It is fixed at RTL freeze. The core sits one site-aligned margin
+# The die is a 3:1 strip whose rows, less the halos and channels, hold the
+# frozen scan-inserted netlist with its spares and taps at 45% utilization
+# (unmix Specification, section 9.1). The core sits one site-aligned margin
 # inside it.
-set die_height      1240.0
+set die_height      1289.0
 set die_width       [expr {3.0 * $die_height}]
 set core_margin_x   10.12
 set core_margin_y   10.88
@@ -125,11 +126,11 @@ set scan_stitch_tcl ""
 # Placement
 # ------------------------------------------------------------------------------
 set place_density   0.60
-# Timing-driven placement repairs and reweights nets at these overflows only,
-# because each round takes minutes at this size.
-set timing_overflow {49 29}
+set setup_margin    0.05
 set signal_layers   met1-met4
 set clock_layers    met3-met4
-set layer_adjust    {met1 0.45 met2 0.35 met3 0.25 met4 0.25}
+# Routing resources kept back from global routing for the detailed router.
+# met1 carries the rails and most pin access, met4 the vertical straps.
+set layer_adjust    {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 set max_slew_margin 10
 set max_cap_margin  10
