@@ -843,6 +843,46 @@ planning size (520 um at the floor). The two rows with their halos take
 873.08 um of the height, which leaves 280 um (258 um at the floor) for the
 centre channel, the write channel and the south tie-off strip.
 
+The RTL is frozen at commit 5b063da. Its netlist is three times the planning
+size, so the outline comes from the frozen netlist as the table below gives.
+The keep-outs are taken as the floorplan script lays them out, which adds the
+south tie-off strip, the margins of the write channel and the row ends too
+short for a tap to the halos and channels of the planning table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Quantity
+     - Frozen netlist
+   * - cells after synthesis (buffers and ties aside)
+     - 116,599 (108,820)
+   * - registers
+     - 11,825
+   * - scan-inserted cell area with 29,410 taps
+     - 895,276 um2
+   * - spare cells, 445 groups of 96.3 um2
+     - 42,872 um2
+   * - frozen cell area A
+     - 938,148 um2
+   * - core less the rows that take cells, by the floorplan script
+     - 2,806,684 um2
+   * - die, 3:1, rounded up to whole microns
+     - 3,867 x 1,289 um (4.985 mm2)
+   * - core
+     - 3,846.52 x 1,264.80 um (4.865 mm2)
+   * - rows that take cells, less the channels
+     - 2,058,394 um2
+   * - utilization of A in those rows
+     - 45.6%
+   * - utilization of A by the planning table's keep-outs
+     - 43.8%
+
+The die height was set from the spare count of an earlier layout, so the rows
+hold the frozen area at 45.6% rather than 45.0%. The centre channel is
+308.66 um high and the east end 975 um wide beside FA3 and 454 um beside
+SP1. Repair buffers then take the placed utilization to 52.3% (run r08).
+
 9.2 Macro placement
 -------------------
 

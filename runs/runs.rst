@@ -12,10 +12,22 @@ Run    Commit    Stage     Outline um    WNS ns     TNS ns       Hold ns  Overfl
 r01    b2d979c   placed    3480 x 1160   -20.913    -8,133.6     n/r      not run   n/r        1.044 mm2
 r02    bdf2759   placed    3720 x 1240   -7.380     -1,490.1     n/r      516,971   n/r        1.137 mm2
 r03    bdf2759   cts       3480 x 1160   -21.26     -8,482       +0.100   not done  n/r        1.138 mm2
+r06    958d856*  global    3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
+r07    958d856*  placed    3867 x 1289   -6.46      -1,514.3     n/r      442,181   n/r        1.066 mm2
+r08    958d856   placed    3867 x 1289   -1.346     -395.6       n/r      442,714   n/r        1.077 mm2
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
+
+The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
+placement only: r06 placed timing-driven and was stopped in repair_design, r07
+placed by wirelength without repair_timing. A probe of repair_timing on r07
+gave -2.31 ns and -671 ns, and a global route of r07 with half the layer
+adjustments overflowed by 336,508. r07 and r08 are timed on the func SDC of
+958d856.
 
 r01 stopped its global-route estimate at the 22nd extra iteration, so its
 overflow was not counted. r03 ran the back-end stages on a copy of r01's
 placement, and its timing is propagated at ss after the clock tree. Records:
 r01_trial_placement.rst, r02_trial_placement.rst, r03_backend_on_r01.rst; the
-layout of r02 is r02_placed.png.
+layout of r02 is r02_placed.png. Records of the later runs:
+r06_timing_driven_placement.rst, r07_wirelength_placement.rst,
+r08_frozen_placement.rst; the layout of r08 is r08_placed.png.
