@@ -129,3 +129,5 @@ clean:
 # ------------------------------------------------------------------------------
 include flow/backend.mk
 include flow/ci.mk
+include flow/handoff.mk
+include flow/signoff.mk

@@ -145,31 +145,49 @@ shift. The spare flops are on the chains.
 8 Hand-off views
 ================
 
-Both revisions are handed over with the views below, built by ``make`` from
-the repository, together with the revision B ECO scripts.
+The views are built by ``make handoff`` from the finished layout into
+``build/unmix/handoff``. Both revisions are handed over with these views and
+the revision B ECO scripts, and revision B differs from revision A in no layer
+up to licon. The files are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 34 66
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block with its macros, for each revision. Revision B
-       differs from revision A in no layer up to licon.
-   * - LEF
-     - abstract with the pins on their edges, met1 to met4 blocked over the
-       block, and the met5 power strap ends on the west edge
-   * - Liberty
-     - timing model of the block at ss_100C_1v60, tt_025C_1v80 and
-       ff_n40C_1v95, from the final netlist and its parasitics
-   * - netlist
-     - scan-inserted, routed Verilog netlist with the spare cells
-   * - SPEF
-     - parasitics of the routed block at maximum, nominal and minimum RC
-   * - SDC
-     - one file for each mode, ``func`` and ``shift``, with each crossing
-       bounded and the reason of each exception written beside it
+   * - ``unmix.gds``
+     - routed layout with fill, holding the macros and the cells
+   * - ``unmix.lef``
+     - abstract with the signal pins on their edges, li1 to met4 blocked over
+       the whole block, and met5 blocked over the supply straps. The supply
+       pins ``VPWR`` and ``VGND`` are the west ends of the met5 straps.
+   * - ``unmix.v``
+     - scan-inserted, routed netlist with the spare cells, without fill and
+       tap cells
+   * - ``unmix_ss_100C_1v60.lib``, ``unmix_tt_025C_1v80.lib``,
+       ``unmix_ff_n40C_1v95.lib``
+     - timing model of the block at each corner
+   * - ``unmix_ss_100C_1v60.spef``, ``unmix_tt_025C_1v80.spef``,
+       ``unmix_ff_n40C_1v95.spef``
+     - parasitics of the routed block at maximum RC (ss), nominal RC (tt)
+       and minimum RC (ff)
+   * - ``unmix_func.sdc``, ``unmix_shift.sdc``
+     - the constraints of each mode, as the block is signed off with them
+
+The parasitics are extracted with OpenRCX and the PDK's rules for each RC
+corner, the same rules that sign-off uses. Each timing model is written in a
+session that holds only its own corner, from the final netlist and that
+corner's parasitics, in functional mode. The macros are timed with their
+typical view at every corner. The models carry no derate and no driving cell
+on the ports, so the chip applies its own OCV and times its own drivers.
+
+The abstract carries no antenna areas on its pins, so the antenna check of
+nets that enter the block must be made on the chip's merged GDS.
+
+The SDC files source the sign-off tool's ``sdc.tcl``, which sets each port
+delay against the mean clock arrival at the port registers. They must be read
+with that tool installed, after the layout and its parasitics.
 
 9 Estimates
 ===========

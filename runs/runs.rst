@@ -11,7 +11,7 @@ Run    Commit    Stage     Outline um    WNS ns     TNS ns       Hold ns  Overfl
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 r01    b2d979c   placed    3480 x 1160   -20.913    -8,133.6     n/r      not run   n/r        1.044 mm2
 r02    bdf2759   placed    3720 x 1240   -7.380     -1,490.1     n/r      516,971   n/r        1.137 mm2
-r03    bdf2759   cts       3480 x 1160   -21.26     -8,482       +0.100   not done  n/r        1.138 mm2
+r03    bdf2759   cts       3720 x 1240   -21.26     -8,482       +0.100   not done  n/r        1.138 mm2
 r06    958d856*  global    3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
 r07    958d856*  placed    3867 x 1289   -6.46      -1,514.3     n/r      442,181   n/r        1.066 mm2
 r08    958d856   placed    3867 x 1289   -1.346     -395.6       n/r      442,714   n/r        1.077 mm2

@@ -3,7 +3,8 @@
 # ==============================================================================
 # openroad -exit -no_init scripts/check_spares.tcl  (env ODB)
 
-set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/unmix/final/unmix.odb"}]
+set build    [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/unmix"}]
+set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/final/unmix.odb"}]
 read_db $odb_file
 
 set block [ord::get_db_block]

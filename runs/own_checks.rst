@@ -1,0 +1,223 @@
+==========================================
+Own checks: failures on bad inputs
+==========================================
+
+1 Checks
+========
+
+``make signoff`` runs the sign-off command and then the project's own checks
+on the final layout. Each check was run once on an input made bad on purpose
+and once on a good one, to show that it fails where it should. No check was
+changed for this. The bad inputs were made in a scratch build folder from
+copies, and the scripts that made them are not part of the flow.
+
+The checks and the inputs they were given are listed below.
+
+=======================  ==============================================  ==============================================
+Check                    Good input                                      Bad input
+=======================  ==============================================  ==============================================
+xstate_sim.tcl           synthesized netlist of the current run          same netlist, core reset synchronizer flops
+                                                                         without reset
+utilization.tcl          current run's stitched database, with its       run r02's placement with its scan database,
+                         scan database                                   whose outline is too small for them
+scan_shift.tcl           netlist written from run r03's clock-tree       same netlist, chains file with two entries
+                         database, with its chains file                  swapped
+check_spares.tcl         run r03's clock-tree database                   same database with spare groups removed
+clock_report.tcl         none yet: it needs a routed layout              run r03's clock-tree database, which has no
+                                                                         wires to extract
+check_floorplan.tcl      current run's scan database                     same database with FA2 turned to R0, and
+                                                                         settings with met5 as a signal layer
+=======================  ==============================================  ==============================================
+
+The databases are those below. Run r03's clock-tree database is the full
+design with the flow's spares, stitching and tree, on a die of 3,720 x
+1,240 um with 1.138 mm2 of cells.
+
+==========================================  ==============================================
+Name in this record                         File
+==========================================  ==============================================
+synthesized netlist of the current run      build/unmix/synth/unmix.v (116,599 cells)
+current run's scan database                 build/unmix/scan.odb (die 3,867 x 1,289 um)
+current run's stitched database             build/unmix/stitched.odb (placed, spares, chains)
+run r02's placement                         build/r02_old/placed.odb
+run r02's scan database                     build/r02_old/scan.odb
+run r03's clock-tree database               build/backend_dev/full/cts.odb
+run r03's chains file                       build/backend_dev/full/scan_chains.txt
+==========================================  ==============================================
+
+2 Results
+=========
+
+The verdict of each run is listed below, with the run time on one thread.
+
+=======================  =========================  =========================  ==========
+Check                    Good input                 Bad input                  Time
+=======================  =========================  =========================  ==========
+xstate_sim.tcl           XSTATE PASS                XSTATE FAIL                16 s
+utilization.tcl          UTILIZATION PASS           UTILIZATION FAIL           10 s
+scan_shift.tcl           SCAN SHIFT PASS            SCAN SHIFT FAIL            8.5 min
+check_spares.tcl         pass (exit 0)              FAIL (exit 1)              8 s
+clock_report.tcl         not run                    clock report: FAIL         3 min
+check_floorplan.tcl      FLOORPLAN CHECK PASS       FLOORPLAN CHECK FAIL       4 s
+=======================  =========================  =========================  ==========
+
+The times are for the full design. The four-state run spends about 8 s
+compiling and 8 s simulating 590 ns.
+
+2.1 Four-state reset simulation
+-------------------------------
+
+The bad netlist is a copy of the synthesized netlist in which the two flops
+of ``u_reset_core`` have their RESET_B pins tied high, so the core domain
+leaves reset two clock edges after time 0 with every register unknown::
+
+    UNKNOWN in_ready in 41 samples, first at 53.332 ns
+    UNKNOWN out_valid in 41 samples, first at 53.332 ns
+    UNKNOWN out_last in 41 samples, first at 53.332 ns
+    XSTATE FAIL: 123 unknown samples in 41 clk and 28 pclk samples
+
+The good netlist gives
+``XSTATE PASS: no unknown control output in 41 clk and 28 pclk samples, reset released at 323.0 ns``,
+and so does the netlist written from run r03's clock-tree database, with its
+tree buffers and spares. A first bad netlist, in which only the ``out_valid``
+register lost its reset, passed. Its input is known from the first clock edge
+in reset, so the register was 0 before the first sample at 53 ns. The check
+finds unknowns that persist, not a missing reset as such. A missing netlist
+gives ``XSTATE FAIL: no netlist at ...``.
+
+2.2 Utilization
+---------------
+
+The frozen share is the cell area of the scan database, with its taps, plus
+the spares and stitching cells of the layout. Run r02's outline is too small
+for its scan-inserted netlist by the plan's definition::
+
+    scan-inserted netlist with taps, scan database                     890487   50.14%
+    frozen netlist with spares and stitching                           890487   50.14%
+    final utilization                                                 1137417   64.04%
+    MISS  frozen netlist with spares and taps 50.1% (window 43.5 to 46.5%)
+    ok    final utilization 64.0% (at most 70.0%)
+    UTILIZATION FAIL: 1 miss(es)
+
+Run r02's record gives 44.3% at the floorplan, measured before scan
+replacement by the floorplan check's count, which leaves the channels free.
+
+Two further bad inputs stop the check before any figure. A copy of run r03's
+clock-tree database with one repair buffer renamed ``extra_buffer_1`` gives
+``UTILIZATION FAIL: 1 cells of unknown origin, first {extra_buffer_1
+(sky130_fd_sc_hd__buf_4)}``, because the cell fits neither side of the
+frozen share. The same database against a scan database of another synthesis
+run gives ``UTILIZATION FAIL: 1620 cells with synthesis names are not in
+build/backend_dev/full/scan.odb``.
+
+The current run's stitched database, with its spares and repair buffers,
+passes::
+
+    scan-inserted netlist with taps, scan database                     895276   41.77%
+    frozen netlist with spares and stitching                           940045   43.86%
+    final utilization                                                 1129969   52.72%
+    ok    frozen netlist with spares and taps 43.9% (window 43.5 to 46.5%)
+    ok    final utilization 52.7% (at most 70.0%)
+    UTILIZATION PASS
+
+Its first run stopped on a cell of unknown origin, a repair buffer named
+``split`` with no number. The resizer's names are now matched with or without
+a number.
+
+2.3 Scan shift
+--------------
+
+The netlist was written from run r03's clock-tree database by
+``write_verilog`` without fill and taps, as flow/finish.tcl writes the final
+netlist. The chains file was copied with the instances at positions 500 and
+501 of chain 3 swapped, so the file still parses and each chain keeps its
+length::
+
+    MISMATCH chain 3 position 500: 0, expected 1
+    MISMATCH chain 3 position 501: 1, expected 0
+    SCAN SHIFT FAIL: 2 mismatches
+
+The original file gives
+``SCAN SHIFT PASS: 8 chains, 1574/1573/1573/1573/1573/1573/1573/1573 registers``.
+
+2.4 Spare cells
+---------------
+
+Two copies of run r03's clock-tree database were made. The first lost the 42
+of 421 groups that start between x = 1,500 and 2,000 um, and it fails on
+reach alone::
+
+    ok    free spares 36593 um2 less 208 um2 reserved for revision B = 3.21% of 1134011 um2 of cells (0 um2 in use)
+    FAIL  row point (1650.1, 12.2) um lies Inf um from the nearest of 379 complete groups
+
+The second lost every second group (211 of 421) and fails on both::
+
+    FAIL  free spares 20251 um2 less 207 um2 reserved for revision B = 1.79% of 1117035 um2 of cells (0 um2 in use)
+    FAIL  row point (10.1, 12.2) um lies Inf um from the nearest of 210 complete groups
+
+The original database gives
+``ok    every row point within 138.2 um of one of 421 complete groups`` and a
+share of 3.55%.
+
+2.5 Clock report
+----------------
+
+The report extracts the routed wires at each corner, and no routed layout of
+the design exists yet, so it has not passed on a good input. On run r03's
+clock-tree database, which has no routing, extraction finds no wires and
+every session fails, as a check that cannot run must::
+
+    FAIL ss_100C_1v60 func: no result, see ss_100C_1v60.func.log
+
+The SDCs set no clock-path slew limit, so the slew lines report the worst
+slew with ``limit none in the SDC`` and cannot fail on slew until one is set.
+
+2.6 Floorplan
+-------------
+
+The check reads its settings from SETTINGS, which is its bad-input mode. A
+copy of flow/settings.tcl with ``met1-met5`` as the signal layers gives
+``MISS  signal routing on met1 to met4 (met1-met5)``. A copy of the current
+run's scan database with FA2 turned from MX to R0 gives::
+
+    MISS  u_solver/u_factor_store/u_factor2 orientation MX (R0)
+    MISS  no placement row within the 10.0 um halo of a macro (23)
+    FLOORPLAN CHECK FAIL: 2 miss(es)
+
+The original database passes, with a utilization of 40.7% by the check's own
+count.
+
+3 make signoff
+==============
+
+The final database does not exist yet, so ``make signoff`` has not run on the
+design. Its fragment was run with BUILD pointing at a scratch folder that
+holds run r03's clock-tree database as the final layout and no scan
+database, with the finish stage held as built (``make -o``) and a stand-in
+for the sign-off command that prints ``SIGNOFF FAIL`` and exits 1. Every
+check ran, and the target failed at the end::
+
+    SCAN SHIFT PASS: 8 chains, 1574/1573/1573/1573/1573/1573/1573/1573 registers
+    clock report: FAIL
+    XSTATE PASS: no unknown control output in 41 clk and 28 pclk samples, reset released at 323.0 ns
+    UTILIZATION FAIL: no database at build/own_checks/mk/scan.odb
+    signoff: FAIL in signoff-run check-spares clock-report utilization
+
+4 Open
+======
+
+- The SDCs set no clock-path slew limit, so clock_report.tcl cannot fail on
+  slew until one is added. No routed layout of the design exists yet.
+- check_spares.tcl read build/unmix/final/unmix.odb whatever BUILD was, and
+  failed in the run of section 3 for that reason alone. It now follows BUILD.
+- check_floorplan.tcl counts the channels between the halos as free area and
+  the antenna diodes as cells, so its utilization is about 2 points below the
+  plan's definition (62.1% against 64.1% on run r03's clock-tree database).
+  The area report of flow/place.tcl subtracts the whole 40 um channel from
+  rows that are already cut under the halos.
+- Run r03's clock-tree database has no scan database of its own netlist, so
+  its frozen share cannot be measured.
+- The current run's frozen share is 43.9%, 0.4 points above the floor of its
+  window, after placement and spares.
+- scan_out is not checked by the four-state simulation, because most chain
+  registers have no reset.
