@@ -21,7 +21,7 @@ $(BUILD)/spares.odb: $(STAMPS)/spares
 	@touch $@
 
 $(STAMPS)/stitch: $(BUILD)/spares.odb FORCE
-	$(call stamp,stitch,flow/stitch.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $<,Kit views|Scan|Placement)
+	$(call stamp,stitch,flow/stitch.tcl flow/scan_chains.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $<,Kit views|Scan|Placement)
 
 $(BUILD)/stitched.odb: $(STAMPS)/stitch
 	@mkdir -p $(LOGS)

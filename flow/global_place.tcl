@@ -28,19 +28,8 @@ global_placement -density $place_density
 
 # Scan pins are joined only by stitching, so the chains are stitched here as
 # in place.tcl before the endpoints are checked.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-        continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $tie_cell} {
-            odb::dbInst_destroy $inst
-        }
-    }
-}
-configure_scan
-execute_dft_plan
+set chain_file $build/global_scan_chains.txt
+source flow/scan_chains.tcl
 connect_supplies
 check_supplies
 check_macro_legality

@@ -35,28 +35,11 @@ global_placement -density $place_density
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# The RTL ties scan_out low. Those tie cells are removed so that each chain
-# can drive its port.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-        continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $tie_cell} {
-            odb::dbInst_destroy $inst
-        }
-    }
-}
-
-# The stitching step by location, with lockup latches, replaces the stock
-# stitcher when scan_stitch_tcl names it.
-if {$scan_stitch_tcl ne ""} {
-    source $scan_stitch_tcl
-} else {
-    configure_scan
-    execute_dft_plan
-}
+# The chains are stitched by location here so that timing sees the links that
+# the final chains will have. The stitching stage joins the spares and
+# stitches them again.
+set chain_file $build/place_scan_chains.txt
+source flow/scan_chains.tcl
 connect_supplies
 check_constraints
 

@@ -118,9 +118,9 @@ set ground_net      VGND
 # Scan
 # ------------------------------------------------------------------------------
 set scan_chains     8
-# Chains are stitched by location after global placement, with a lockup latch
-# where a chain passes from pclk to clk registers. Empty until that step exists.
-set scan_stitch_tcl ""
+# Chains are stitched by location after global placement and again once the
+# spares are placed, with a lockup latch where a chain passes from pclk to clk
+# registers (flow/scan_chains.tcl).
 
 # ------------------------------------------------------------------------------
 # Placement

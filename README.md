@@ -8,10 +8,12 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Placed layout of run r02](runs/r02_placed.png)
+![Placed layout of run r08](runs/r08_placed.png)
 
-The design is **not signed off**. It is placed at full size but misses its
-timing and routing targets at placement (see "Open" below).
+The design is **not signed off**. The RTL is frozen at commit 5b063da and
+placed at full size on the outline that its netlist sets, but the placement
+misses its timing bar and does not route, so no GDS or full sign-off run
+exists yet (see "Open" below).
 
 ## Targets and measured results
 
@@ -24,21 +26,22 @@ figure, the run that made it and the commit it was made from.
 | added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | same | 5b063da |
 | sustained event rate | at least 20,000 events/s | 28,344 | same | 5b063da |
 | bench runs | all pass | 10 of 10 | `make ci` | 5b063da |
-| coverage of lines and branches | 90% | passes | `make ci` | 5b063da |
+| coverage of lines and branches | 90% | 99.1% and 98.6% | `make ci` | 5b063da |
 | mutants caught, all modules and control | 85% and 70% | 96.7% and 90.0% | `make ci` (signoff --only mutants) | 5b063da |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -5.53 ns functional, -7.38 ns with the unstitched scan path; TNS -1,490 ns | r02 | bdf2759 |
+| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 108,820 (116,599 in all) | signoff --only size | 5b063da |
+| setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -1.346 ns, TNS -395.6 ns | r08 | 958d856 |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | -1.095 ns (FA0), every other macro met | r08 | 958d856 |
 | hold at every corner, 50 ps | 0 ns | not reached | | |
-| utilization (plan's definition) | 45% at the outline | 44.3% at the floorplan, 67.0% after placement | r02 | bdf2759 |
-| outline | 3:1 strip | 3,720 x 1,240 um | r02 | bdf2759 |
-| global-route overflow | 0 | 516,971 (118.9% usage) | r02 | bdf2759 |
-| standard cells | about 38,000 (estimate) | 119,615 after synthesis | r02 | bdf2759 |
+| utilization (specification's definition) | 45% at the outline | 43.8% of the frozen netlist with spares and taps, 52.3% after placement | r08 | 958d856 |
+| outline | 3:1 strip | 3,867 x 1,289 um | r08 | 958d856 |
+| global-route overflow | 0 | 442,714 (94.0% usage) | r08 | 958d856 |
+| spare cells | 3% plus revision B's use, every row within 150 um | 445 groups, 3.83% | r08 | 958d856 |
 | static IR drop per rail | 3% | not run | | |
-| spare cells | 3% plus revision B's use | not inserted | | |
 | DRC, LVS, antennas | clean | not reached | | |
 
 The design is flat, so there is no timing across a hierarchy to judge. Every
 SRAM figure rests on the macros' typical-only Liberty view with a 10% derate
-and is an estimate.
+and is an estimate. The misses stand in signoff/pending with their figures.
 
 ## Closed and open
 
@@ -46,30 +49,30 @@ Closed, at the commit that holds this README:
 
 - Reference model (model/unmix_model.py), bit exact with the RTL, and the
   vector generator (model/gen_cases.py) with its generated cases in tests/cases.
-- Full RTL at SOLVER_LANES = 4 (rtl/), one module per file; 5 lanes elaborate
-  and matched the model in the solver's own runs.
+- Full RTL at SOLVER_LANES = 4 (rtl/), one module per file, frozen at commit
+  5b063da (doc/plan.rst, section 9.1, gives the outline that it sets).
 - Self-checking testbench (tb/unmix_tb.sv) of ten runs, about 6 s together,
-  passing on the RTL; coverage passes, and the mutants reach their bars
-  (96.7% over all modules, 90.0% in control).
+  passing on the RTL; coverage and mutants run in CI and pass.
 - Specification, interface, review table, integration notes and the paper ECO
   of revision B (doc/).
-- Constraints by mode (constraints/), the flow through placement (flow/,
-  Makefile), the floorplan check (scripts/check_floorplan.tcl) and CI.
+- Constraints by mode (constraints/), the flow from synthesis to finish
+  (flow/, Makefile), `make handoff` for the hand-off views, `make signoff`
+  with the project's own checks (scan shift, four-state reset simulation,
+  utilization, spare cells, clock insertion and skew), each seen to fail on a
+  bad input (runs/own_checks.rst), the floorplan check and CI.
 
-Open, each with its figure above:
+Open, each with its figure above and a row in signoff/pending:
 
-- Placed timing misses by 5.5 ns, and the placement cannot be routed: the
-  netlist is three times the planned size (runs/r02_trial_placement.rst).
+- Placed timing misses the stage's bar by 0.68 ns, and the placement cannot be
+  routed. The solver's 0.75 mm2 of cells does not fit beside the four macros
+  that feed its lanes, so it spreads along 2.6 mm of the strip; its long
+  wires slow the datapath and fill the centre channel. Halving the global
+  route's layer adjustments left two thirds of the overflow
+  (runs/r07_wirelength_placement.rst, runs/r08_frozen_placement.rst).
+- Because of that, detailed routing, GDS, the hand-off views and the full
+  `signoff` run have not been made, and `make signoff` has not run to its end.
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give wrong
   results with three lanes, because a row rotation needs four products a cycle.
-- Spare cells, scan stitching by location, the clock tree, routing and finish
-  have scripts (flow/spares.tcl, flow/stitch.tcl, flow/cts.tcl,
-  flow/route.tcl, flow/finish.tcl, with scripts/check_spares.tcl,
-  scripts/scan_shift.tcl and scripts/clock_report.tcl). They ran through the
-  clock tree on a copy of run r01's placement (runs/r03_backend_on_r01.rst);
-  routing, GDS and the full sign-off run have not run on the full design, the
-  four-state reset simulation and the utilization script of `make signoff` are
-  not written, and RTL freeze is not declared.
 - The factor store has no read-after-write bypass: the solver's schedule never
   reads a factor entry within three cycles of its write, so the plan's bypass
   would never switch. The remaining mutant survivor (unmix_rsqrt.v, the
@@ -89,6 +92,10 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make ci               # the test command: bench, coverage and mutants through signoff,
                           # then synthesis to global placement, signoff --early and the floorplan check
     make place            # synthesis, floorplan, power grid, scan replacement, placement
+    make cts              # spares, scan stitching by location, clock tree
+    make finish           # global and detailed route, fill, final database, netlist and GDS
+    make signoff          # the full sign-off command, then the project's own checks
+    make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
 `make ci` took 14 minutes on six threads from a clean checkout. Builds go to
