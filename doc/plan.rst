@@ -1265,9 +1265,11 @@ The workload run prints the three figures below, which the sign-off goals
 ==========
 
 The measured column below comes from the bench's workload run through
-``signoff`` at commit 22d1a07 and from placement run r02 at commit bdf2759
-(runs/r02_trial_placement.rst). Timing at placement uses ideal clocks. The
-SRAM figures rest on a typical-only view and are estimates.
+``signoff`` at commit 5b063da, from placement run r08 at commit 958d856 and
+from the clock tree of run r09 at commit 55c5ae5 (runs/r08_frozen_placement.rst,
+runs/r09_clock_tree.rst). Timing at placement uses ideal clocks, and after the
+tree propagated clocks on placement parasitics. The SRAM figures rest on a
+typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1289,27 +1291,31 @@ SRAM figures rest on a typical-only view and are estimates.
      - 20,000
      - 28,300
      - 28,344
-   * - setup WNS, func, ss_100C_1v60, placed
+   * - setup WNS, func, ss_100C_1v60
      - 0 ns
      -
-     - -5.53 ns (functional paths)
+     - -1.346 ns placed, -2.063 ns after the tree
    * - half-cycle read slack of the farthest bit (estimate)
      - 0 ns
      -
-     - +0.62 ns at the floorplan, -1.14 ns placed (FA3)
-   * - hold WNS, all corners
+     - +0.27 ns at the floorplan, -1.095 ns placed (FA0)
+   * - hold WNS, ss and ff after the tree
      - 0 ns
      -
-     - not reached
-   * - utilization
+     - +0.100 ns
+   * - utilization of the frozen netlist with spares and taps
      - 45%
      -
-     - 44.3% at the floorplan, 67.0% placed
+     - 43.9%, then 52.3% placed and 54.8% after the tree
+   * - global-route overflow after placement
+     - 0
+     -
+     - 442,714
    * - static IR drop, each rail
      - 3%
      -
      - not run
-   * - spare area after revision B
+   * - spare area after the tree
      - 3%
      -
-     - not inserted
+     - 3.64%, every row within 104.2 um of a group

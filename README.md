@@ -31,11 +31,14 @@ figure, the run that made it and the commit it was made from.
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 108,820 (116,599 in all) | signoff --only size | 5b063da |
 | setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -1.346 ns, TNS -395.6 ns | r08 | 958d856 |
 | half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | -1.095 ns (FA0), every other macro met | r08 | 958d856 |
-| hold at every corner, 50 ps | 0 ns | not reached | | |
-| utilization (specification's definition) | 45% at the outline | 43.8% of the frozen netlist with spares and taps, 52.3% after placement | r08 | 958d856 |
+| setup after the clock tree, propagated clocks | 0 ns | -2.063 ns, TNS -566.3 ns (setup repair not run below -1 ns) | r09 | 55c5ae5 |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 1,019 hold buffers | r09 | 55c5ae5 |
+| clock insertion, clk and pclk | balanced, ports at the mean | 5.58 ns and 1.33 ns mean; port registers within 0.55 ns | r09 | 55c5ae5 |
+| utilization (specification's definition) | 45% at the outline | 43.9% of the frozen netlist with spares and taps; 54.8% after the tree | r09 | 55c5ae5 |
 | outline | 3:1 strip | 3,867 x 1,289 um | r08 | 958d856 |
 | global-route overflow | 0 | 442,714 (94.0% usage) | r08 | 958d856 |
-| spare cells | 3% plus revision B's use, every row within 150 um | 445 groups, 3.83% | r08 | 958d856 |
+| spare cells | 3% plus revision B's use, every row within 150 um | 445 groups, 3.64% after the tree, every row within 104.2 um | r09 | 55c5ae5 |
+| scan chains | eight, balanced within 1% | 1,589 to 1,590 registers, 0.06% | r09 | 55c5ae5 |
 | static IR drop per rail | 3% | not run | | |
 | DRC, LVS, antennas | clean | not reached | | |
 
@@ -68,7 +71,13 @@ Open, each with its figure above and a row in signoff/pending:
   that feed its lanes, so it spreads along 2.6 mm of the strip; its long
   wires slow the datapath and fill the centre channel. Halving the global
   route's layer adjustments left two thirds of the overflow
-  (runs/r07_wirelength_placement.rst, runs/r08_frozen_placement.rst).
+  (runs/r07_wirelength_placement.rst, runs/r08_frozen_placement.rst). The
+  study of run r10 (runs/r10_congestion_study.rst) found the centre channel
+  short of half its horizontal tracks between x = 1.1 and 1.8 mm, a third of
+  the demand from the vectors and their controls, and no placement setting
+  that comes near zero overflow. The fix it points to, vector banks beside
+  their lanes and narrower scalar reads, changes the architecture and needs
+  the specification's design review first.
 - Because of that, detailed routing, GDS, the hand-off views and the full
   `signoff` run have not been made, and `make signoff` has not run to its end.
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give wrong
@@ -98,7 +107,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 14 minutes on six threads from a clean checkout. Builds go to
+`make ci` took 12 minutes on six threads from a clean checkout (commit 55c5ae5). Builds go to
 build/unmix (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
