@@ -137,3 +137,32 @@ address maps for three to five lanes, the ownership of each macro port, the
 port budgets with all ports registered, the pins on each edge, eight chains
 of about 1,300 flops, and the need for a lockup latch only from ``pclk`` to
 ``clk``, and found no fault in them.
+
+3 Findings from layout
+======================
+
+The layout runs of the frozen netlist found the fault below, which the plan's
+budgets did not show because they assumed a cell area of 0.57 mm2 against the
+1.03 mm2 that was placed. Its fix changes the architecture, so it has not been
+made and waits for a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Between x = 1.1 and 1.8 mm the centre channel needs about twice the
+       horizontal tracks that it has, and global routing overflows by
+       442,714. The vectors and the sequencer's selects and strobes into them
+       take about a third of the channel's demand, the lanes a fifth.
+     - high
+     - Proposed, not reviewed: scalar reads of x, the work vector and r
+       taken from the lane ports through a 4:1 multiplexer instead of three
+       40:1 multiplexers, write data and strobes decoded beside each bank of
+       entries 4k + l, and the vectors placed in a region of their own.
+     - runs r08 and r10, then the global route of the changed netlist

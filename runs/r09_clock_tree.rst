@@ -74,6 +74,22 @@ scan_shift.tcl           SCAN SHIFT PASS, 8 chains of 1,589 and 1,590 registers
 clock_report.tcl         not run: the database has no routing to extract
 =======================  ===============================================================
 
+4 Sign-off logic checks on this database
+======================================
+
+``signoff`` was run with --only on a copy of signoff/unmix.toml that names
+the clock-tree database in place of the final one. equiv passed (6 of 6).
+structure failed on two unread inputs, ``apb_addr[1:0]``, which the
+specification ignores (unmix Ports and Registers, section 4.1), and crossings
+failed on one unlisted crossing, from ``u_apb.apb_slverr`` at the end of
+chain 0 to ``scan_out[0]``::
+
+    fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": apb_addr[0], apb_addr[1]
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb.apb_slverr (pclk) to scan_out[0] (clk).
+
+signoff/unmix.toml now allows the two inputs and lists the crossing with its
+reason, and both checks then passed (7 of 7 and 9 of 9).
+
 4 What was not run
 ==================
 

@@ -133,3 +133,19 @@ scheme   = "qualified"
 from     = ["u_regs.core_rdata*", "u_regs.core_error*"]
 gated_by = ["u_sync_acknowledge.stage2*"]
 reason   = "read data and error are registered before the acknowledge rises and taken by the APB slave only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "the pclk registers close chain 0, so scan_out[0] leaves an APB slave register; with scan_en held low the port carries no functional data, and it is sampled only in shift mode, where the tester runs both clocks at one period"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "apb_addr is a byte address of 32-bit words, and its bits 1:0 are ignored (unmix Ports and Registers, section 4.1)"
+
