@@ -75,7 +75,7 @@ clock_report.tcl         not run: the database has no routing to extract
 =======================  ===============================================================
 
 4 Sign-off logic checks on this database
-======================================
+========================================
 
 ``signoff`` was run with --only on a copy of signoff/unmix.toml that names
 the clock-tree database in place of the final one. equiv passed (6 of 6).
@@ -90,7 +90,7 @@ chain 0 to ``scan_out[0]``::
 signoff/unmix.toml now allows the two inputs and lists the crossing with its
 reason, and both checks then passed (7 of 7 and 9 of 9).
 
-4 What was not run
+5 What was not run
 ==================
 
 Global and detailed routing were not run, because the placement's global
