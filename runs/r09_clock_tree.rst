@@ -78,8 +78,10 @@ clock_report.tcl         not run: the database has no routing to extract
 ========================================
 
 ``signoff`` was run with --only on a copy of signoff/unmix.toml that names
-the clock-tree database in place of the final one. equiv passed (6 of 6), and
-rtl passed (7 of 7) in 679 s.
+the clock-tree database in place of the final one. equiv passed (6 of 6),
+rtl passed (7 of 7) in 679 s, and gatesim, the bench on the synthesized
+netlist and on the clock-tree netlist from three random starts and from all
+ones, passed (20 of 20) in 614 s.
 structure failed on two unread inputs, ``apb_addr[1:0]``, which the
 specification ignores (unmix Ports and Registers, section 4.1), and crossings
 failed on one unlisted crossing, from ``u_apb.apb_slverr`` at the end of
