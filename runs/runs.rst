@@ -17,6 +17,7 @@ r07    958d856*  placed    3867 x 1289   -6.46      -1,514.3     n/r      442,18
 r08    958d856   placed    3867 x 1289   -1.346     -395.6       n/r      442,714   n/r        1.077 mm2
 r09    55c5ae5   cts       3867 x 1289   -2.063     -566.3       +0.100   not run   n/r        1.175 mm2
 r10    study     global    3867 x 1289   n/r        n/r          n/r      331,581   n/r        1.066 mm2
+r11    a4a5ce1*  placed    3867 x 1289   -3.501     -313.3       n/r      438,361   n/r        1.054 mm2
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -32,7 +33,8 @@ placement, and its timing is propagated at ss after the clock tree. Records:
 r01_trial_placement.rst, r02_trial_placement.rst, r03_backend_on_r01.rst; the
 layout of r02 is r02_placed.png. Records of the later runs:
 r06_timing_driven_placement.rst, r07_wirelength_placement.rst,
-r08_frozen_placement.rst, r09_clock_tree.rst, r10_congestion_study.rst; the
+r08_frozen_placement.rst, r09_clock_tree.rst, r10_congestion_study.rst,
+r11_density.rst; the
 layout of r08 is r08_placed.png. r09 is timed with propagated clocks after
 the tree, and r10 routed r07's placement globally with half the layer
-adjustments.
+adjustments. r11 is the flow of a4a5ce1 at a placement density of 0.75.

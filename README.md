@@ -78,7 +78,11 @@ Open, each with its figure above and a row in signoff/pending:
   that comes near zero overflow. The fix it points to, vector banks beside
   their lanes and narrower scalar reads, changes the architecture and needs
   the specification's design review first.
-- Because of that, detailed routing, GDS, the hand-off views and the full
+- At a placement density of 0.75, setup repair reaches -0.620 ns and TNS
+  -14.7 ns before legalization, but legalization moves a few repaired cells by
+  up to 250 um and leaves -3.7 ns (runs/r11_density.rst). The flow keeps 0.60
+  until a legalization that holds repaired cells in place is found.
+- Because the placement does not route, detailed routing, GDS, the hand-off views and the full
   `signoff` run have not been made, and `make signoff` has not run to its end.
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give wrong
   results with three lanes, because a row rotation needs four products a cycle.
