@@ -39,6 +39,7 @@ figure, the run that made it and the commit it was made from.
 | global-route overflow | 0 | 442,714 (94.0% usage) | r08 | 958d856 |
 | spare cells | 3% plus revision B's use, every row within 150 um | 445 groups, 3.64% after the tree, every row within 104.2 um | r09 | 55c5ae5 |
 | scan chains | eight, balanced within 1% | 1,589 to 1,590 registers, 0.06% | r09 | 55c5ae5 |
+| sign-off logic checks on the clock-tree netlist | pass | gatesim, equiv, rtl, structure and crossings pass | r09 | f2a86ab |
 | static IR drop per rail | 3% | not run | | |
 | DRC, LVS, antennas | clean | not reached | | |
 
@@ -62,9 +63,10 @@ Closed, at the commit that holds this README:
   (flow/, Makefile), `make handoff` for the hand-off views, `make signoff`
   with the project's own checks (scan shift, four-state reset simulation,
   utilization, spare cells, clock insertion and skew), each seen to fail on a
-  bad input (runs/own_checks.rst), the floorplan check and CI.
+  bad input (runs/own_checks.rst; the clock report only as a check that
+  cannot run, because no routed layout exists), the floorplan check and CI.
 
-Open, each with its figure above and a row in signoff/pending:
+Open, with the figures above; the misses of targets stand in signoff/pending:
 
 - Placed timing misses the stage's bar by 0.68 ns, and the placement cannot be
   routed. The solver's 0.75 mm2 of cells does not fit beside the four macros
