@@ -141,10 +141,11 @@ of about 1,300 flops, and the need for a lockup latch only from ``pclk`` to
 3 Findings from layout
 ======================
 
-The layout runs of the frozen netlist found the fault below, which the plan's
-budgets did not show because they assumed a cell area of 0.57 mm2 against the
-1.03 mm2 that was placed. Its fix changes the architecture, so it has not been
-made and waits for a review of its own.
+The layout runs of the frozen netlist found the faults below, which the
+plan's budgets did not show because they assumed a cell area of 0.57 mm2
+against the 1.03 mm2 that was placed. The fix of L1 changes the architecture
+and has not been made. The fix of L2 changes the floorplan and was reviewed
+as section 4 gives.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +167,83 @@ made and waits for a review of its own.
        40:1 multiplexers, write data and strobes decoded beside each bank of
        entries 4k + l, and the vectors placed in a region of their own.
      - runs r08 and r10, then the global route of the changed netlist
+   * - L2
+     - With all the width left over at the east end, the solver spreads
+       along 2.6 mm of the 309 um centre channel, and both the overflow and
+       the solver's paths follow from that length (placed WNS -1.346 ns,
+       run r08).
+     - high
+     - The width that the south row leaves over stands as a full-height
+       solver bay between GR0 and GR1 and between FA1 and FA2.
+     - run r12 (overflow -38%, WNS -0.285 ns with the repair of
+       section 4), run r13
+
+4 Review of the solver bay
+==========================
+
+The floorplan change of L2 was reviewed in one read that had only the
+requirements and the plan. It worked the outline, the rows, the pins on each
+edge, the port budgets, the half-cycle reads, the power feed, the spare
+reach, scan and the routing layers through the changed plan, and found the
+faults below. The rest showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The factor row spans 3,306 um, so the farthest read bit lies at least
+       1,653 um from any lane position, 227 um farther than before. The
+       budget's 1.8 mm route holds only while the lane operand registers
+       stay within about 140 um of the bay's centre, and the old layout
+       missed the read by 1.095 ns after placement.
+     - high
+     - None to the plan yet. The reads are timed in every placed and
+       clock-tree run. Moving the rotation and bypass multiplexers out of
+       the half cycle is the fix if a read misses.
+     - ``place_sram_read.rpt`` of runs r12 and r13
+   * - B2
+     - The half-cycle budget has no term for on-chip variation on the clock
+       path, which costs about 0.23 ns at FA3's read clock pin.
+     - medium
+     - The clock tree balances each macro clock pin with its capture
+       registers, and the read is judged on propagated clocks after the
+       tree.
+     - ``cts_sram_clock.rpt`` of the clock-tree run
+   * - B3
+     - In MX, GR0's port 0 side pins lie on its west edge, 683 um from the
+       bay, and FA2's read port side pins on its east edge.
+     - medium
+     - None. With GR0, FA2 and FA3 in R180 (run r12, trial t7) the reads
+       from FA2 and GR1 came out 0.28 and 0.35 ns worse and WNS 0.37 ns
+       worse, so the macros stay in MX.
+     - run r12
+   * - B4
+     - In MX the factor read port's two upper address bits lie on the north
+       face, which section 9.2 did not say.
+     - low
+     - Section 9.2 says so. The write channel carries them.
+     - global route of run r13
+   * - B5
+     - Section 9.1 still gave 587 um for the east end at the planning size,
+       where it is 519.78 um at any width.
+     - low
+     - Section 9.1 corrected.
+     - none needed
+   * - B6
+     - The bay was called 454.02 um of free rows, where the rows between
+       the halos are 474.02 um wide.
+     - low
+     - Section 9.1 gives both, and utilization counts the rows.
+     - ``scripts/utilization.tcl``
+   * - B7
+     - The results table gave figures of the old floorplan.
+     - low
+     - The README names the run and floorplan of every figure.
+     - README
+

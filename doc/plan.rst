@@ -838,8 +838,10 @@ narrowest 3:1 strip that holds it, and the utilization below 45% is listed as a
 miss with its figure. Cells are never added to reach the area.
 
 The upper row of four factor macros needs 2,872.40 um with its channels and
-end halos, which leaves 587 um at the east end for the output unit at the
-planning size (520 um at the floor). The two rows with their halos take
+end halos, 519.78 um less than the lower row, and that length at the east end
+beside FA3 holds the output unit at any width. The width that the lower row
+leaves over on the core stands as the solver bay (section 9.2), which is
+67 um wide at the planning size and closed at the floor. The two rows with their halos take
 873.08 um of the height, which leaves 280 um (258 um at the floor) for the
 centre channel, the write channel and the south tie-off strip.
 
@@ -880,8 +882,16 @@ short for a tap to the halos and channels of the planning table.
 
 The die height was set from the spare count of an earlier layout, so the rows
 hold the frozen area at 45.6% rather than 45.0%. The centre channel is
-308.66 um high and the east end 975 um wide beside FA3 and 454 um beside
-SP1. Repair buffers then take the placed utilization to 52.3% (run r08).
+308.66 um high. The width that the south row leaves over, 454.02 um, widens
+the channel between GR0 and GR1, and the one between FA1 and FA2, to
+494.02 um, with 474.02 um of rows between the halos. The east end beside FA3
+is 520.10 um wide. The utilization figures above count the bay's rows as
+free rows and no channel keep-out in it.
+
+With the logic of the frozen netlist in the centre channel alone, global
+routing needed about twice the channel's horizontal tracks at x = 1.1 to
+1.8 mm (run r10). The bay gives the solver room north and south of the
+channel, where every factor and Gram read port lies at its side.
 
 9.2 Macro placement
 -------------------
@@ -903,11 +913,11 @@ pattern and places them by the rules of the table below.
      - MX
      - port 0 north to the centre channel, port 1 tied on the south strip
    * - GR0
-     - south row, second, under FA1
+     - south row, second, under FA1, west of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
    * - GR1
-     - south row, third, under FA2
+     - south row, third, under FA2, east of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
    * - IB
@@ -919,18 +929,25 @@ pattern and places them by the rules of the table below.
      - MX
      - port 0 north, port 1 tied on the south strip
    * - FA0 to FA3
-     - north row, west to east
+     - north row, west to east, the bay between FA1 and FA2
      - MX
      - port 1 south to the lanes, port 0 north to the write channel
 
-The lanes sit between GR0 and GR1 near x = 1.43 mm, where all factor and
-Gram read pins lie within about 1.43 mm. Projection has no recurrence, and its
-reads from SP0 at the far west end take an extra register stage. The ingress
-buffer is raised so that the ingress logic fits on the channel under it. Port
-0's address and control pins also lie on the macro's left edge and port 1's on
-its right edge, and port 1's two upper address bits lie on the bottom edge. A
-used port therefore needs access on its side edge as well as its face, and a
-tied-off port is tied on three edges.
+The solver bay is a full-height column of free rows between GR0 and GR1 and
+between FA1 and FA2, centred near x = 1.67 mm. The lanes sit in it where the
+bay crosses the centre channel, and the farthest factor read pins, at the
+outer ends of FA0 and FA3, lie about 1.8 mm from there. Projection has no
+recurrence, and its reads from SP0 at the far west end take an extra register
+stage. The ingress buffer is raised so that the ingress logic fits on the
+channel under it.
+
+In the macro's own view (R0), port 0's address and control pins lie on its
+left edge and port 1's on its right edge, and port 1's two upper address bits
+lie on the face of port 0. A used port therefore needs access on its side edge
+as well as its face, and a tied-off port is tied on three edges. In MX the
+side pins of FA1's port 1 and GR1's port 0 lie on the bay's edges, and those
+of GR0's port 0 and FA2's port 1 on the channels beyond. The factor read
+port's two upper address bits lie on the north face, in the write channel.
 
 The sketch below shows the plan. It is not to scale.
 
@@ -939,12 +956,12 @@ The sketch below shows the plan. It is not to scale.
     north edge: out_* over the north-east end
     +-----------------------------------------------------------------------+
     | write channel: factor write staging, spares                           |
-    | FA0 (MX)        FA1 (MX)        FA2 (MX)        FA3 (MX)  | output    |
-    +-----------------------------------------------------------------------+
-    | APB, regs | sequencer, lanes, reduce, rsqrt, vectors | b, projection  |
-    +-----------------------------------------------------------------------+
-    | SP0 (MX)        GR0 (MX)        GR1 (MX)     IB (R0)     SP1 (MX)     |
-    | tie-off strip                                ingress logic            |
+    | FA0 (MX)      FA1 (MX)  |       |  FA2 (MX)      FA3 (MX)  | output   |
+    +-------------------------+       +---------------------------+         |
+    | APB, regs    sequencer, lanes, reduce, rsqrt, vectors   b, projection |
+    +-------------------------+       +---------------------------+---------+
+    | SP0 (MX)      GR0 (MX)  |  bay  |  GR1 (MX)   IB (R0)   SP1 (MX)      |
+    | tie-off strip           |       |             ingress logic           |
     +-----------------------------------------------------------------------+
     west edge: apb_*, clk, pclk, rst_n, presetn, scan_*   south edge: in_*
 
@@ -1016,16 +1033,16 @@ clock uncertainty                                             0.400
 skew allowance between macro clock and capture register       0.150
 macro clock to data, 0.529 ns typical at 27.6 fF, x 1.10      0.582
 buffer within 100 um of the pin                               0.350
-repeated route of up to 1.43 mm                               2.000
+repeated route of up to 1.8 mm, FA0 or FA3 to the bay        2.520
 4:1 rotation mux                                              0.800
 bypass mux                                                    0.500
 capture register setup                                        0.300
-5% on-chip variation of the data path                         0.212
-margin                                                        1.373
+5% on-chip variation of the data path                         0.238
+margin                                                        0.827
 ==========================================================  =======
 
 With the macro's read taken at twice its typical delay (1.058 ns) in place
-of the derated figure, the margin is still 0.87 ns. The macro clock pins are
+of the derated figure, the margin is still 0.33 ns. The macro clock pins are
 balanced with the registers that capture their data, because a late macro
 clock shortens the read.
 

@@ -228,3 +228,54 @@ proc report_sram_reads {file} {
     }
     puts "sram reads: [file tail $file]"
 }
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+# repair_timing can string dozens of rebuffer cells in series on one path and
+# leave it seven nanoseconds longer (a chain of 35 after placement in run r12).
+# Chains of four or more are taken out again, and the paths they held are
+# repaired by sizing alone.
+proc rebuffer_chains {min_length} {
+    set next     [dict create]
+    set has_prev [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match rebuffer* $name]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [[$load getInst] getName]
+                }
+            }
+            if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+                dict set next $name [lindex $loads 0]
+                dict set has_prev [lindex $loads 0] 1
+            }
+        }
+    }
+    set names {}
+    dict for {first second} $next {
+        if {[dict exists $has_prev $first]} continue
+        set chain [list $first]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= $min_length} {
+            lappend names {*}$chain
+        }
+    }
+    return $names
+}
+
+proc repair_setup_paths {margin} {
+    repair_timing -setup -setup_margin $margin
+    set chained [rebuffer_chains 4]
+    puts "repair: [llength $chained] buffers in rebuffer chains removed"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        repair_timing -setup -setup_margin $margin -skip_buffering
+    }
+}

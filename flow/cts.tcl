@@ -40,7 +40,7 @@ proc repair_setup {} {
         puts [format "repair: setup slack %.3f ns is below %.1f ns, setup repair skipped" $worst $setup_floor]
         return
     }
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup_paths $setup_margin
 }
 
 # Repair buffers can land over a macro, farther from a free row than the

@@ -80,6 +80,20 @@ set north_top [snap_top [expr {$core_y1 - $north_channel - $macro_halo}] down]
 set centre_y0 [expr {$south_top + $macro_halo}]
 set centre_y1 [expr {$north_top - $sram_height - $macro_halo}]
 
+# The south row, with its channels and end halos, sets the bay's width: the
+# core width it leaves over. Its last macro then ends one halo inside the east
+# core edge, and the north row's east end keeps the rest for the output unit.
+set south_length [expr {2.0 * $macro_halo - $macro_channel}]
+foreach entry $south_row {
+    lassign $entry label master
+    set south_length [expr {$south_length + [um [[[ord::get_db] findMaster $master] getWidth]] + $macro_channel}]
+}
+set bay_width [expr {floor(($core_x1 - $core_x0 - $south_length) / 0.46) * 0.46}]
+if {$bay_width < $macro_channel} {
+    error "floorplan: the south row leaves [format %.2f $bay_width] um, less than a channel"
+}
+puts [format "floorplan: solver bay %.2f um wide after %s" $bay_width $bay_after]
+
 set placed_macros {}
 foreach {row top} [list $south_row $south_top $north_row $north_top] {
     set x [expr {$core_x0 + $macro_halo}]
@@ -95,6 +109,9 @@ foreach {row top} [list $south_row $south_top $north_row $north_top] {
         puts [format "floorplan: %-3s %-34s %-2s at (%8.2f %7.2f) top %7.2f" \
             $label [$inst getName] $orient $x $y $top]
         set x [expr {$x + $width + $macro_channel}]
+        if {$label in $bay_after} {
+            set x [expr {$x + $bay_width}]
+        }
     }
 }
 set south_x1 [expr {$x - $macro_channel}]
@@ -132,7 +149,11 @@ foreach inst $placed_macros {
 set ib [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 u_ingress*u_buffer*u_macro]
 set ib_box [$ib getBBox]
 set strip_y1 [expr {$south_top - $sram_height - $macro_halo}]
-create_blockage -region [list $core_x0 $core_y0 [expr {[um [$ib_box xMin]] - $macro_halo}] $strip_y1] -soft
+# The bay is open down to the core edge.
+set gr0 [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram0*u_macro]
+set gr1 [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram1*u_macro]
+create_blockage -region [list $core_x0 $core_y0 [expr {[um [[$gr0 getBBox] xMax]] + $macro_halo}] $strip_y1] -soft
+create_blockage -region [list [expr {[um [[$gr1 getBBox] xMin]] - $macro_halo}] $core_y0 [expr {[um [$ib_box xMin]] - $macro_halo}] $strip_y1] -soft
 create_blockage -region [list [expr {[um [$ib_box xMax]] + $macro_halo}] $core_y0 $core_x1 $strip_y1] -soft
 
 # ------------------------------------------------------------------------------

@@ -73,6 +73,11 @@ set core_margin_y   10.88
 
 set macro_halo      10.0
 set macro_channel   40.0
+# The width that the south row leaves over on the core stands as the solver
+# bay between GR0 and GR1 and, above it, between FA1 and FA2, so that the
+# lanes have room on both sides of the centre channel beside every factor and
+# Gram read port (unmix Design Review, L2).
+set bay_after       {GR0 FA1}
 set south_strip     18.0
 set north_channel   62.0
 
@@ -125,7 +130,7 @@ set scan_chains     8
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set place_density   0.60
+set place_density   0.70
 set setup_margin    0.05
 set signal_layers   met1-met4
 set clock_layers    met3-met4
