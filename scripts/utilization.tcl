@@ -98,6 +98,9 @@ foreach a $macros {
             }
         }
         if {!$next} continue
+        # A gap wider than the plan's channel is the solver bay, whose rows
+        # take cells, so only its halos are kept out.
+        if {[um [expr {[$box_b xMin] - [$box_a xMax]}]] > $macro_channel + 0.01} continue
         set gap [expr {[um [expr {[$box_b xMin] - [$box_a xMax]}]] - 2 * $macro_halo}]
         if {$gap < 0} {
             stop "the halos of [$a getName] and [$b getName] overlap"
@@ -128,7 +131,7 @@ set kinds {
     spare    frozen  "spare groups"
     tap      frozen  "taps"
     clock    added   "clock tree buffers"
-    repair   added   "repair buffers and clones"
+    repair   added   "repair buffers, clones, reset and scan enable trees"
     hold     added   "hold buffers"
     tie      added   "tie copies"
     diode    none    "antenna diodes"
@@ -161,6 +164,8 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^hold\d*$} $name]} {
         set kind hold
     } elseif {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout|split|rebuffer|clone|buffer|input|output)\d*$} $name]} {
+        set kind repair
+    } elseif {[regexp {^(core_rst_n|scan_en)_tree_\d+_\d+$} $name]} {
         set kind repair
     } elseif {[regexp {^(_\d+_$|u_)} $name]} {
         set kind logic
