@@ -18,6 +18,9 @@ r08    958d856   placed    3867 x 1289   -1.346     -395.6       n/r      442,71
 r09    55c5ae5   cts       3867 x 1289   -2.063     -566.3       +0.100   not run   n/r        1.175 mm2
 r10    study     global    3867 x 1289   n/r        n/r          n/r      331,581   n/r        1.066 mm2
 r11    a4a5ce1*  placed    3867 x 1289   -3.501     -313.3       n/r      438,361   n/r        1.054 mm2
+r12    study     placed    3867 x 1289   -0.285     -2.3         n/r      274,552   n/r        n/r
+r13    0838862   placed    3867 x 1289   -0.659     -18.5        n/r      277,596   n/r        1.041 mm2
+r13    858bbf6   cts       3867 x 1289   -1.471     -212.9       +0.081   n/r       n/r        1.133 mm2
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -38,3 +41,8 @@ r11_density.rst; the
 layout of r08 is r08_placed.png. r09 is timed with propagated clocks after
 the tree, and r10 routed r07's placement globally with half the layer
 adjustments. r11 is the flow of a4a5ce1 at a placement density of 0.75.
+r12 (r12_solver_bay.rst) is a set of seven placement trials on the
+solver-bay floorplan: its WNS is trial t5's, its overflow trial t7's, the
+best of each. r13 (r13_bay_flow.rst, layout r13_placed.png) is the flow of
+0838862 on that floorplan, taken through the clock tree with the reset and
+scan enable trees of 858bbf6.
