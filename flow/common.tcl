@@ -279,3 +279,15 @@ proc repair_setup_paths {margin} {
         repair_timing -setup -setup_margin $margin -skip_buffering
     }
 }
+
+# Each legalization after a repair moves the resized cells' neighbours and
+# gave back 0.5 ns of the repair (run r13). Sizing again and legalizing
+# again converges within a round or two.
+proc size_and_legalize {margin rounds args} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin $margin -skip_buffering
+        detailed_placement {*}$args
+    }
+}
+

@@ -31,16 +31,19 @@ set wire_weight   0.001
 
 # Setup repair cannot close a path that misses by whole nanoseconds: it then
 # runs for hours and grows the area. Below the floor the stage leaves setup to
-# the logic and repairs hold alone.
-set setup_floor -1.0
+# the logic and repairs hold alone. From -1.47 ns it took 17 minutes on four
+# threads (run r13).
+set setup_floor -2.0
 proc repair_setup {} {
-    global setup_floor setup_margin
+    global setup_floor setup_margin macro_reach
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     if {$worst < $setup_floor} {
         puts [format "repair: setup slack %.3f ns is below %.1f ns, setup repair skipped" $worst $setup_floor]
         return
     }
     repair_setup_paths $setup_margin
+    detailed_placement -max_displacement $macro_reach
+    size_and_legalize $setup_margin 2 -max_displacement $macro_reach
 }
 
 # Repair buffers can land over a macro, farther from a free row than the

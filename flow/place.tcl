@@ -76,6 +76,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_setup_paths $setup_margin
 detailed_placement
+size_and_legalize $setup_margin 2
 check_placement -verbose
 connect_supplies
 check_supplies

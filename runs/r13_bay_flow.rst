@@ -84,7 +84,24 @@ worse than at placement. The clock-gate enable register of the lanes and
 vectors is a leaf of the tree (5.42 ns) and its gates stand at 1.76 ns, and
 its net has a slew of 1.73 ns against the 1.0 ns limit, as in run r09.
 
-4 Not checked
+4 Probes
+========
+
+Two probes on r13's databases, on four threads, decided the next flow
+change. Each legalization after a repair gave back about half of it, and
+sizing again converged::
+
+    placed.odb, sizing only:  -0.659  ->  -0.193 before,  -0.332 after legalization  (80 s)
+    cts.odb, setup repair:    -1.471  ->  -0.700 before,  -1.319 after legalization  (1,034 s)
+
+The worst path after both is lane 1's product into the reduction's operand
+register. The reduction sums the four 48-bit lane products and subtracts
+them from its 54-bit accumulator in one cycle, through about 40 cells. The
+netlist was not read to see whether the sum is built as adders in series. A
+carry-save tree with one final adder is the likely fix, and is an RTL change
+that was not made.
+
+5 Not checked
 =============
 
 The stages after the tree were judged on placement parasitics only. The
