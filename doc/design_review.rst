@@ -176,7 +176,7 @@ as section 4 gives.
      - The width that the south row leaves over stands as a full-height
        solver bay between GR0 and GR1 and between FA1 and FA2.
      - run r12 (overflow -38%, WNS -0.285 ns with the repair of
-       section 4), run r13
+       section 4), runs r13 and r14
 
 4 Review of the solver bay
 ==========================
@@ -206,7 +206,7 @@ faults below. The rest showed no fault.
      - None to the plan yet. The reads are timed in every placed and
        clock-tree run. Moving the rotation and bypass multiplexers out of
        the half cycle is the fix if a read misses.
-     - ``place_sram_read.rpt`` of runs r12 and r13
+     - ``place_sram_read.rpt`` of runs r12 to r14 (every read met in r14)
    * - B2
      - The half-cycle budget has no term for on-chip variation on the clock
        path, which costs about 0.23 ns at FA3's read clock pin.
@@ -228,7 +228,8 @@ faults below. The rest showed no fault.
        face, which section 9.2 did not say.
      - low
      - Section 9.2 says so. The write channel carries them.
-     - global route of run r13
+     - not yet covered: the global route of run r13 was stopped before it
+       gave a figure
    * - B5
      - Section 9.1 still gave 587 um for the east end at the planning size,
        where it is 519.78 um at any width.

@@ -101,7 +101,22 @@ netlist was not read to see whether the sum is built as adders in series. A
 carry-save tree with one final adder is the likely fix, and is an RTL change
 that was not made.
 
-5 Not checked
+5 Global route
+==============
+
+The global-route stage (flow/route.tcl, 100 rounds of congestion repair) was
+started on the clock-tree database of the first tree, on eight threads. Pin
+access took 5 minutes, and after 46 rounds the router took the non-default
+rules off the clock trunks and began its rounds again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk10357
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_regs
+    [INFO GRT-0102] Start extra iteration 45/100
+
+It was stopped there after 1 hour 57 minutes, and printed no overflow figure,
+so the stage's overflow after the tree is not known.
+
+6 Not checked
 =============
 
 The stages after the tree were judged on placement parasitics only. The

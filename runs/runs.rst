@@ -21,6 +21,8 @@ r11    a4a5ce1*  placed    3867 x 1289   -3.501     -313.3       n/r      438,36
 r12    study     placed    3867 x 1289   -0.285     -2.3         n/r      274,552   n/r        n/r
 r13    0838862   placed    3867 x 1289   -0.659     -18.5        n/r      277,596   n/r        1.041 mm2
 r13    858bbf6   cts       3867 x 1289   -1.471     -212.9       +0.081   n/r       n/r        1.133 mm2
+r14    6649e3e   placed    3867 x 1289   -0.377     -2.35        n/r      277,991   n/r        1.043 mm2
+r14    6649e3e   cts       3867 x 1289   -1.104     -49.7        +0.081   n/r       n/r        1.141 mm2
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -45,4 +47,6 @@ r12 (r12_solver_bay.rst) is a set of seven placement trials on the
 solver-bay floorplan: its WNS is trial t5's, its overflow trial t7's, the
 best of each. r13 (r13_bay_flow.rst, layout r13_placed.png) is the flow of
 0838862 on that floorplan, taken through the clock tree with the reset and
-scan enable trees of 858bbf6.
+scan enable trees of 858bbf6. r14 (r14_sizing_rounds.rst) adds rounds of
+sizing after each repair legalization and runs the clock tree stage's
+setup repair.

@@ -8,7 +8,7 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Placed layout of run r13](runs/r13_placed.png)
+![Placed layout of run r13, which run r14 repeats with small moves](runs/r13_placed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 5b063da and
 placed at full size on the outline that its netlist sets, with the solver in
@@ -29,17 +29,17 @@ figure, the run that made it and the commit it was made from.
 | coverage of lines and branches | 90% | 99.1% and 98.6% | `make ci` | 5b063da |
 | mutants caught, all modules and control | 85% and 70% | 96.7% and 90.0% | `make ci` (signoff --only mutants) | 5b063da |
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 108,820 (116,599 in all) | signoff --only size | 5b063da |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.659 ns, TNS -18.5 ns | r13 | 0838862 |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | -0.060 ns (FA3), -0.056 ns (GR1), -0.001 ns (FA2); the other six met | r13 | 0838862 |
-| setup after the clock tree, propagated clocks | 0 ns | -1.471 ns, TNS -212.9 ns (setup repair not run below -1 ns) | r13 | 858bbf6 |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.081 ns with 863 hold buffers | r13 | 858bbf6 |
-| clock insertion, clk and pclk | balanced, ports at the mean | 5.33 ns and 1.56 ns mean; port registers within 0.55 ns | r13 | 858bbf6 |
-| utilization (specification's definition) | 45% at the outline | 43.4% of the frozen netlist with spares and taps; 52.5% after the tree | r13 | 858bbf6 |
-| outline | 3:1 strip | 3,867 x 1,289 um | r13 | 0838862 |
-| global-route overflow | 0 | 277,596 (76.8% usage), placement estimate | r13 | 0838862 |
-| spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.49% after the tree, every row within 126.4 um | r13 | 858bbf6 |
-| scan chains | eight, balanced within 1% | 1,580 to 1,581 registers, 0.06% | r13 | 858bbf6 |
-| sign-off logic checks on the clock-tree netlist | pass | gatesim, equiv, rtl, structure and crossings pass on run r09's netlist (old floorplan); not rerun on r13 | r09 | f2a86ab |
+| setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.377 ns, TNS -2.35 ns | r14 | 6649e3e |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.051 ns (FA3), +0.053 ns (GR1), +0.056 ns (FA2) | r14 | 6649e3e |
+| setup after the clock tree, propagated clocks | 0 ns | -1.104 ns, TNS -49.7 ns | r14 | 6649e3e |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.081 ns with 863 hold buffers | r14 | 6649e3e |
+| clock insertion, clk and pclk | balanced, ports at the mean | 5.33 ns and 1.56 ns mean; port registers within 0.55 ns | r14 | 6649e3e |
+| utilization (specification's definition) | 45% at the outline | 43.4% of the frozen netlist with spares and taps; 52.8% after the tree | r14 | 6649e3e |
+| outline | 3:1 strip | 3,867 x 1,289 um | r14 | 6649e3e |
+| global-route overflow | 0 | 277,991 (76.9% usage), placement estimate | r14 | 6649e3e |
+| spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.46% after the tree, every row within 126.4 um | r14 | 6649e3e |
+| scan chains | eight, balanced within 1% | 1,580 to 1,581 registers, 0.06% | r14 | 6649e3e |
+| sign-off logic checks on the clock-tree netlist | pass | gatesim, equiv, rtl, structure and crossings pass on run r09's netlist (old floorplan); not rerun on r13 or r14 | r09 | f2a86ab |
 | static IR drop per rail | 3% | not run | | |
 | DRC, LVS, antennas | clean | not reached | | |
 
@@ -60,7 +60,7 @@ Closed, at the commit that holds this README:
 - Specification, interface, review table, integration notes and the paper ECO
   of revision B (doc/).
 - Placement of the full-size design on the frozen outline within the stage's
-  timing bar (-0.659 ns against -0.67 ns, run r13), on the solver-bay
+  timing bar (-0.377 ns against -0.67 ns, run r14; -0.659 ns in run r13), on the solver-bay
   floorplan, whose review is recorded as findings L2 and B1 to B7
   (doc/design_review.rst).
 - Constraints by mode (constraints/), the flow from synthesis to finish
@@ -76,21 +76,24 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   horizontal tracks than the 309 um centre channel has where the solver sits.
   Moving the width left over by the south row into a bay between GR0 and GR1
   and between FA1 and FA2 took 38% of the overflow away and shortened the
-  wires by 16% (runs/r12_solver_bay.rst), but 277,596 remain. A quarter of the
+  wires by 16% (runs/r12_solver_bay.rst), but 277,991 remain (run r14). A quarter of the
   wiring comes from the vectors and the sequencer's selects, indexes and
   strobes into them, which design review finding L1 proposes to restructure;
   that change of the architecture has not been made or reviewed.
-- After the clock tree, setup misses by 1.471 ns (lane products into the
-  reduction, 40 cells deep), and the clock tree stage skips setup repair
-  below -1.0 ns. The lanes' and vectors' clock gate enable register is a leaf
+- After the clock tree, setup misses by 1.104 ns (lane products into the
+  reduction, about 40 cells deep), and each legalization in the clock tree
+  stage gives back part of its repair (runs/r14_sizing_rounds.rst). The
+  lanes' and vectors' clock gate enable register is a leaf
   of the tree, so its enable path loses 3.7 ns and its net has a slew of
   1.73 ns (runs/r13_bay_flow.rst).
 - The frozen netlist with spares and taps takes 43.4% of the free area on the
   bay floorplan, below the utilization check's window (43.5 to 46.5%).
 - Because the placement does not route, detailed routing, GDS, the hand-off
   views and the full `signoff` run have not been made, and `make signoff`
-  has not run to its end. The logic checks of the sign-off command were last
-  run on run r09's clock-tree netlist.
+  has not run to its end. The global-route stage on run r13's clock tree was
+  stopped after almost two hours without an overflow figure. The logic
+  checks of the sign-off command were last run on run r09's clock-tree
+  netlist.
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give wrong
   results with three lanes, because a row rotation needs four products a cycle.
 - The factor store has no read-after-write bypass: the solver's schedule never
@@ -118,7 +121,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 11 minutes on six threads from a clean checkout (commit 812632b). Builds go to
+`make ci` took 10 minutes on six threads from a clean checkout (commit bae044f). Builds go to
 build/unmix (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
