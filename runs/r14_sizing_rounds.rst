@@ -52,7 +52,23 @@ utilization after the tree             52.5%        52.8%
 The worst paths after the tree still run from the lane products into the
 reduction (rsqrt_value and operand0). The clock-tree stage took 27 minutes.
 
-3 Not checked
+3 Logic checks
+==============
+
+The sign-off command's logic checks were run on r14's clock-tree database::
+
+    PASS  structure    7 of 7 items passed, 48 s
+    FAIL  crossings    7 of 9 items passed, 141 s
+    PASS  equiv        6 of 6 items passed, 149 s
+    PASS  gatesim      20 of 20 items passed, 517 s
+    PASS  rtl          7 of 7 items passed, 901 s
+
+Chain 0 now ends on u_reset_apb.stage2, the APB reset synchronizer's second
+stage, where run r09's ended on an APB slave register, so scan_out[0] was an
+unlisted crossing and the entry for u_apb.* matched nothing. With the entry
+naming u_reset_apb.* the check passed (9 of 9 items, 65 s).
+
+4 Not checked
 =============
 
 The clock-tree stage's legalization with a macro's reach was not tried with a

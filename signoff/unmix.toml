@@ -136,10 +136,10 @@ reason   = "read data and error are registered before the acknowledge rises and 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_apb.*"]
+from   = ["u_reset_apb.*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "the pclk registers close chain 0, so scan_out[0] leaves an APB slave register; with scan_en held low the port carries no functional data, and it is sampled only in shift mode, where the tester runs both clocks at one period"
+reason = "the pclk registers close chain 0, so scan_out[0] leaves the pclk register that the stitching by location puts last, on the solver-bay floorplan the APB reset synchronizer's second stage; with scan_en held low the port carries no functional data, and it is sampled only in shift mode, where the tester runs both clocks at one period"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -39,7 +39,7 @@ figure, the run that made it and the commit it was made from.
 | global-route overflow | 0 | 277,991 (76.9% usage), placement estimate | r14 | 6649e3e |
 | spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.46% after the tree, every row within 126.4 um | r14 | 6649e3e |
 | scan chains | eight, balanced within 1% | 1,580 to 1,581 registers, 0.06% | r14 | 6649e3e |
-| sign-off logic checks on the clock-tree netlist | pass | gatesim, equiv, rtl, structure and crossings pass on run r09's netlist (old floorplan); not rerun on r13 or r14 | r09 | f2a86ab |
+| sign-off logic checks on the clock-tree netlist | pass | gatesim (20 of 20), equiv, rtl, structure and crossings pass on run r14's netlist, crossings with the scan_out entry of this commit | r14 | 6649e3e |
 | static IR drop per rail | 3% | not run | | |
 | DRC, LVS, antennas | clean | not reached | | |
 
@@ -91,9 +91,11 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 - Because the placement does not route, detailed routing, GDS, the hand-off
   views and the full `signoff` run have not been made, and `make signoff`
   has not run to its end. The global-route stage on run r13's clock tree was
-  stopped after almost two hours without an overflow figure. The logic
-  checks of the sign-off command were last run on run r09's clock-tree
-  netlist.
+  stopped after almost two hours without an overflow figure.
+- The scan_out crossing entry of signoff/unmix.toml names the register that
+  closes chain 0 after stitching by location (u_reset_apb.stage2 on run
+  r14's layout, an APB slave register on run r09's), so it must follow the
+  stitching.
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give wrong
   results with three lanes, because a row rotation needs four products a cycle.
 - The factor store has no read-after-write bypass: the solver's schedule never
