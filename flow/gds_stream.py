@@ -18,6 +18,10 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split(",") if path]
 options.lefdef_config.read_lef_with_def = False
 
+# Placement blockages have no layer in the kit, and the reader would put
+# them on a free GDS number (14/0).
+options.lefdef_config.produce_placement_blockages = False
+
 layout = pya.Layout()
 layout.read(design, options)
 top_cell = layout.cell(top)
@@ -26,12 +30,16 @@ top_cell = layout.cell(top)
 # Cell layouts
 # ------------------------------------------------------------------------------
 # The abstracts from LEF are emptied and the kit's layouts read over them.
+# Both SRAM layouts hold the same bit cells and DFFs, so a cell read again
+# replaces its first copy instead of adding a second set of shapes.
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in gds.split(","):
     if path:
-        layout.read(path)
+        layout.read(path, gds_options)
 
 # ------------------------------------------------------------------------------
 # Port shapes

@@ -212,6 +212,8 @@ dict for {name pins} $sinks {
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 # Each pin against the mean of the registers that capture its read data.
+# The search goes 32 cells deep, because the repair buffers on long wires put
+# some capture registers of the factor macros 17 cells past their pins.
 proc capture_registers {macro port} {
     set found {}
     set visited {}
@@ -221,7 +223,7 @@ proc capture_registers {macro port} {
             lappend front [$iterm getNet]
         }
     }
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
         set next {}
         foreach net $front {
             foreach iterm [$net getITerms] {
