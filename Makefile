@@ -23,7 +23,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 # A stage reruns when the content of its inputs changes, never for a timestamp
 # alone. Its stamp holds a hash of those inputs, and only a new hash rewrites
 # it. Each stage hashes only its own sections of the settings.
-SECTIONS := Run|Kit views|Synthesis|Constraints|Floorplan|Power grid|Scan|Placement
+SECTIONS := Run|Kit views|Synthesis|Constraints|Floorplan|Power grid|Scan|Placement|Routing
 settings_section = awk '/^\# ($(SECTIONS))$$/ { keep = ($$0 ~ /^\# ($(1))$$/) } keep' flow/settings.tcl
 
 define stamp

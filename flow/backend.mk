@@ -43,7 +43,7 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 # Routing
 # ------------------------------------------------------------------------------
 $(STAMPS)/grt: $(BUILD)/cts.odb FORCE
-	$(call stamp,grt,flow/route.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $<,Kit views|Placement)
+	$(call stamp,grt,flow/route.tcl $(BACKEND_COMMON) $(BACKEND_SDC) $<,Kit views|Placement|Routing)
 
 $(BUILD)/grt.odb: $(STAMPS)/grt
 	@mkdir -p $(LOGS)
@@ -51,7 +51,7 @@ $(BUILD)/grt.odb: $(STAMPS)/grt
 	@touch $@
 
 $(STAMPS)/route: $(BUILD)/grt.odb FORCE
-	$(call stamp,route,flow/route.tcl $(BACKEND_COMMON) $<,Kit views|Placement)
+	$(call stamp,route,flow/route.tcl $(BACKEND_COMMON) $<,Kit views|Placement|Routing)
 
 $(BUILD)/route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS)

@@ -58,48 +58,66 @@ if {$step eq "global"} {
     # --------------------------------------------------------------------------
     # Global route
     # --------------------------------------------------------------------------
-    # An overflow ends the run here: the database is written for inspection
-    # with the congestion report, and no detailed route is started.
+    # Unless route_with_overflow is set, an overflow ends the run here: the
+    # database is written for inspection with the congestion report, and no
+    # detailed route is started.
     foreach {layer adjustment} $layer_adjust {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set_placement_padding -masters $tie_cell -left 1 -right 1
     pin_access
+    set congestion [expr {$route_with_overflow ? "-allow_congestion" : ""}]
+    # The overflow is read back from the router's congestion report.
     proc route_globally {} {
-        global build reports
-        if {[catch {global_route -verbose -congestion_iterations 100 \
-                        -congestion_report_file $reports/grt_congestion.drc} message]} {
+        global build reports grt_iterations congestion
+        utl::teeStringBegin
+        set failed [catch {global_route -verbose -congestion_iterations $grt_iterations {*}$congestion \
+                               -congestion_report_file $reports/grt_congestion.drc} message]
+        set log [utl::teeStringEnd]
+        if {$failed} {
             write_db $build/grt_failed.odb
             error "route: global route overflows, see grt_congestion.drc: $message"
         }
+        if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+            error "route: no overflow figure in the global router's report"
+        }
+        puts "route: global route overflow $overflow"
+        return $overflow
     }
-    route_globally
+    set overflow [route_globally]
     estimate_parasitics -global_routing
     report_timing_summary $reports/grt_before_repair.rpt
 
     # --------------------------------------------------------------------------
     # Repair on global-route parasitics
     # --------------------------------------------------------------------------
-    global_route -start_incremental
-    repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
-    repair_setup
-    repair_timing -hold -hold_margin $hold_margin
-    read_constraints $sdc_shift
-    repair_timing -hold -hold_margin $hold_margin
-    read_constraints $sdc_func
-    detailed_placement -max_displacement $macro_reach
-    global_route -end_incremental -allow_congestion
+    # An overflowing route carries detours that the detailed route
+    # need not take, and repair on them would buffer those detours (run r15), so
+    # the repair runs only on a route without overflow.
+    if {$overflow == 0 || !$route_with_overflow} {
+        global_route -start_incremental
+        repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+        repair_setup
+        repair_timing -hold -hold_margin $hold_margin
+        read_constraints $sdc_shift
+        repair_timing -hold -hold_margin $hold_margin
+        read_constraints $sdc_func
+        detailed_placement -max_displacement $macro_reach
+        global_route -end_incremental -allow_congestion
 
-    # The incremental route may leave a few crowded edges, so the whole design
-    # is routed again and judged.
-    route_globally
+        # The incremental route may leave a few crowded edges, so the whole
+        # design is routed again and judged.
+        set overflow [route_globally]
+    } else {
+        puts "route: global route overflows, repair on its parasitics skipped"
+    }
 
     # --------------------------------------------------------------------------
     # Antennas
     # --------------------------------------------------------------------------
     # The SRAM pins carry gate areas from the run-time LEF, so nets into the
     # macros are judged as well.
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30 {*}$congestion
     check_placement -verbose
     check_antennas -report_file $reports/grt_antennas.rpt
     global_connect
@@ -119,7 +137,7 @@ if {$step eq "global"} {
     }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-        -drc_report_iter_step 5 -verbose 1
+        -drc_report_iter_step 5 -droute_end_iter $drt_iterations -verbose 1
 
     global_connect
     write_db $build/route.odb
@@ -137,7 +155,7 @@ if {$step eq "global"} {
                 incr removed
             }
         }
-        detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+        detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $drt_iterations -verbose 1
         if {$failed} {
             puts "route: $removed diodes found no site ($message)"
             break

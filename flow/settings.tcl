@@ -139,3 +139,18 @@ set clock_layers    met3-met4
 set layer_adjust    {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 set max_slew_margin 10
 set max_cap_margin  10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# One round of congestion repair: on the overflowing route five rounds raised
+# the overflow from 329,339 to 394,993 and the wire length by 19% (run r15).
+set grt_iterations  1
+# The detailed route is held to three rounds while the route overflows, so
+# that its violations are listed rather than worked on for hours.
+set drt_iterations  3
+# Global routing overflows on this outline after three attempts at a placement
+# that routes (runs r10, r12 and r15), so the stages go on to a detailed route
+# of the best placement with its overflow, which stays listed in
+# signoff/pending. With 0 an overflow ends the global-route stage.
+set route_with_overflow 1
