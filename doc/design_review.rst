@@ -228,8 +228,8 @@ faults below. The rest showed no fault.
        face, which section 9.2 did not say.
      - low
      - Section 9.2 says so. The write channel carries them.
-     - not yet covered: the global route of run r13 was stopped before it
-       gave a figure
+     - not yet covered: the detailed route of run r15 is too far from
+       clean (2.86 million violations) to judge these pins' access
    * - B5
      - Section 9.1 still gave 587 um for the east end at the planning size,
        where it is 519.78 um at any width.

@@ -1282,11 +1282,12 @@ The workload run prints the three figures below, which the sign-off goals
 ==========
 
 The measured column below comes from the bench's workload run through
-``signoff`` at commit 5b063da, from placement run r08 at commit 958d856 and
-from the clock tree of run r09 at commit 55c5ae5 (runs/r08_frozen_placement.rst,
-runs/r09_clock_tree.rst). Timing at placement uses ideal clocks, and after the
-tree propagated clocks on placement parasitics. The SRAM figures rest on a
-typical-only view and are estimates.
+``signoff`` at commit 5b063da, from placement and clock-tree run r14 at
+commit 6649e3e and from routing run r15 at commit f305ec3
+(runs/r14_sizing_rounds.rst, runs/r15_route_with_overflow.rst). Timing at
+placement uses ideal clocks, after the tree propagated clocks on placement
+parasitics, and after global routing its parasitics. The SRAM figures rest
+on a typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1311,23 +1312,28 @@ typical-only view and are estimates.
    * - setup WNS, func, ss_100C_1v60
      - 0 ns
      -
-     - -1.346 ns placed, -2.063 ns after the tree
+     - -0.377 ns placed, -1.104 ns after the tree, -4.612 ns on the
+       overflowing global route
    * - half-cycle read slack of the farthest bit (estimate)
      - 0 ns
      -
-     - +0.27 ns at the floorplan, -1.095 ns placed (FA0)
+     - +0.051 ns placed (FA3)
    * - hold WNS, ss and ff after the tree
      - 0 ns
      -
-     - +0.100 ns
+     - +0.081 ns, +0.028 ns on the global route
    * - utilization of the frozen netlist with spares and taps
      - 45%
      -
-     - 43.9%, then 52.3% placed and 54.8% after the tree
-   * - global-route overflow after placement
+     - 43.4%, then 52.8% after the tree
+   * - global-route overflow after the tree
      - 0
      -
-     - 442,714
+     - 329,339
+   * - detailed-route violations
+     - 0
+     -
+     - 2,859,880 after the first round
    * - static IR drop, each rail
      - 3%
      -
@@ -1335,4 +1341,4 @@ typical-only view and are estimates.
    * - spare area after the tree
      - 3%
      -
-     - 3.64%, every row within 104.2 um of a group
+     - 3.46%, every row within 126.4 um of a group

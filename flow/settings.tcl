@@ -146,9 +146,9 @@ set max_cap_margin  10
 # One round of congestion repair: on the overflowing route five rounds raised
 # the overflow from 329,339 to 394,993 and the wire length by 19% (run r15).
 set grt_iterations  1
-# The detailed route is held to its first round while the route overflows,
-# so that its violations are listed rather than worked on for hours (the
-# first round of run r15 took about two hours on twelve threads).
+# The detailed route is held to rounds 0 and 1 (the router counts from 0)
+# while the route overflows, so that its violations are listed rather than
+# worked on for a day. Round 0 of run r15 took 1 h 53 min on twelve threads.
 set drt_iterations  1
 # Global routing overflows on this outline after three attempts at a placement
 # that routes (runs r10, r12 and r15), so the stages go on to a detailed route

@@ -23,6 +23,8 @@ r13    0838862   placed    3867 x 1289   -0.659     -18.5        n/r      277,59
 r13    858bbf6   cts       3867 x 1289   -1.471     -212.9       +0.081   n/r       n/r        1.133 mm2
 r14    6649e3e   placed    3867 x 1289   -0.377     -2.35        n/r      277,991   n/r        1.043 mm2
 r14    6649e3e   cts       3867 x 1289   -1.104     -49.7        +0.081   n/r       n/r        1.141 mm2
+r15    d0e67b2   grt       3867 x 1289   -4.612     -1,787.4     +0.028   329,339   n/r        1.167 mm2
+r15    f305ec3   route     3867 x 1289   n/r        n/r          n/r      329,339   2,859,880  1.167 mm2
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -49,4 +51,6 @@ best of each. r13 (r13_bay_flow.rst, layout r13_placed.png) is the flow of
 0838862 on that floorplan, taken through the clock tree with the reset and
 scan enable trees of 858bbf6. r14 (r14_sizing_rounds.rst) adds rounds of
 sizing after each repair legalization and runs the clock tree stage's
-setup repair.
+setup repair. r15 (r15_route_with_overflow.rst) routed r14's clock tree with
+its overflow: its grt row is timed on global-route parasitics, and its DRC
+figure is the detailed router's count after its first round.

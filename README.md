@@ -13,7 +13,9 @@ settings. The specification is doc/plan.rst and doc/interface.rst.
 The design is **not signed off**. The RTL is frozen at commit 5b063da and
 placed at full size on the outline that its netlist sets, with the solver in
 a bay between the macro rows. The placement meets its timing bar but does not
-route, so no GDS or full sign-off run exists yet (see "Open" below).
+route: global routing overflows by 329,339 after the clock tree, and the
+detailed route of run r15 left 2,859,880 violations after its first round.
+No GDS or full sign-off run exists yet (see "Open" below).
 
 ## Targets and measured results
 
@@ -36,12 +38,14 @@ figure, the run that made it and the commit it was made from.
 | clock insertion, clk and pclk | balanced, ports at the mean | 5.33 ns and 1.56 ns mean; port registers within 0.55 ns | r14 | 6649e3e |
 | utilization (specification's definition) | 45% at the outline | 43.4% of the frozen netlist with spares and taps; 52.8% after the tree | r14 | 6649e3e |
 | outline | 3:1 strip | 3,867 x 1,289 um | r14 | 6649e3e |
-| global-route overflow | 0 | 277,991 (76.9% usage), placement estimate | r14 | 6649e3e |
+| global-route overflow | 0 | 329,339 (79.4% usage) after the tree; 277,991 estimated at placement | r15; r14 | d0e67b2; 6649e3e |
+| setup and hold on global-route parasitics | 0 ns | setup -4.612 ns (TNS -1,787 ns), hold +0.028 ns | r15 | d0e67b2 |
+| detailed-route violations | 0 | 2,859,880 after the first round, 92% of them shorts | r15 | f305ec3 |
 | spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.46% after the tree, every row within 126.4 um | r14 | 6649e3e |
 | scan chains | eight, balanced within 1% | 1,580 to 1,581 registers, 0.06% | r14 | 6649e3e |
 | sign-off logic checks on the clock-tree netlist | pass | gatesim (20 of 20), equiv, rtl, structure and crossings pass on run r14's netlist, crossings with the scan_out entry of this commit | r14 | 6649e3e |
 | static IR drop per rail | 3% | not run | | |
-| DRC, LVS, antennas | clean | not reached | | |
+| DRC, LVS, antennas on the final layout | clean | not reached; 82 antenna violations left on the global route after 10,486 diodes | r15 | d0e67b2 |
 
 The design is flat, so there is no timing across a hierarchy to judge. Every
 SRAM figure rests on the macros' typical-only Liberty view with a 10% derate
@@ -76,10 +80,16 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   horizontal tracks than the 309 um centre channel has where the solver sits.
   Moving the width left over by the south row into a bay between GR0 and GR1
   and between FA1 and FA2 took 38% of the overflow away and shortened the
-  wires by 16% (runs/r12_solver_bay.rst), but 277,991 remain (run r14). A quarter of the
-  wiring comes from the vectors and the sequencer's selects, indexes and
-  strobes into them, which design review finding L1 proposes to restructure;
-  that change of the architecture has not been made or reviewed.
+  wires by 16% (runs/r12_solver_bay.rst), but 277,991 remain at placement
+  (run r14). Lower layer adjustments, more congestion rounds and the CUGR
+  router did not come near zero either (runs/r15_route_with_overflow.rst).
+  After these three attempts the flow routes the best placement with its
+  overflow (setting route_with_overflow), and run r15's detailed route left
+  2,859,880 violations after its first round, 2.63 million of them shorts.
+  A quarter of the wiring comes from the vectors and the sequencer's
+  selects, indexes and strobes into them, which design review finding L1
+  proposes to restructure; that change of the architecture has not been
+  made or reviewed.
 - After the clock tree, setup misses by 1.104 ns (lane products into the
   reduction, about 40 cells deep), and each legalization in the clock tree
   stage gives back part of its repair (runs/r14_sizing_rounds.rst). The
@@ -88,10 +98,14 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   1.73 ns (runs/r13_bay_flow.rst).
 - The frozen netlist with spares and taps takes 43.4% of the free area on the
   bay floorplan, below the utilization check's window (43.5 to 46.5%).
-- Because the placement does not route, detailed routing, GDS, the hand-off
-  views and the full `signoff` run have not been made, and `make signoff`
-  has not run to its end. The global-route stage on run r13's clock tree was
-  stopped after almost two hours without an overflow figure.
+- Because the placement does not route, no clean detailed route, GDS,
+  hand-off views or full `signoff` run exist, and `make signoff` has not run
+  to its end. The detailed route's round 0 takes 1 h 53 min on twelve
+  threads, and its second round had not ended when these figures were
+  taken. The finish stage, the GDS stream and the own layout checks were
+  run on run r14's clock-tree database in place of a routed one: the GDS
+  held every cell and macro layout once, and every own check ran to its
+  verdict except the clock report, whose extraction needs wires.
 - The scan_out crossing entry of signoff/unmix.toml names the register that
   closes chain 0 after stitching by location (u_reset_apb.stage2 on run
   r14's layout, an APB slave register on run r09's), so it must follow the
