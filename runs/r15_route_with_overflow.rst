@@ -88,23 +88,69 @@ on every layer: met1 carries 3.02 m of wire against 2.53 m on met2, 2.02 m
 on met3 and 0.82 m on met4. Round 1 was still running when this record was
 written.
 
-4 Decision
+4 What the solver's wiring needs
+================================
+
+To find how much wire has to go, nets were deleted from an in-memory copy of
+r14's clock-tree database and the design was routed globally again as in
+the probes of section 1 (flow adjustments, one round, no pin access; the
+scripts were not kept). The baseline gave the first probe's 328,101. Of
+the design's 6.64 m of half-perimeter wire, 4.56 m lies in the window
+between x = 1.0 and 2.5 mm (clock nets aside), and the nets of the vectors
+carry 43% of that.
+
+================================================  ===========  ========
+Nets deleted                                      Window wire  Overflow
+================================================  ===========  ========
+none                                              0            328,101
+vector nets longer than 300 um                    0.79 m       208,029
+all vector nets                                   1.97 m       109,432
+projection nets                                   0.45 m       295,529
+output nets                                       0.02 m       303,747
+vectors, projection and output                    2.44 m       61,123
+the same, lane nets over 300 um and clock nets    2.85 m       30,506
+random nets, 50% of the window's wire             2.28 m       64,704
+random nets, 65% of the window's wire             2.96 m       31,642
+================================================  ===========  ========
+
+Deleting a net overstates what shortening it gives, so every row but the
+first is a bound. Over the first 0.8 to 0.9 m removed, the overflow falls by
+about 140 a millimetre. The restructuring of review finding L1 (a bank of
+x, the work vector and z beside each lane with its own decode, x read
+through the lane ports, no shift of x on a drop) would shorten the vector
+wiring by an estimated 0.66 m, about 235,000 overflow (-20 to -35%), in line
+with run r10's 25 to 40%. Not even the deletion of every vector net reaches
+zero. The solver's region needs about 65% less wire, so L1 must come with
+three more changes, each seen in these routes. The output unit has spread
+west over FA2 and FA3 into the write channel, far from its pins, and leaves
+20,000 to 26,000 overflow at the east end in every route. Projection has
+0.117 mm2 of cells in the window, mostly in the bay. The lanes are split,
+with the multipliers of lanes 1 to 3 at x = 0.63 to 0.98 mm and their
+accumulators at 1.23 to 1.56 mm, so 831 lane nets (most of them 48-bit
+products) are longer than 300 um.
+
+5 Decision
 ==========
 
 A route with 2.86 million violations after its first round will not be
 brought near clean by the router's later rounds, and a GDS streamed from it
-would be judged on its shorts rather than on the design. The overflow has to come down at its
-cause, the wire demand of the solver between x = 1,000 and 2,500 um. The
-global router's congestion report places 89% of the overflow that it lists
-there, in the centre channel, in the bay and along the macro faces beside
-them (the report stops at 10,000 markers a direction and lists 114,068 of the
-329,339). That is the
-restructuring of the vectors and the sequencer's controls (design review
-finding L1), which needs its own review first.
+would be judged on its shorts rather than on the design. The overflow has
+to come down at its cause. The global router's congestion report places
+89% of the overflow that it lists between x = 1.0 and 2.5 mm, in the centre
+channel, in the bay and along the macro faces beside them (the report
+stops at 10,000 markers a direction and lists 114,068 of the 329,339). The
+next change is therefore a set: L1 with the output unit held to the east
+end, projection out of the solver's region and each lane placed whole. It
+changes the architecture, so it needs the design review before its RTL,
+and the routing probe of section 4 is to be repeated on its placed netlist.
+A smaller netlist does not help by itself, because the outline follows the
+frozen netlist at 45% utilization.
 
-5 Not checked
+6 Not checked
 =============
 
-The probes were not detail-routed, and the effect of lower layer
-adjustments on the detailed route was not measured. No finish stage, GDS
+The probes and the routes of section 4 were not detail-routed or timed,
+and the effect of lower layer adjustments on the detailed route was not
+measured. The savings that section 4 gives for L1 are estimates for each
+mechanism, not a placement of a banked design. No finish stage, GDS
 or sign-off run was made on this route.

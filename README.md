@@ -86,10 +86,12 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   After these three attempts the flow routes the best placement with its
   overflow (setting route_with_overflow), and run r15's detailed route left
   2,859,880 violations after its first round, 2.63 million of them shorts.
-  A quarter of the wiring comes from the vectors and the sequencer's
-  selects, indexes and strobes into them, which design review finding L1
-  proposes to restructure; that change of the architecture has not been
-  made or reviewed.
+  Global routes with nets deleted show that the solver's region needs about
+  65% less wire. The restructuring of the vectors that design review
+  finding L1 proposes would take an estimated 28% of the overflow away, so
+  it must come with the output unit held to the east end, projection out of
+  the solver's region and each lane placed whole (section 4 of the r15
+  record). That change of the architecture has not been made or reviewed.
 - After the clock tree, setup misses by 1.104 ns (lane products into the
   reduction, about 40 cells deep), and each legalization in the clock tree
   stage gives back part of its repair (runs/r14_sizing_rounds.rst). The
