@@ -166,7 +166,11 @@ as section 4 gives.
        taken from the lane ports through a 4:1 multiplexer instead of three
        40:1 multiplexers, write data and strobes decoded beside each bank of
        entries 4k + l, and the vectors placed in a region of their own.
-     - runs r08 and r10, then the global route of the changed netlist
+       Run r15 estimates this at -28% of the overflow, and with every vector
+       net deleted 109,432 remain, so the fix must also hold the output
+       unit to the east end, keep projection out of the solver's region and
+       place each lane whole.
+     - runs r08, r10 and r15, then the global route of the changed netlist
    * - L2
      - With all the width left over at the east end, the solver spreads
        along 2.6 mm of the 309 um centre channel, and both the overflow and
