@@ -143,9 +143,9 @@ of about 1,300 flops, and the need for a lockup latch only from ``pclk`` to
 
 The layout runs of the frozen netlist found the faults below, which the
 plan's budgets did not show because they assumed a cell area of 0.57 mm2
-against the 1.03 mm2 that was placed. The fix of L1 changes the architecture
-and has not been made. The fix of L2 changes the floorplan and was reviewed
-as section 4 gives.
+against the 1.03 mm2 that was placed. The fix of L1 changes the
+architecture, and it is planned and reviewed (section 5) but not made. The
+fix of L2 changes the floorplan and was reviewed as section 4 gives.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +162,14 @@ as section 4 gives.
        442,714. The vectors and the sequencer's selects and strobes into them
        take about a third of the channel's demand, the lanes a fifth.
      - high
-     - Proposed, not reviewed: scalar reads of x, the work vector and r
-       taken from the lane ports through a 4:1 multiplexer instead of three
-       40:1 multiplexers, write data and strobes decoded beside each bank of
-       entries 4k + l, and the vectors placed in a region of their own.
-       Run r15 estimates this at -28% of the overflow, and with every vector
-       net deleted 109,432 remain, so the fix must also hold the output
-       unit to the east end, keep projection out of the solver's region and
-       place each lane whole.
+     - Planned and reviewed (section 5), not made: a bank of x, the work
+       vector and z beside each lane with its own decode, x read through the
+       lane ports, x compacted on a drop by moves instead of a shift, and
+       placement regions that hold the output unit to the east end, keep
+       projection out of the solver's region and place each lane whole with
+       its bank. Run r15 puts the banks alone at about -28% of the overflow
+       and the whole set at about -48%, so zero overflow needs a further
+       change.
      - runs r08, r10 and r15, then the global route of the changed netlist
    * - L2
      - With all the width left over at the east end, the solver spreads
@@ -252,3 +252,80 @@ faults below. The rest showed no fault.
      - The README names the run and floorplan of every figure.
      - README
 
+
+5 Review of the planned wiring change
+=====================================
+
+The planned change of the solver's wiring ("Planned change: wiring of the
+solver"), which answers L1, was reviewed in one read that had only the
+requirements, the plan and the change. It worked the cycle costs, every
+vector read and write in every phase of the solver at every active count and
+dropped position, the moves of x on a drop, the regions against the free
+rows, the long paths, the half-cycle reads, spares, scan, clocks and the
+lane counts, and found the faults below. The cycle costs (2,478, 299 and 8)
+and the moves of x showed no fault. The change is fixed in the plan only
+after its routing probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The line search's tagged read of x[t - 9] had no row select. At 14
+       active dyes and t = 13, lane 0 would return x[0] where x[4] is
+       needed, and the 13-dye worst drop would not show it.
+     - medium
+     - Lane (t - 9) mod 4 gets row floor((t - 9)/4), from the stream
+       position delayed by 9 cycles, and the tag's 4:1 selects by the tag
+       mod 4.
+     - bench events of 30 or more active dyes (``test=drops``,
+       ``test=numerics``)
+   * - W2
+     - The lane boxes were sized at 45% of the area before scan insertion,
+       about 63% once placed and 77% after the tree, in the window that the
+       change means to relieve.
+     - medium
+     - The boxes are sized on the scan-inserted members' area (w = 877.02 um
+       at the planned 106,400 um2), and the probe reports each box's share
+       and overflow.
+     - the routing probe of the change
+   * - W3
+     - The new long paths were understated: SP0's data to projection runs
+       up to 4.15 mm and the b buffer to the lanes up to 3.8 mm.
+     - low
+     - Figures corrected. Both fit a full cycle. Holding the b buffer and
+       the spectra operand registers to the west end of the projection box
+       is kept as the remedy.
+     - setup in the routing probe
+   * - W4
+     - The bank's ports gave no path for the start e = z of a back
+       substitution.
+     - low
+     - The path is stated: the top row reads z through the bank's lane
+       port and the reduction's z operand multiplexer.
+     - every bench event
+   * - W5
+     - The banks had no clear, while the plan clears the vectors when an
+       event starts.
+     - low
+     - The plan no longer clears them, because no step reads an entry at or
+       above k, and the gradient at k = 0 takes 0 in place of x.
+     - bench runs that follow large events by small ones
+   * - W6
+     - Lane counts other than four: a fifth lane had no bank or region,
+       and three lanes put the stream and tagged reads on one bank.
+     - low
+     - Five lanes: operand registers within 140 um, no bank. Three lanes
+       are stated as unsupported, with both reasons.
+     - not covered: five lanes are not placed or probed
+   * - W7
+     - Wording: an unclear percentage, areas in a column named cells, and
+       the lane ports' use in the gradient and result.
+     - low
+     - Corrected.
+     - none needed

@@ -91,7 +91,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   finding L1 proposes would take an estimated 28% of the overflow away, so
   it must come with the output unit held to the east end, projection out of
   the solver's region and each lane placed whole (section 4 of the r15
-  record). That change of the architecture has not been made or reviewed.
+  record). That change of the architecture is planned and reviewed
+  (doc/routing_change.rst, review findings W1 to W7), and its RTL has not
+  been written.
 - After the clock tree, setup misses by 1.104 ns (lane products into the
   reduction, about 40 cells deep), and each legalization in the clock tree
   stage gives back part of its repair (runs/r14_sizing_rounds.rst). The
