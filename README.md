@@ -93,7 +93,8 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   the solver's region and each lane placed whole (section 4 of the r15
   record). That change of the architecture is planned and reviewed
   (doc/routing_change.rst, review findings W1 to W7), and its RTL has not
-  been written.
+  been written. Its routing probe is expected to leave about 170,000, so a
+  further change will be needed after it.
 - After the clock tree, setup misses by 1.104 ns (lane products into the
   reduction, about 40 cells deep), and each legalization in the clock tree
   stage gives back part of its repair (runs/r14_sizing_rounds.rst). The
