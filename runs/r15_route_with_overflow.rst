@@ -85,8 +85,12 @@ they are 1,086,634 on met1, 844,695 on met2, 483,353 on met3, 113,307 on
 met4 and 105,885 on the cuts, 2,633,874 in all, which is 92% of the
 violations. The detailed route thus confirms the global route's deficit
 on every layer: met1 carries 3.02 m of wire against 2.53 m on met2, 2.02 m
-on met3 and 0.82 m on met4. Round 1 was still running when this record was
-written.
+on met3 and 0.82 m on met4. Round 1 ended about two hours later with
+3,460,435 violations, more than round 0, and the antenna check of the routed
+database found 367 nets (441 pins) in violation. The stage's own line
+"35725 violations after the detailed route" counts the markers of the DRC
+report, which holds fewer than the router counts, so that line understates
+the count (it still stops the antenna rounds, as a clean route reports 0).
 
 4 What the solver's wiring needs
 ================================
