@@ -106,8 +106,7 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 - Because the placement does not route, no clean detailed route, GDS,
   hand-off views or full `signoff` run exist, and `make signoff` has not run
   to its end. The detailed route's round 0 takes 1 h 53 min on twelve
-  threads, and its second round had not ended when these figures were
-  taken. The finish stage, the GDS stream and the own layout checks were
+  threads, and round 1 ended with 3,460,435 violations (run r15). The finish stage, the GDS stream and the own layout checks were
   run on run r14's clock-tree database in place of a routed one: the GDS
   held every cell and macro layout once, and every own check ran to its
   verdict except the clock report, whose extraction needs wires.
