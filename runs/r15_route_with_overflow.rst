@@ -156,8 +156,7 @@ frozen netlist at 45% utilization.
 The probes and the routes of section 4 were not detail-routed or timed,
 and the effect of lower layer adjustments on the detailed route was not
 measured. The savings that section 4 gives for L1 are estimates for each
-mechanism, not a placement of a banked design. No finish stage, GDS
-or sign-off run was made on this route before the stop. The finish stage
-ran on round 1's database as the session ended: 0 unrouted nets, 367 antenna
+mechanism, not a placement of a banked design. No sign-off run was made
+on this route. The finish stage ran on round 1's database: 0 unrouted nets, 367 antenna
 violations, and a GDS with every cell's layout (picture r15_routed.png);
 neither the GDS nor the final database was judged by the sign-off command.
