@@ -7,13 +7,15 @@
 .PHONY: signoff signoff-run xstate utilization
 
 SIGNOFF_OUT    := build/signoff/unmix
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS := signoff-run scan-shift check-spares clock-report xstate utilization
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 signoff-run: $(BUILD)/final/unmix.odb
-	signoff run signoff/unmix.toml --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff.log
+	signoff run signoff/unmix.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log
 
 xstate: $(BUILD)/final/unmix.odb
 	tclsh scripts/xstate_sim.tcl 2>&1 | tee $(LOGS)/xstate.log

@@ -25,6 +25,7 @@ r14    6649e3e   placed    3867 x 1289   -0.377     -2.35        n/r      277,99
 r14    6649e3e   cts       3867 x 1289   -1.104     -49.7        +0.081   n/r       n/r        1.141 mm2
 r15    d0e67b2   grt       3867 x 1289   -4.612     -1,787.4     +0.028   329,339   n/r        1.167 mm2
 r15    f305ec3   route     3867 x 1289   n/r        n/r          n/r      329,339   2,859,880  1.167 mm2
+r16    7542a7d   signoff   3867 x 1289   -5.936     -2,108       -2.939   329,339   361,614    1.131 mm2
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -53,4 +54,8 @@ scan enable trees of 858bbf6. r14 (r14_sizing_rounds.rst) adds rounds of
 sizing after each repair legalization and runs the clock tree stage's
 setup repair. r15 (r15_route_with_overflow.rst) routed r14's clock tree with
 its overflow: its grt row is timed on global-route parasitics, and its DRC
-figure is the detailed router's count after its first round.
+figure is the detailed router's count after its first round. r16
+(r16_first_signoff.rst) is the sign-off command's run on r15's route after
+its second round, with extracted parasitics: its hold figure is the output
+hold of scan_out[0] in shift mode, its DRC figure the kit deck's count, and
+its cell area the command's.

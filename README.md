@@ -8,14 +8,16 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Placed layout of run r13, which run r14 repeats with small moves](runs/r13_placed.png)
+![Routed layout of run r15, with its global-route overflow](runs/r15_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 5b063da and
 placed at full size on the outline that its netlist sets, with the solver in
 a bay between the macro rows. The placement meets its timing bar but does not
 route: global routing overflows by 329,339 after the clock tree, and the
-detailed route of run r15 left 2,859,880 violations after its first round.
-No GDS or full sign-off run exists yet (see "Open" below).
+detailed route of run r15 left 3,460,435 violations after its second round.
+The sign-off command judged that route in both modes (run r16): it fails on
+routing, DRC, LVS, antennas, setup at ss, clocks and electrical limits, and
+every failed item stands in signoff/pending (see "Open" below).
 
 ## Targets and measured results
 
@@ -44,8 +46,16 @@ figure, the run that made it and the commit it was made from.
 | spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.46% after the tree, every row within 126.4 um | r14 | 6649e3e |
 | scan chains | eight, balanced within 1% | 1,580 to 1,581 registers, 0.06% | r14 | 6649e3e |
 | sign-off logic checks on the clock-tree netlist | pass | gatesim (20 of 20), equiv, rtl, structure and crossings pass on run r14's netlist, crossings with the scan_out entry of this commit | r14 | 6649e3e |
-| static IR drop per rail | 3% | not run | | |
-| DRC, LVS, antennas on the final layout | clean | not reached; 82 antenna violations left on the global route after 10,486 diodes | r15 | d0e67b2 |
+| detailed-route violations after round 1 | 0 | 3,460,435 | r15 | f305ec3 |
+| setup after routing, extracted, func | 0 ns | ss -5.936 ns (TNS -2,108 ns, 1,425 endpoints), tt +1.663 ns, ff +3.196 ns | r16 | 7542a7d |
+| setup after routing, extracted, shift | 0 ns | ss +0.809 ns, tt +7.264 ns, ff +9.768 ns | r16 | 7542a7d |
+| hold after routing, extracted, 50 ps | 0 ns | registers +0.106 (ss), +0.031 (tt), +0.000181 ns (ff) in both modes; scan_out[0] in shift -2.939 (ss), -1.682 (tt), -1.091 ns (ff) | r16 | 7542a7d |
+| static IR drop per rail, fed from the west edge | 3% | 0.834% (15.0 mV), estimate (SRAMs at 5 mW) | r16 | 7542a7d |
+| DRC (kit deck) | 0 | 361,614 | r16 | 7542a7d |
+| LVS | clean | 2,231 shorts, 205,274 wires touching the SRAMs' inner met1 | r16 | 7542a7d |
+| antennas | 0 | 367 nets (worst ratio 477.54 against 400) | r16 | 7542a7d |
+| router's checker on the final database | 0 | 725,513 shorts, 61,737 rule markers | r16 | 7542a7d |
+| own checks after sign-off | pass | scan shift, spares (3.38%, 126.4 um), clock report (clk skew 1.153 ns at ss), four-state reset pass; utilization fails (43.4%) | r16 | 7542a7d |
 
 The design is flat, so there is no timing across a hierarchy to judge. Every
 SRAM figure rests on the macros' typical-only Liberty view with a 10% derate
@@ -103,13 +113,20 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   1.73 ns (runs/r13_bay_flow.rst).
 - The frozen netlist with spares and taps takes 43.4% of the free area on the
   bay floorplan, below the utilization check's window (43.5 to 46.5%).
-- Because the placement does not route, no clean detailed route, GDS,
-  hand-off views or full `signoff` run exist, and `make signoff` has not run
-  to its end. The detailed route's round 0 takes 1 h 53 min on twelve
-  threads, and round 1 ended with 3,460,435 violations (run r15). The finish stage, the GDS stream and the own layout checks were
-  run on run r14's clock-tree database in place of a routed one: the GDS
-  held every cell and macro layout once, and every own check ran to its
-  verdict except the clock report, whose extraction needs wires.
+- Because the placement does not route, no clean detailed route or
+  hand-off views exist. The detailed route's round 0 takes 1 h 53 min on
+  twelve threads, and round 1 ended with 3,460,435 violations (run r15).
+  `make signoff` ran to its end on that route (run r16, 74 minutes on twelve
+  threads from the routed database, runs/r16_first_signoff.rst): the command
+  gave SIGNOFF FAIL with 22 checks passed, and the own checks passed except
+  utilization. Every failed item stands in signoff/pending with its figure.
+  A rebuild from a clean checkout to that point takes about six hours, most
+  of it in the detailed route, and was last made in parts (runs r14 and
+  r15), not in one `make signoff`.
+- 199 ports meet logic without a buffer, because the flow buffers only the
+  scan outputs and clock roots (electrical check, run r16).
+- In shift mode scan_out[0] leaves a pclk register, the last of chain 0,
+  and misses output hold by 2.939 ns at ss against clk's insertion (run r16).
 - The scan_out crossing entry of signoff/unmix.toml names the register that
   closes chain 0 after stitching by location (u_reset_apb.stage2 on run
   r14's layout, an APB slave register on run r09's), so it must follow the
