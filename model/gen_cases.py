@@ -380,6 +380,17 @@ def drops():
             accept = two_drops
         areas, result = search(cases.rng, config, decoy, accept)
         cases.event(config, areas, result)
+
+    # Drops below position 4 at 30 or more active dyes
+    # These events draw from a generator of their own, so the earlier events
+    # and their tags stay as they were.
+    extra = random.Random(2102)
+    crowded = lambda rng: decoy_areas(rng, panel, rng.randint(30, 36))
+    for low, high in ((0, 0), (1, 2)):
+        accept = lambda r: (not r["cap"] and not r["dependent"]
+                            and any(k >= 30 and low <= p <= high for k, p in r["drops"]))
+        areas, result = search(extra, config, crowded, accept)
+        cases.event(config, areas, result)
     cases.write()
 
 
