@@ -14,6 +14,7 @@
     "rtl/unmix_rsqrt.v",
     "rtl/unmix_lane.v",
     "rtl/unmix_reduce.v",
+    "rtl/unmix_vector_bank.v",
     "rtl/unmix_vectors.v",
     "rtl/unmix_gram_store.v",
     "rtl/unmix_factor_store.v",

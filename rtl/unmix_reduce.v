@@ -12,12 +12,14 @@ module unmix_reduce #(
     input  [63:0]                 gram_entries,
     input  [95:0]                 factor_data,
     input  [23:0]                 rhs_value,
-    input  [23:0]                 work_scalar,
     input  [22:0]                 r_scalar,
-    input  [23:0]                 x_scalar,
     input  [95:0]                 x_lanes,
     input  [95:0]                 z_lanes,
+    input  [95:0]                 work_banks,
+    input  [5:0]                  x_index,
+    input  [5:0]                  work_index,
     input  [5:0]                  z_column,
+    output [23:0]                 x_scalar,
 
     input                         frame_switch,
     input                         stream,
@@ -157,6 +159,17 @@ module unmix_reduce #(
         if (accumulate_mode != 2'd0)
             accumulator <= accumulator_next;
     end
+
+    // ------------------------------------------------------------------------------
+    // Vector scalars
+    // ------------------------------------------------------------------------------
+    // x is read on the lane port of its bank, which the sequencer points at
+    // the row of x_index.
+    wire [5:0]  x_scalar_lane    = x_index % SIZE;
+    wire [5:0]  work_scalar_lane = work_index % SIZE;
+    wire [23:0] work_scalar      = work_banks[24 * work_scalar_lane +: 24];
+
+    assign x_scalar = x_lanes[24 * x_scalar_lane +: 24];
 
     // ------------------------------------------------------------------------------
     // Scale operands

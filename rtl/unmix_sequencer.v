@@ -72,13 +72,13 @@ module unmix_sequencer #(
     output reg [1:0]                  z_write,
     output reg [5:0]                  z_write_index,
     output reg                        x_clear,
-    output reg [5:0]                  x_clear_index,
-    output reg                        x_shift,
-    output reg [5:0]                  x_shift_index,
+    output reg                        x_move,
+    output reg [5:0]                  x_write_index,
     output reg                        x_copy,
     output reg                        search,
+    output [5:0]                      active_count,
     input  [23:0]                     x_scalar,
-    input  [39:0]                     nonpositive,
+    input  [FACTOR_LANES-1:0]         nonpositive,
 
     output reg                        frame_switch,
     output reg                        stream,
@@ -1048,10 +1048,37 @@ module unmix_sequencer #(
         end
     end
 
+    // An x scalar read loads x_index at the same edge as the row selects.
+    // The move of a downdate frame reads x[j + 1] on the row that its z
+    // rotation already selects, so it needs no row of its own.
+    reg          x_row_override;
+    reg  [5:0]   x_read_index;
+
+    always @(*) begin
+        x_row_override = 1'b1;
+        x_read_index   = x_index;
+        if (kind0 == KIND_GRADIENT) begin
+            x_read_index = position0;
+        end else if (issue_stream) begin
+            x_read_index = issue_position;
+        end else if (phase == PHASE_RESULT) begin
+            x_read_index = step[5:0] - 6'd1;
+        end else begin
+            x_row_override = 1'b0;
+            if (kind0 == KIND_ZROW)
+                x_read_index = column0 + 6'd1;
+        end
+    end
+
     // Each vector lane port gets its row as a one-hot select, decoded here
-    // from the column so that the wide read multiplexers see registers only.
-    wire [5:0]               read_base = column0 / FACTOR_SIZE;
-    wire [5:0]               read_skew = column0 % FACTOR_SIZE;
+    // so that the wide read multiplexers see registers only. The lane of an
+    // x scalar read takes the row of its position, and every other lane the
+    // row of the column. In the line search the column trails the stream by
+    // nine positions, which gives the tagged read of x its row.
+    wire [5:0]               read_base     = column0 / FACTOR_SIZE;
+    wire [5:0]               read_skew     = column0 % FACTOR_SIZE;
+    wire [5:0]               x_read_lane   = x_read_index % FACTOR_SIZE;
+    wire [5:0]               x_read_row    = x_read_index / FACTOR_SIZE;
     reg  [READ_ROWS*FL-1:0]  read_rows_next;
     integer                  read_lane;
     integer                  read_row;
@@ -1059,8 +1086,11 @@ module unmix_sequencer #(
     always @(*) begin
         for (read_lane = 0; read_lane < FL; read_lane = read_lane + 1)
             for (read_row = 0; read_row < READ_ROWS; read_row = read_row + 1)
-                read_rows_next[READ_ROWS*read_lane + read_row] =
-                    (read_base + ((read_lane[5:0] < read_skew) ? 6'd1 : 6'd0)) == read_row[5:0];
+                if (x_row_override && x_read_lane == read_lane[5:0])
+                    read_rows_next[READ_ROWS*read_lane + read_row] = x_read_row == read_row[5:0];
+                else
+                    read_rows_next[READ_ROWS*read_lane + read_row] =
+                        (read_base + ((read_lane[5:0] < read_skew) ? 6'd1 : 6'd0)) == read_row[5:0];
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -1376,26 +1406,23 @@ module unmix_sequencer #(
     // ------------------------------------------------------------------------------
     // Vector strobes and scalar indices
     // ------------------------------------------------------------------------------
-    wire [39:0] position_mask = (40'd1 << k) - 40'd1;
+    assign active_count = k;
 
+    // A drop compacts x without a shift. Frame j of the downdate moves
+    // x[j + 1] into x[j] beside its z rotation, and the positions still to be
+    // dropped lie below every move.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x_index         <= 6'd0;
             work_index      <= 6'd0;
             x_clear         <= 1'b0;
-            x_clear_index   <= 6'd0;
-            x_shift         <= 1'b0;
-            x_shift_index   <= 6'd0;
+            x_move          <= 1'b0;
+            x_write_index   <= 6'd0;
             x_copy          <= 1'b0;
             search          <= 1'b0;
             any_nonpositive <= 1'b0;
         end else begin
-            if (kind0 == KIND_GRADIENT)
-                x_index <= position0;
-            else if (issue_stream)
-                x_index <= issue_position;
-            else if (phase == PHASE_RESULT)
-                x_index <= step[5:0] - 6'd1;
+            x_index <= x_read_index;
 
             if (issue_stream)
                 work_index <= issue_position;
@@ -1403,12 +1430,11 @@ module unmix_sequencer #(
                 work_index <= scale_row3;
 
             x_clear         <= do_x_clear;
-            x_clear_index   <= k;
-            x_shift         <= do_drop;
-            x_shift_index   <= highest_drop;
+            x_move          <= kind0 == KIND_ZROW;
+            x_write_index   <= (kind0 == KIND_ZROW) ? column0 : k;
             x_copy          <= do_copy;
             search          <= phase_next == PHASE_SEARCH;
-            any_nonpositive <= |(nonpositive & position_mask);
+            any_nonpositive <= |nonpositive;
         end
     end
 

@@ -95,18 +95,18 @@ module unmix_solver #(
     wire [1:0]                 z_write;
     wire [5:0]                 z_write_index;
     wire                       x_clear;
-    wire [5:0]                 x_clear_index;
-    wire                       x_shift;
-    wire [5:0]                 x_shift_index;
+    wire                       x_move;
+    wire [5:0]                 x_write_index;
     wire                       x_copy;
     wire                       search;
+    wire [5:0]                 active_count;
     wire [24*FACTOR_LANES-1:0] work_lanes;
     wire [24*FACTOR_LANES-1:0] z_lanes;
     wire [24*FACTOR_LANES-1:0] x_lanes;
+    wire [24*FACTOR_LANES-1:0] work_banks;
     wire [23:0]                x_scalar;
-    wire [23:0]                work_scalar;
     wire [22:0]                r_scalar;
-    wire [39:0]                nonpositive;
+    wire [FACTOR_LANES-1:0]    nonpositive;
 
     wire                       frame_switch;
     wire                       stream;
@@ -147,6 +147,7 @@ module unmix_solver #(
     // verilator lint_on UNUSEDSIGNAL
     wire [95:0]                z_ports;
     wire [95:0]                x_ports;
+    wire [95:0]                work_ports;
 
     // Revision B taps the held drop index and the mask clear strobe
     // verilator lint_off UNUSEDSIGNAL
@@ -220,11 +221,11 @@ module unmix_solver #(
         .z_write              (z_write),
         .z_write_index        (z_write_index),
         .x_clear              (x_clear),
-        .x_clear_index        (x_clear_index),
-        .x_shift              (x_shift),
-        .x_shift_index        (x_shift_index),
+        .x_move               (x_move),
+        .x_write_index        (x_write_index),
         .x_copy               (x_copy),
         .search               (search),
+        .active_count         (active_count),
         .x_scalar             (x_scalar),
         .nonpositive          (nonpositive),
         .frame_switch         (frame_switch),
@@ -300,10 +301,12 @@ module unmix_solver #(
             assign reduce_products = {{(192 - 48 * LANES){1'b0}}, lane_products};
             assign z_ports         = {{(96 - 24 * LANES){1'b0}}, z_lanes};
             assign x_ports         = {{(96 - 24 * LANES){1'b0}}, x_lanes};
+            assign work_ports      = {{(96 - 24 * LANES){1'b0}}, work_banks};
         end else begin : wide
             assign reduce_products = lane_products[191:0];
             assign z_ports         = z_lanes;
             assign x_ports         = x_lanes;
+            assign work_ports      = work_banks;
         end
     endgenerate
 
@@ -316,12 +319,14 @@ module unmix_solver #(
         .gram_entries    (gram_entries[63:0]),
         .factor_data     (factor_data),
         .rhs_value       (rhs_data[23:0]),
-        .work_scalar     (work_scalar),
         .r_scalar        (r_scalar),
-        .x_scalar        (x_scalar),
         .x_lanes         (x_ports),
         .z_lanes         (z_ports),
+        .work_banks      (work_ports),
+        .x_index         (x_index),
+        .work_index      (work_index),
         .z_column        (lane_column),
+        .x_scalar        (x_scalar),
         .frame_switch    (frame_switch),
         .stream          (stream),
         .stream_tag      (stream_tag),
@@ -384,12 +389,11 @@ module unmix_solver #(
         .work_lanes        (work_lanes),
         .z_lanes           (z_lanes),
         .x_lanes           (x_lanes),
-        .x_index           (x_index),
         .work_index        (work_index),
+        .work_banks        (work_banks),
         .r_index           (r_index),
-        .x_scalar          (x_scalar),
-        .work_scalar       (work_scalar),
         .r_scalar          (r_scalar),
+        .active_count      (active_count),
         .nonpositive       (nonpositive),
         .lane_write_column (lane_write_column),
         .lane_write_enable (lane_write_enable),
@@ -397,20 +401,19 @@ module unmix_solver #(
         .lane_results      (lane_results[24*FACTOR_LANES-1:0]),
         .work_write        (work_write),
         .work_write_index  (work_write_index),
-        .work_write_data   (result0),
         .z_write           (z_write),
         .z_write_index     (z_write_index),
-        .z_write_data0     (result0),
-        .z_write_data1     (result1),
+        .result0           (result0),
+        .result1           (result1),
         .search            (search),
         .root_valid        (root_valid),
         .root_tag          (root_tag_out),
         .root_value        (root_value[22:0]),
+        .x_copy            (x_copy),
         .x_clear           (x_clear),
-        .x_clear_index     (x_clear_index),
-        .x_shift           (x_shift),
-        .x_shift_index     (x_shift_index),
-        .x_copy            (x_copy)
+        .x_move            (x_move),
+        .x_write_index     (x_write_index),
+        .x_scalar          (x_scalar)
     );
 
     // ------------------------------------------------------------------------------
