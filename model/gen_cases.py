@@ -57,6 +57,7 @@ class TracedSolver(model.Solver):
         self.reciprocals = 0
         self.zero_denominators = 0
         self.pending_search = False
+        self.searches = []
         original = model.reciprocal_step
 
         def counted(x, den):
@@ -69,6 +70,7 @@ class TracedSolver(model.Solver):
         finally:
             model.reciprocal_step = original
         result["steps"] = self.steps
+        result["searches"] = self.searches
         result["zero_denominators"] = self.zero_denominators
         result["inner_cap"] = bool(result["cap"] and any(v <= 0 for v in self.last_s))
         check = model.COST["start"] + sum(cost for _, _, _, cost in self.steps)
@@ -106,7 +108,18 @@ class TracedSolver(model.Solver):
         self.nonpositive = sum(1 for v in self.last_s if v <= 0)
         self.reciprocals = 0
         self.pending_search = True
+        after, written = self.written_positions()
+        self.searches.append((after, [p for p in written if self.last_s[p] <= 0]))
         return self.record(STEP_LINE_SEARCH, k, 0, super().cost_line_search(k))
+
+    def written_positions(self):
+        # An add at k clears x[k] and must leave every position below k alone.
+        # The last drop of a line search is the lowest, at p, and its moves
+        # write p to k - 1.
+        kind, k, _, _ = self.steps[-1]
+        if kind == STEP_ADD:
+            return "add", range(k)
+        return "drop", range(self.steps[-2][2], k)
 
     def cost_drop(self, k, position):
         if self.pending_search:
@@ -215,6 +228,17 @@ def decoy_areas(rng, panel, active):
     return areas_from(panel, abundance, rng, 30)
 
 
+def cluster_areas(rng, panel, spectators):
+    """A few dyes near zero, some of them negative, under large dyes that
+    enter first, so that the few meet their line searches above the large ones."""
+    dyes = rng.sample(range(panel["dyes"]), panel["dyes"])
+    size = rng.randint(4, 8)
+    abundance = {j: rng.uniform(-2000, 2000) for j in dyes[:size]}
+    large = dyes[size:size + max(0, spectators)]
+    abundance.update({j: rng.uniform(30000, 60000) for j in large})
+    return areas_from(panel, abundance, rng, 30)
+
+
 def solve(config, areas):
     panel = config["panel"]
     solver = TracedSolver(panel["gram"], panel["dyes"], config["tolerance"], config["cap"])
@@ -227,6 +251,15 @@ def solve(config, areas):
     result["drops"] = drops
     result["two_at_once"] = any(len(t[3]) >= 2 for t in searches)
     return result
+
+
+def candidates_after_writes(result):
+    """Line-search candidates among the x entries that an add cleared above,
+    and among those that the moves of a drop wrote, just before the search."""
+    cleared, moved = set(), set()
+    for after, positions in result["searches"]:
+        (cleared if after == "add" else moved).update(positions)
+    return cleared, moved
 
 
 def plain_event(result, active):
@@ -391,6 +424,25 @@ def drops():
                             and any(k >= 30 and low <= p <= high for k, p in r["drops"]))
         areas, result = search(extra, config, crowded, accept)
         cases.event(config, areas, result)
+
+    # Candidates at positions 20 to 38 just after a clear or a move of x
+    # Each position is sought after an add and after a drop, 28 to 35 first,
+    # and skipped when an earlier event already covers it. No event of this
+    # generator reaches a candidate at 38 after a drop within the tries.
+    extra = random.Random(2103)
+    covered = (set(), set())
+    order = list(range(28, 36)) + list(range(36, 39)) + list(range(20, 28))
+    for position in order:
+        for after in (0, 1):
+            if position in covered[after] or (position, after) == (38, 1):
+                continue
+            build = lambda rng: cluster_areas(rng, panel, position - rng.randint(0, 4))
+            accept = lambda r: (not r["cap"] and not r["dependent"] and busy_enough(r)
+                                and position in candidates_after_writes(r)[after])
+            areas, result = search(extra, config, build, accept, tries=1500)
+            cases.event(config, areas, result)
+            for side, positions in zip(covered, candidates_after_writes(result)):
+                side.update(positions)
     cases.write()
 
 

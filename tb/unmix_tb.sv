@@ -1631,8 +1631,8 @@ end
 // Watchdog
 // ------------------------------------------------------------------------------
 initial begin
-    #(4.0e6);
-    fail("watchdog: the run did not finish within 4 ms");
+    #(8.0e6);
+    fail("watchdog: the run did not finish within 8 ms");
 end
 
 endmodule
