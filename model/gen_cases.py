@@ -134,6 +134,137 @@ class TracedSolver(model.Solver):
 
 
 # ------------------------------------------------------------------------------
+# Solver with x and work held as registers
+# ------------------------------------------------------------------------------
+class RegisterSolver(model.Solver):
+    """The model's solver with x and the work vector held as 40 entries each,
+    written only by the engine's steps, so that stale entries carry over from
+    step to step and from event to event. A fault can be set on the clear and
+    move select of one x entry: "stuck" never writes it, "always" writes it
+    with every clear and move."""
+
+    def __init__(self, gram, dyes, tolerance, cap, registers, entry=None, fault=None):
+        super().__init__(gram, dyes, tolerance, cap)
+        self.x, self.work = registers
+        self.entry = entry
+        self.fault = fault
+        self.written = set()
+        self.stops = []
+
+    def selected(self, index, e):
+        if e == self.entry and self.fault == "stuck":
+            return False
+        if e == self.entry and self.fault == "always":
+            return True
+        return e == index
+
+    def clear(self, index):
+        self.written.add(index)
+        for e in range(model.MAX_DYES):
+            if self.selected(index, e):
+                self.x[e] = 0
+
+    def move(self, index):
+        self.written.add(index)
+        value = self.x[index + 1]
+        for e in range(model.MAX_DYES):
+            if self.selected(index, e):
+                self.x[e] = value
+
+    def exposed(self):
+        # Entries written by a clear or a move that a line search or the
+        # result read before the next copy from work
+        return set().union(*(written for _, written in self.stops))
+
+    def solve(self, rhs):
+        x, work = self.x, self.work
+        active = []
+        mask = [0] * model.MAX_DYES
+        excluded = [0] * model.MAX_DYES
+        factor = {}
+        z, r = [], []
+        iterations = 0
+        flags = {"cap": 0, "dependent": 0}
+
+        while True:
+            if iterations >= self.cap:
+                flags["cap"] = 1
+                break
+            k = len(active)
+
+            # Gradient and entering dye
+            best = None
+            best_w = None
+            for j in range(self.dyes):
+                acc = rhs[j] << 22
+                for pos in range(k):
+                    acc -= self.g8[j][active[pos]] * x[pos]
+                w = model.sat(model.rnd(acc, 22))
+                if mask[j] or excluded[j]:
+                    continue
+                if w > self.tolerance and (best_w is None or w > best_w):
+                    best, best_w = j, w
+            if best is None:
+                break
+            t = best
+            iterations += 1
+
+            # New row into work, diagonal, z
+            row = []
+            for i in range(k):
+                pairs = [(factor[active[i]][j], row[j]) for j in range(i)]
+                row.append(self.dot_scale(self.g8[active[i]][t], pairs, r[i]))
+            work[:k] = row
+            d = self.dot_scale(self.g8[t][t], [(v, v) for v in row], None)
+            if d <= model.DIAG_FLOOR:
+                excluded[t] = 1
+                flags["dependent"] = 1
+                continue
+            rd = model.rsqrt_diagonal(d)
+            factor[t] = row + [model.sat(model.rnd(d * rd, 17))]
+            z.append(self.dot_scale(rhs[t], list(zip(row, z)), rd))
+            active.append(t)
+            mask[t] = 1
+            r.append(rd)
+            self.clear(k)
+            s = self.back_substitute(active, factor, z, r)
+            work[:len(s)] = s
+
+            # Line search, moves of x with each downdate frame
+            while any(v <= 0 for v in s):
+                self.stops.append((iterations, set(self.written)))
+                if iterations >= self.cap:
+                    flags["cap"] = 1
+                    return self.finish(active, x[:len(active)], iterations, flags, 0, [])
+                iterations += 1
+                k = len(active)
+                winner, alpha = None, None
+                for pos in range(k):
+                    if s[pos] > 0:
+                        continue
+                    den = x[pos] - s[pos]
+                    a = 0 if den <= 0 else model.reciprocal_step(x[pos], den)
+                    if alpha is None or a < alpha:
+                        winner, alpha = pos, a
+                for pos in range(k):
+                    x[pos] = model.sat(x[pos] + model.rnd(alpha * model.sat(s[pos] - x[pos]), 23))
+                x[winner] = 0
+                drops = [pos for pos in range(k) if x[pos] <= 0]
+                for pos in sorted(drops, reverse=True):
+                    for j in range(pos, len(active) - 1):
+                        self.move(j)
+                    dye = active[pos]
+                    self.downdate(active, factor, [0] * len(active), z, r, pos)
+                    mask[dye] = 0
+                s = self.back_substitute(active, factor, z, r)
+                work[:len(s)] = s
+            x[:] = work
+            self.written.clear()
+
+        return self.finish(active, x[:len(active)], iterations, flags, 0, [])
+
+
+# ------------------------------------------------------------------------------
 # Panels
 # ------------------------------------------------------------------------------
 def quantize(values):
@@ -389,7 +520,7 @@ def workload():
             first = n in (7, 19)
             areas, result = search(cases.rng, config, decoy, lambda r: one_drop_event(r, first))
         cases.event(config, areas, result)
-    cases.write()
+    return cases
 
 
 def drops():
@@ -443,7 +574,7 @@ def drops():
             cases.event(config, areas, result)
             for side, positions in zip(covered, candidates_after_writes(result)):
                 side.update(positions)
-    cases.write()
+    return cases
 
 
 # ------------------------------------------------------------------------------
@@ -463,22 +594,22 @@ def small_file(name, seed, dyes, tolerance, cap, count, active_range):
 
 def tables():
     cases = small_file("tables", 2003, 40, 64, 100, 4, (3, 8, 12, 1))
-    cases.write()
+    return cases
 
 
 def backpressure():
     cases = small_file("backpressure", 2004, 10, 64, 100, 14, (1, 3, 5, 8, 2, 6, 4))
-    cases.write()
+    return cases
 
 
 def resets():
     cases = small_file("resets", 2005, 12, 48, 60, 16, (2, 4, 6, 3, 5, 1))
-    cases.write()
+    return cases
 
 
 def framing():
     cases = small_file("framing", 2006, 8, 64, 100, 12, (2, 3, 5, 1, 4))
-    cases.write()
+    return cases
 
 
 # ------------------------------------------------------------------------------
@@ -718,7 +849,7 @@ def numerics():
         cases.event(one, areas, solve(one, areas))
     areas = [-v for v in random_areas(rng, single, 1, 2000, 20000)]
     cases.event(one, areas, solve(one, areas))
-    cases.write()
+    return cases
 
 
 # ------------------------------------------------------------------------------
@@ -736,19 +867,135 @@ def mixed_traffic():
             active = rng.randint(0, 16)
             areas = random_areas(rng, panel, active, 500, 30000, noise=rng.choice((5, 30, 200)))
             cases.event(config, areas, solve(config, areas))
-    cases.write()
+    return cases
+
+
+# ------------------------------------------------------------------------------
+# Clear and move faults of one x entry
+# ------------------------------------------------------------------------------
+def register_solver(config, registers, entry=None, fault=None):
+    panel = config["panel"]
+    return RegisterSolver(panel["gram"], panel["dyes"], config["tolerance"], config["cap"],
+                          registers, entry, fault)
+
+
+def fault_changes(config, rhs, registers, correct, entries, fault):
+    """Entries whose fault changes the result, each solved from a copy of the registers."""
+    changed = set()
+    for entry in sorted(entries):
+        copy = (list(registers[0]), list(registers[1]))
+        if outcome(register_solver(config, copy, entry, fault).solve(rhs)) != correct:
+            changed.add(entry)
+    return changed
+
+
+def faults_shown(cases, fault, registers):
+    """Entries whose fault changes a result of the file, with its events solved
+    in order. A fault changes nothing until its entry is exposed, so each event
+    starts from the correct registers, which leaves out later effects."""
+    shown = set()
+    for event in cases.events:
+        config = cases.configs[event["config"]]
+        panel = config["panel"]
+        rhs = model.project(panel["spectra"], event["areas"], panel["dyes"])
+        before = (list(registers[0]), list(registers[1]))
+        solver = register_solver(config, registers)
+        correct = outcome(solver.solve(rhs))
+        assert correct == outcome(event["result"]), "register solver differs from the model"
+        if not solver.stops:
+            continue
+        entries = solver.exposed() if fault == "stuck" else range(model.MAX_DYES)
+        shown |= fault_changes(config, rhs, before, correct, set(entries) - shown, fault)
+    return shown
+
+
+def x_write_events(files):
+    """Adds numerics events, ended by the cap in a line search just after a
+    clear or the moves of a drop, until every entry's stuck select changes a
+    result of some run. The cap reports x as the moves left it."""
+    shown = {}
+    for fault in ("stuck", "always"):
+        shown[fault] = set()
+        for cases in files:
+            shown[fault] |= faults_shown(cases, fault, ([0] * model.MAX_DYES, [0] * model.MAX_DYES))
+    needed = set(range(model.MAX_DYES)) - shown["stuck"]
+    print("x entries shown before: stuck %s, always %s" % (sorted(shown["stuck"]), sorted(shown["always"])))
+
+    # Registers as the numerics run leaves them
+    cases = next(c for c in files if c.name == "numerics")
+    registers = ([0] * model.MAX_DYES, [0] * model.MAX_DYES)
+    for event in cases.events:
+        config = cases.configs[event["config"]]
+        panel = config["panel"]
+        register_solver(config, registers).solve(model.project(panel["spectra"], event["areas"], panel["dyes"]))
+
+    # Best cap stop of each batch of events, from the workload panel
+    extra = random.Random(2109)
+    panel, writes = workload_panel()
+    plain = {"panel": panel, "tolerance": 64, "cap": 100}
+    wide = lambda rng: decoy_areas(rng, panel, rng.randint(24, 36))
+    batches = 0
+    while needed - {39} and batches < 8:
+        batches += 1
+        best = None
+        for _ in range(200):
+            areas = wide(extra)
+            rhs = model.project(panel["spectra"], areas, panel["dyes"])
+            solver = register_solver(plain, (list(registers[0]), list(registers[1])))
+            solver.solve(rhs)
+            for cap, written in solver.stops:
+                gain = len(written & needed)
+                if gain and (best is None or gain > best[0]):
+                    best = (gain, cap, areas, rhs, written & needed)
+        if best is None:
+            continue
+        _, cap, areas, rhs, entries = best
+        config = {"panel": panel, "tolerance": 64, "cap": cap}
+        after = (list(registers[0]), list(registers[1]))
+        correct = outcome(register_solver(config, after).solve(rhs))
+        changed = fault_changes(config, rhs, registers, correct, entries, "stuck")
+        if not changed:
+            continue
+        config = cases.config(panel, 64, cap, writes)
+        cases.event(config, areas, solve(config, areas))
+        registers = after
+        writes = []
+        needed -= changed
+        shown["stuck"] |= changed
+
+    # Entry 39 takes only the clear of the 40th add, so its stale value comes
+    # from an earlier event that ends with 40 active dyes
+    if 39 in needed:
+        config = cases.config(panel, 64, 100, writes)
+        full = lambda rng: random_areas(rng, panel, 40, 2000, 40000)
+        areas, result = search(extra, config, full, lambda r: r["active"] == 40 and not r["cap"], tries=400)
+        cases.event(config, areas, result)
+        register_solver(config, registers).solve(model.project(panel["spectra"], areas, panel["dyes"]))
+        last = lambda rng: cluster_areas(rng, panel, rng.randint(32, 36))
+        for _ in range(2000):
+            areas = last(extra)
+            rhs = model.project(panel["spectra"], areas, panel["dyes"])
+            solver = register_solver(plain, (list(registers[0]), list(registers[1])))
+            solver.solve(rhs)
+            stops = [cap for cap, written in solver.stops if 39 in written]
+            if not stops:
+                continue
+            config = {"panel": panel, "tolerance": 64, "cap": stops[0]}
+            correct = outcome(register_solver(config, (list(registers[0]), list(registers[1]))).solve(rhs))
+            if fault_changes(config, rhs, registers, correct, {39}, "stuck"):
+                config = cases.config(panel, 64, stops[0], [])
+                cases.event(config, areas, solve(config, areas))
+                shown["stuck"].add(39)
+                break
+    print("x entries shown after: stuck %s" % sorted(shown["stuck"]))
 
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    workload()
-    drops()
-    tables()
-    backpressure()
-    resets()
-    framing()
-    numerics()
-    mixed_traffic()
+    files = [workload(), drops(), tables(), backpressure(), resets(), framing(), numerics(), mixed_traffic()]
+    x_write_events(files)
+    for cases in files:
+        cases.write()
 
 
 if __name__ == "__main__":
