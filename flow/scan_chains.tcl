@@ -99,19 +99,42 @@ puts "stitch: [dict size $domain] scan registers"
 # Synchronizer stages
 # ------------------------------------------------------------------------------
 # A synchronizer's first stage may feed its second stage alone, so the pair
-# is stitched as one unit, first stage then second stage.
+# is stitched as one unit, first stage then second stage. Placement repair
+# can put a buffer between the stages, so the link is followed through
+# plain buffers.
+proc feeds {first second} {
+    set net [[$first findITerm Q] getNet]
+    while {$net ne "NULL"} {
+        if {[[$second findITerm D] getNet] eq $net} {
+            return 1
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer [$inst getMaster]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set next [$output getNet]
+                    }
+                }
+                break
+            }
+        }
+        set net $next
+    }
+    return 0
+}
+
 set paired {}
 dict for {prefix insts} $sync_groups {
     if {[llength $insts] != 2} {
         error "stitch: $prefix has [llength $insts] scan registers, not two stages"
     }
     lassign $insts first second
-    set q_net [[$first findITerm Q] getNet]
-    if {$q_net eq "NULL" || [[$second findITerm D] getNet] ne $q_net} {
+    if {![feeds $first $second]} {
         lassign [list $second $first] first second
-        set q_net [[$first findITerm Q] getNet]
     }
-    if {$q_net eq "NULL" || [[$second findITerm D] getNet] ne $q_net} {
+    if {![feeds $first $second]} {
         error "stitch: no stage of $prefix feeds the other"
     }
     dict set paired $first $second
@@ -134,9 +157,10 @@ dict for {inst clock} $domain {
 # ------------------------------------------------------------------------------
 # Chain lengths
 # ------------------------------------------------------------------------------
-# The pclk registers sit by the APB pins at the west end and close chain 0,
-# so no chain passes from pclk to clk and no lockup latch is normally needed.
-# Chain k then takes the clk registers of the k-th slab from the west.
+# The pclk registers sit by the APB pins at the west end and open chain 0,
+# with a lockup latch before its clk registers. scan_out[0] then leaves a clk
+# register, as every other scan output does, and keeps the port's timing on
+# one clock. Chain k takes the clk registers of the k-th slab from the west.
 set total    [dict size $domain]
 set pclk_count 0
 foreach unit [dict get $units pclk] {
@@ -205,10 +229,11 @@ proc serpentine {units} {
 
 set chains {}
 for {set k 0} {$k < $scan_chains} {incr k} {
-    set order [serpentine [lindex $slabs $k]]
+    set order {}
     if {$k == 0} {
-        lappend order {*}[serpentine [dict get $units pclk]]
+        set order [serpentine [dict get $units pclk]]
     }
+    lappend order {*}[serpentine [lindex $slabs $k]]
     lappend chains $order
 }
 
@@ -250,6 +275,17 @@ proc tied_outputs {inst} {
         }
     }
     return $count
+}
+
+# The lockup latches of an earlier stitching go, with their output nets.
+foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+        set latch_net [[$inst findITerm Q] getNet]
+        odb::dbInst_destroy $inst
+        if {$latch_net ne "NULL"} {
+            odb::dbNet_destroy $latch_net
+        }
+    }
 }
 
 set lockups    0
