@@ -30,6 +30,19 @@ global_placement -density $place_density
 # in place.tcl before the endpoints are checked.
 set chain_file $build/global_scan_chains.txt
 source flow/scan_chains.tcl
+
+# Every data port gets a buffer beside its pin, the test ports too, as in
+# place.tcl.
+set test_ports [get_ports {scan_en scan_mode}]
+set test_values {}
+foreach port $test_ports {
+    lappend test_values [sta::pin_case_logic_value [sta::get_port_pin $port]]
+}
+unset_case_analysis $test_ports
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+foreach port $test_ports value $test_values {
+    set_case_analysis $value $port
+}
 connect_supplies
 check_supplies
 check_macro_legality

@@ -51,8 +51,9 @@ check_constraints
 repair_tie_fanout -separation 2 $tie_cell/HI
 repair_tie_fanout -separation 2 $tie_cell/LO
 
-# The resizer leaves nets under case analysis alone, so the scan enable and
-# scan mode are released while the nets are repaired and then held again.
+# Every data port gets a buffer beside its pin. The resizer leaves nets under
+# case analysis alone, so the scan enable and scan mode are released while
+# the ports are buffered and the nets repaired, and then held again.
 estimate_parasitics -placement
 set test_ports [get_ports {scan_en scan_mode}]
 set test_values {}
@@ -60,6 +61,7 @@ foreach port $test_ports {
     lappend test_values [sta::pin_case_logic_value [sta::get_port_pin $port]]
 }
 unset_case_analysis $test_ports
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
 foreach port $test_ports value $test_values {
     set_case_analysis $value $port
