@@ -4,7 +4,7 @@
 # Included by the Makefile, whose stamp, OPENROAD, BUILD, STAMPS, LOGS and
 # THREADS it uses.
 
-.PHONY: spares stitch cts grt route finish check-spares clock-report scan-shift
+.PHONY: spares stitch cts grt route finish route-probe check-spares clock-report scan-shift
 
 BACKEND_COMMON := flow/settings.tcl flow/common.tcl
 BACKEND_SDC    := constraints/unmix_func.sdc constraints/unmix_shift.sdc
@@ -49,6 +49,11 @@ $(BUILD)/grt.odb: $(STAMPS)/grt
 	@mkdir -p $(LOGS)
 	ROUTE_STEP=global $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/grt.log
 	@touch $@
+
+# A quick global route of the clock tree without pin access, one congestion
+# round on two threads, with the wire in the solver's window.
+route-probe: $(BUILD)/cts.odb
+	$(OPENROAD) scripts/route_probe.tcl 2>&1 | tee $(LOGS)/route_probe.log
 
 $(STAMPS)/route: $(BUILD)/grt.odb FORCE
 	$(call stamp,route,flow/route.tcl $(BACKEND_COMMON) $<,Kit views|Placement|Routing)
