@@ -76,17 +76,11 @@ set_input_delay  {*}$core_outside -min 0.0 $scan_data_in
 set_output_delay {*}$core_outside -max 6.0 $scan_data_out
 set_output_delay {*}$core_outside -min 0.0 $scan_data_out
 
-# The pclk registers close chain 0, so scan_out[0] leaves a pclk register.
-# scan_out is sampled only in shift mode, where the tester runs both clocks at
-# one period, so in this mode the port is cut from pclk.
-set_false_path -from [get_clocks pclk] -to $scan_data_out
-
-# Chain 0 passes from its last clk register into the pclk registers. That
-# link carries scan data only, which no register takes while scan_en is held
-# low. It is bounded to one core period like the APB crossings, and hold has
-# no meaning across the clocks. The pclk registers are those of the APB slave
-# and its two synchronizers, and the netlist before scan replacement has no
-# scan pins.
+# Chain 0 opens on the pclk registers from scan_in[0]. That link carries scan
+# data only, which no register takes while scan_en is held low. It is bounded
+# to one core period like the APB crossings, and hold has no meaning across
+# the clocks. The pclk registers are those of the APB slave and its two
+# synchronizers, and the netlist before scan replacement has no scan pins.
 set pclk_links [get_pins -quiet {u_apb.*/SCD u_sync_acknowledge.*/SCD u_reset_apb.*/SCD}]
 if {[llength $pclk_links]} {
     set_max_delay 13.333 -from [get_clocks clk] -to $pclk_links -ignore_clock_latency

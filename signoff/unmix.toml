@@ -134,13 +134,6 @@ from     = ["u_regs.core_rdata*", "u_regs.core_error*"]
 gated_by = ["u_sync_acknowledge.stage2*"]
 reason   = "read data and error are registered before the acknowledge rises and taken by the APB slave only after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_reset_apb.*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "the pclk registers close chain 0, so scan_out[0] leaves the pclk register that the stitching by location puts last, on the solver-bay floorplan the APB reset synchronizer's second stage; with scan_en held low the port carries no functional data, and it is sampled only in shift mode, where the tester runs both clocks at one period"
-
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
