@@ -112,7 +112,7 @@ foreach net_name $tree_nets {
             set location [list [expr {$sum_x / [llength $group] / 1000.0}] [expr {$sum_y / [llength $group] / 1000.0}]]
             set name   ${net_name}_tree_${level}_[llength $next]
             set buffer [insert_buffer -buffer_cell $tree_buffer -load_pins $pins -location $location \
-                            -buffer_name $name -net_name $name]
+                            -buffer_name ${name}_buffer -net_name $name]
             lappend next [list [get_pins -of_objects $buffer -filter "direction == input"] \
                               [centre_of [sta::sta_to_db_inst $buffer]]]
         }

@@ -165,7 +165,7 @@ foreach inst [$block getInsts] {
         set kind hold
     } elseif {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout|split|rebuffer|clone|buffer|input|output)\d*$} $name]} {
         set kind repair
-    } elseif {[regexp {^(core_rst_n|scan_en)_tree_\d+_\d+$} $name]} {
+    } elseif {[regexp {^(core_rst_n|scan_en)_tree_\d+_\d+(_buffer)?\d*$} $name]} {
         set kind repair
     } elseif {[regexp {^(_\d+_$|u_)} $name]} {
         set kind logic
