@@ -280,9 +280,9 @@ after its routing probe.
        active dyes and t = 13, lane 0 would return x[0] where x[4] is
        needed, and the 13-dye worst drop would not show it.
      - medium
-     - Lane (t - 9) mod 4 gets row floor((t - 9)/4), from the stream
-       position delayed by 9 cycles, and the tag's 4:1 selects by the tag
-       mod 4.
+     - Lane (t - 9) mod 4 gets row floor((t - 9)/4) from the line-search
+       column, which trails the stream by nine positions, and the tag's 4:1
+       selects by the tag mod 4.
      - bench events of 30 or more active dyes (``test=drops``,
        ``test=numerics``)
    * - W2
@@ -292,8 +292,9 @@ after its routing probe.
      - medium
      - The boxes are sized on the scan-inserted members' area (w = 877.02 um
        at the planned 106,400 um2), and the probe reports each box's share
-       and overflow.
-     - the routing probe of the change
+       and overflow. The regions were not adopted (run r17), so no box is
+       built.
+     - run r17 (regions trial)
    * - W3
      - The new long paths were understated: SP0's data to projection runs
        up to 4.15 mm and the b buffer to the lanes up to 3.8 mm.

@@ -190,9 +190,9 @@ below, with the value that each output holds while its domain is in reset.
      -
      - scan chain outputs, tied low in the RTL and stitched by the flow
 
-The parameter ``SOLVER_LANES`` (3, 4 or 5, default 4) sets the number of
+The parameter ``SOLVER_LANES`` (4 or 5, default 4) sets the number of
 solver lanes. It changes the cycle costs and nothing else that is seen at the
-ports.
+ports. Three lanes are not supported.
 
 2 Ingress
 =========

@@ -62,7 +62,7 @@ its own file.
        line search, drop index
    * - lane
      - ``unmix_lane``
-     - one 24x24 MAC lane, ``SOLVER_LANES`` copies (3 to 5, planned 4)
+     - one 24x24 MAC lane, ``SOLVER_LANES`` copies (4 or 5, planned 4)
    * - reduction
      - ``unmix_reduce``
      - sum across lanes, scale by the stored reciprocal
@@ -70,8 +70,9 @@ its own file.
      - ``unmix_rsqrt``, ``unmix_rsqrt_seed``
      - seed table, interpolation and one Newton step, one operand a cycle
    * - vectors
-     - ``unmix_vectors``
-     - x, s, z, reciprocal diagonal and gradient candidates in flip-flops
+     - ``unmix_vectors``, ``unmix_vector_bank``
+     - r in flip-flops, and a bank of x, the work vector and z beside each
+       factor lane (section 8.3)
    * - Gram store
      - ``unmix_gram_store``
      - address map and read pipeline of GR0 and GR1
@@ -91,9 +92,15 @@ its own file.
 
 The instrument needs 20,000 events/s, which is 3,750 cycles an event at
 75 MHz. The specification's limits are 2,900 cycles for an event that ends with
-12 active dyes and no drop, and 300 more cycles for each drop. The solver has
-four lanes. Three lanes and five lanes are accepted by the architecture and are
-covered by the cost formulas of section 7.
+12 active dyes and no drop, and 300 more cycles for each drop.
+
+The solver has four lanes. Five lanes are accepted by the architecture and are
+covered by the cost formulas of section 7. Three lanes are not supported, for
+two reasons. A downdate at three lanes needs two lane cycles for each row, and
+that rotation schedule is not implemented (section 7.6). With three vector
+banks the line search's stream read of position t and its tagged read of
+position t - 9 fall in the same bank, because 9 is a multiple of 3
+(section 8.3).
 
 2 Clocks, resets and modes
 ==========================
@@ -195,8 +202,13 @@ the dye's spectrum. Entries from DYES to 39 are 0.
 The solver holds an active list (dye by position 0 to k-1), an active mask and
 an exclusion mask of 40 bits each, the rows of the Cholesky factor L (addressed
 by dye, columns by position), the vectors x, z and r by position, an iteration
-counter and the cap and dependent flags. All of them are cleared when an event
-starts.
+counter and the cap and dependent flags.
+
+Everything except the vectors x, z and r is cleared when an event starts. The
+vectors are not cleared, because no step reads an entry at or above k. x[k] is
+cleared by the add that appends position k, and r[k] and z[k] are written by
+its new diagonal and z update before they are read. The gradient at k = 0
+issues one cycle for each group and takes 0 in place of x.
 
 3.3 Iteration
 -------------
@@ -522,7 +534,7 @@ its result.
 
 The Gram store gives four entries a cycle from port 0 of GR0 and GR1, and the
 factor store gives four entries a cycle from port 1 of FA0 to FA3 while port 0
-writes. With three or five lanes the lanes' columns cross the boundaries of
+writes. With five lanes the lanes' columns cross the boundaries of
 the four-entry groups, and port 1 of the Gram macros then reads the next
 group. With L = SOLVER_LANES, the Gram-bound steps use L lanes and the
 factor-bound steps use F = min(L, 4), so a fifth lane idles in factor-bound
@@ -646,8 +658,7 @@ result at 12                                         15
 total, against the specification's 2,900          2,478
 ===============================================  ======
 
-The margin is 422 cycles. With three lanes the same event costs 2,819 cycles,
-and with five lanes 2,320.
+The margin is 422 cycles. With five lanes the same event costs 2,320 cycles.
 
 7.6 Worst drop
 --------------
@@ -670,7 +681,8 @@ total, against the specification's 300               299
 Four lanes rotate one row a cycle, so a rotation frame stays at 13 cycles while
 it holds at most 12 rows besides z. A drop at position 0 of 40 active dyes
 therefore costs 892 cycles. With three lanes a row needs two lane cycles, and
-that schedule is not implemented (section 12).
+that schedule is not implemented, so three lanes are not supported
+(section 1.2).
 
 Each rotation is a serial recurrence of 13 cycles. The scale rho of rotation j
 gives the next pivot's first entry, whose square sets the operand of rotation
@@ -705,6 +717,28 @@ dyes, a quarter of them with one drop. With each drop at its worst position
 the model gives 2,647 cycles an event on average, which is 28,300 events/s at
 75 MHz against the specification's 20,000.
 
+7.9 Vector access
+-----------------
+
+The vector banks of section 8.3 add no cycle to the costs of section 7.3.
+Every vector read and write takes place in the cycle that the step costs
+assume. The row selects and indices come from sequencer registers, each read
+is combinational into the register that captures it, and each write lands at
+the end of its pipeline stage. A scalar read of x or of the work vector
+passes a 10:1 multiplexer in a bank and a 4:1 multiplexer at the reduction
+within one cycle. The move of x on a drop takes no issue cycle and no lane
+slot. The figures at four lanes are listed below with the vector access that
+each one includes.
+
+======================================  =====  ======  ===============================================
+Figure                                  Limit  Cycles  Vector access
+======================================  =====  ======  ===============================================
+event with 12 active dyes, no drop      2,900   2,478  x through the lane ports in every gradient and
+                                                       the result
+drop at position 0 of 13                  300     299  a move with the z rotation of each of 12 frames
+triangular-solve row turnaround             8       8  ``result0`` written into its bank in cycle 8
+======================================  =====  ======  ===============================================
+
 8 Memories and address maps
 ===========================
 
@@ -737,7 +771,7 @@ data pins on the macro's bottom edge and port 1 (read) on its top edge.
      - ``u_solver/u_gram_store/u_gram0/u_macro``, ``.../u_gram1/u_macro``
      - 2 KB, 32x512
      - APB loads, solver reads
-     - tied off with four lanes, next-group reads with three or five
+     - tied off with four lanes, next-group reads with five
    * - FA0 to FA3
      - ``u_solver/u_factor_store/u_factor0/u_macro`` to ``u_factor3/u_macro``
      - 2 KB, 32x512
@@ -785,6 +819,123 @@ Each store holds its contents as below.
 
 The table words that software writes are mapped to these addresses as given
 in unmix Ports and Registers, section 6.
+
+8.3 Vectors
+-----------
+
+x, the work vector (s, u and e in turn) and z are held by position in four
+banks, one beside each factor lane. Bank l
+(``u_solver.u_vectors.banks[l].u_bank``, on ``clk_vectors``) holds entries
+4i + l (i = 0 to 9) of all three, 720 flip-flops, and no other lane writes
+them. Lane l reads its own x and work entries, every lane reads z from all
+four banks, and the reduction reads all three. r is held in ``unmix_vectors``, which instantiates the banks, and is
+read through a 40:1 multiplexer by ``r_index``.
+
+With five lanes there are still four banks. The fifth lane uses no vector
+lane port, because it idles in the factor-bound steps (section 7.1) and takes
+x only as ``x_broadcast`` in the gradient. Three lanes are not supported
+(section 1.2).
+
+The ports of ``unmix_vector_bank`` are listed below. Its parameters are
+``BANKS`` (4), ``LANE`` (l) and ``ROWS`` (10).
+
+================================  ===  =======  ============================================
+Port                              Dir  Bits     Function
+================================  ===  =======  ============================================
+clk                               in   1        ``clk_vectors``
+read_rows                         in   10       lane l's bits of ``lane_read_rows``, one-hot
+x_lane, work_lane, z_lane         out  24 each  entries at the row of ``read_rows``
+work_row                          in   4        row of the work scalar, ``work_index`` / 4
+work_bank                         out  24       work entry at ``work_row``
+active_count                      in   6        k
+nonpositive                       out  1        a work entry below k is at or below 0
+lane_write_enable                 in   1        bit l of ``lane_write_enable``
+lane_write_column, lane_write_x   in   6, 1     column of the lane write, x rather than work
+lane_result                       in   24       lane l's result
+work_write, work_write_index      in   1, 6     ``result0`` into work at the index
+z_write, z_write_index            in   2, 6     ``result0`` into z at the index,
+                                                ``result1`` at the index + 1
+result0, result1                  in   24 each  reduction results
+x_copy                            in   1        x from work in every entry
+x_clear, x_move                   in   1, 1     x at ``x_write_index`` cleared, or loaded
+                                                from ``x_scalar``
+x_write_index                     in   6        j on a move, k on a clear
+x_scalar                          in   24       data of the move
+================================  ===  =======  ============================================
+
+The row selects of the lane ports come one-hot from registers in the
+sequencer (``lane_read_rows``, 10 bits for each bank), so that the read multiplexers see registers only. The write
+indices and ``work_row`` arrive in binary, and each bank decodes them beside
+its registers. A lane write of column c goes to row floor(c/4), plus one when
+l < c mod 4. An index write hits bank (index mod 4) at row floor(index/4).
+Each bank forms the index + 1 of ``z_write[1]`` itself. The sources of each
+entry are listed below, highest priority first. The sequencer never asserts
+two x sources for one entry in the same cycle. The banks have no clear of
+all entries (section 3.2).
+
+======  ===================================================================
+Vector  Sources
+======  ===================================================================
+x       copy from work (``x_copy``), move (``x_move``), lane write, clear
+        (``x_clear``)
+work    lane write, ``result0`` at ``work_write_index``
+z       ``result0`` at ``z_write_index``, ``result1`` at the index + 1
+======  ===================================================================
+
+x is read through the lane ports. ``lane_read_rows`` gives lane l the row of
+the op's column c, floor(c/4) plus one when l < c mod 4. In a cycle in which
+``x_index`` holds the position p of a gradient, stream or result read of x,
+lane p mod 4 gets row floor(p/4) in its place. The sequencer registers
+``x_index`` at the same edge as the row selects.
+
+In the line search the lane column trails the stream by nine positions. While
+the stream reads position t, the column is at q = t - 9, and by the column
+rule lane q mod 4 gets row floor(q/4). That read is the tagged read of x[q],
+which pairs x[q] with the reciprocal step that returns for it, and it needs
+no select of its own.
+
+The reduction selects ``x_lanes`` by ``x_index`` mod 4 into ``x_scalar``,
+which feeds the lanes (``x_broadcast``), the line-search denominator,
+``result_value`` and the move. Its ``x_tag`` multiplexer is a 4:1 of
+``x_lanes`` selected by the returning tag mod 4.
+
+No lane is asked for two rows at once. In the gradient and the result no lane
+op reads a vector lane port, and the line search issues no lane op while it
+streams. The stream and the tagged read never fall on one lane, because 9 is
+not a multiple of 4, and the x updates start after the stream. The move of
+downdate frame j reads x[j + 1] on the row that the frame's z rotation
+already selects on lane (j + 1) mod 4.
+
+The work vector has a scalar port of its own, a 10:1 multiplexer in each bank
+by ``work_row`` and a 4:1 at the reduction by ``work_index`` mod 4, because it
+cannot share the lane ports. In the back-substitution window of row r, which
+lasts P = max(8, C) cycles with C = ceil(r/4), the scale of row r - 1 reads
+the work scalar in cycle P - 1, while the lanes read the operands of the
+column group issued in cycle P - 3. That group exists for r of 21 or more, so
+lane (r - 1) mod 4 would need two rows at once in every back substitution
+over 22 or more positions.
+
+Every back substitution starts from e = z without a copy. The scale of the
+top row reads z at that position on the z lane port of its bank, through the
+reduction's z operand multiplexer, a 4:1 of ``z_lanes`` selected by the
+column mod 4. The lane ops of the top row's window take their third operand
+from z in place of work and write the updated entries to work, where the
+later windows read them.
+
+Each bank masks its ``nonpositive`` flags to the entries below k, and the
+sequencer ORs the four bits.
+
+x is compacted on a drop by moves. Frame j of a downdate (j = p to k - 2,
+section 3.5) moves x[j + 1] into x[j]. The move goes with the frame's z
+rotation (``KIND_ZROW``), which every frame issues exactly once. ``x_move``,
+``x_write_index`` = j and ``x_index`` = j + 1 are registered with that op's
+row selects, and x[j] is written at the end of the second cycle after the
+issue. The next frame's z rotation comes at least 11 cycles later, so
+x[j + 1] is read before it is overwritten. Afterwards x[k - 1] is stale, and
+no entry at or above the new k is read before the clear of an add or the copy
+after a feasible solve. A drop at p = k - 1 runs no frame and needs no move.
+The drops of one line search run highest position first, so the positions
+still to be dropped lie below every move.
 
 9 Floorplan
 ===========
@@ -847,6 +998,9 @@ centre channel, the write channel and the south tie-off strip.
 
 The RTL is frozen at commit 5b063da. Its netlist is three times the planning
 size, so the outline comes from the frozen netlist as the table below gives.
+One change of the architecture followed the freeze: the vector banks of
+section 8.3 (commit 54f0ee9), for which the global route of run r15 and review
+finding L1 give the reason. The outline stays as the frozen netlist set it.
 The keep-outs are taken as the floorplan script lays them out, which adds the
 south tie-off strip, the margins of the write channel and the row ends too
 short for a tap to the halos and channels of the planning table.
@@ -1226,7 +1380,11 @@ result with the reference model bit for bit. The runs are listed below.
        activity for power
    * - ``test=drops``
      - events with one or more drops, including one-drop events at 13 active
-       dyes, each interval checked against section 7.3
+       dyes, each interval checked against section 7.3. Two events reach 30
+       or more active dyes and drop positions 0 to 2, so that the moves of x
+       cross every bank in frames over 13 cycles. Seventeen events put
+       line-search candidates on x entries just cleared by an add (positions
+       20 to 38) or just written by the moves of a drop (20 to 37).
    * - ``test=tables``
      - reset values, table loads with the engine idle, refused accesses
        while RUN or BUSY is 1, the access phase held after ``apb_ready``, the
@@ -1249,11 +1407,28 @@ result with the reference model bit for bit. The runs are listed below.
      - dependent dye, zero denominator, two dyes reaching zero at once,
        saturating areas, cap reached inside a repeated line search, results
        that depend on the seed slope's last bit, rotation products at the
-       rounding half
+       rounding half. Its events of 30 or more active dyes run back
+       substitutions over 22 or more positions, which would expose a work
+       read through the lane ports. Four events at 38 to 40 active dyes
+       close the run. Three end at a chosen iteration cap just after the
+       moves of a drop or the clear of an add, so that the result reports x
+       as those writes left it. The other reaches 40 active dyes and leaves
+       a value in x[39] that the last event's 40th add must clear. A clear
+       or move select of any one x entry held off therefore changes a result
+       at every position 0 to 39.
    * - ``test=framing``
      - tag-change realignment and RUN cleared mid-event
    * - ``test=random``
      - random mixed traffic
+
+Every event that adds a dye reads x through the lane ports in its gradients
+and its result, and starts each back substitution from z. Every line search
+at 10 or more active dyes reads x on two lanes at once, and from 14 active
+dyes its tagged read reaches a row above 0, which the events of 30 or more
+active dyes cover.
+The drops and numerics runs follow events with more active dyes by events
+with fewer, so a step that read a stale entry at or above k would show as a
+mismatch.
 
 The workload run prints the three figures below, which the sign-off goals
 ``bench_event_cycles``, ``bench_drop_cycles`` and ``bench_events_per_s`` take.

@@ -455,3 +455,23 @@ The points below are not settled by this change.
 * The placer uses one target density over the core. Whether it meets every
   box at its share is shown only by the probe's share and overflow of each
   box.
+
+13 Status
+=========
+
+The banks of section 7 are built (commit 54f0ee9), and sections 2 to 7 and
+11 now stand in the specification (sections 1.1, 1.2, 3.2, 7.6, 7.9, 8.3
+and 13 there). Run r17 probed them without regions: the clock-tree
+database overflows by 230,447 against the limit of 235,000 (328,101 for the
+frozen netlist), with 4.029 m of wire in the window, and setup after the
+tree reached -2.523 ns against the limit of -1.104 ns, because the
+clock-tree stage skipped its setup repair below -2.0 ns.
+
+The regions of section 9 were built in a trial flow and are not adopted.
+The installed OpenROAD keeps every cell outside a region's group out of the
+region's boxes in global placement and legalization, whatever the region's
+type, so an inclusive region acts as a fence. A workaround that placed the
+members first gave a congestion estimate of 1,000,468 and setup of
+-9.087 ns at placement (run r17, section 3). Sections 8 to 10 therefore stay
+as planning text, and the next change is chosen from the probe's overflow
+without regions.
