@@ -26,6 +26,8 @@ r14    6649e3e   cts       3867 x 1289   -1.104     -49.7        +0.081   n/r   
 r15    d0e67b2   grt       3867 x 1289   -4.612     -1,787.4     +0.028   329,339   n/r        1.167 mm2
 r15    f305ec3   route     3867 x 1289   n/r        n/r          n/r      329,339   2,859,880  1.167 mm2
 r16    7542a7d   signoff   3867 x 1289   -5.936     -2,108       -2.939   329,339   361,614    1.131 mm2
+r17    6beaeb0*  placed    3867 x 1289   -0.585     -10.37       n/r      185,256   n/r        1.017 mm2
+r17    6beaeb0*  cts       3867 x 1289   -2.523     -194.4       +0.101   230,447   n/r        n/r
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -58,4 +60,8 @@ figure is the detailed router's count after its first round. r16
 (r16_first_signoff.rst) is the sign-off command's run on r15's route after
 its second round, with extracted parasitics: its hold figure is the output
 hold of scan_out[0] in shift mode, its DRC figure the kit deck's count, and
-its cell area the command's.
+its cell area the command's. r17 (r17_vector_banks.rst) is the RTL
+with vector banks: its placed overflow is the placement stage's estimate, its
+cts overflow the one-round route probe, and its stitching and tree ran on
+the scripts of the landed commit with the differences that the record lists
+(marked \*).

@@ -10,9 +10,12 @@ settings. The specification is doc/plan.rst and doc/interface.rst.
 
 ![Routed layout of run r15, with its global-route overflow](runs/r15_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 5b063da and
-placed at full size on the outline that its netlist sets, with the solver in
-a bay between the macro rows. The placement meets its timing bar but does not
+The design is **not signed off**. The RTL was frozen at commit 5b063da, and
+one architecture change has followed, with its reason from run r15's global
+route and review finding L1: x, the work vector and z are held in four banks
+beside the factor lanes (commit 54f0ee9). The design is placed at full size
+on the outline that the frozen netlist set, with the solver in a bay between
+the macro rows. The placement meets its timing bar but does not
 route: global routing overflows by 329,339 after the clock tree, and the
 detailed route of run r15 left 3,460,435 violations after its second round.
 The sign-off command judged that route in both modes (run r16): it fails on
@@ -29,18 +32,19 @@ figure, the run that made it and the commit it was made from.
 | event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | `make ci`, test=workload | 5b063da |
 | added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | same | 5b063da |
 | sustained event rate | at least 20,000 events/s | 28,344 | same | 5b063da |
-| bench runs | all pass | 10 of 10 | `make ci` | 5b063da |
-| coverage of lines and branches | 90% | 99.1% and 98.6% | `make ci` | 5b063da |
-| mutants caught, all modules and control | 85% and 70% | 96.7% and 90.0% | `make ci` (signoff --only mutants) | 5b063da |
-| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 108,820 (116,599 in all) | signoff --only size | 5b063da |
-| setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.377 ns, TNS -2.35 ns | r14 | 6649e3e |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.051 ns (FA3), +0.053 ns (GR1), +0.056 ns (FA2) | r14 | 6649e3e |
-| setup after the clock tree, propagated clocks | 0 ns | -1.104 ns, TNS -49.7 ns | r14 | 6649e3e |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.081 ns with 863 hold buffers | r14 | 6649e3e |
+| bench runs | all pass | 10 of 10 (14 of 14 items) | `make ci` | 6beaeb0 |
+| coverage of lines and branches | 90% | 99.2% and 98.8% | `make ci` | 6beaeb0 |
+| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | `make ci` (signoff --only mutants) | 6beaeb0 |
+| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 107,564 (115,278 in all) | signoff --only size | 6beaeb0 |
+| setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.585 ns, TNS -10.37 ns | r17 | 6beaeb0 |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.044 ns (FA3), +0.053 ns (FA2) | r17 | 6beaeb0 |
+| setup after the clock tree, propagated clocks | 0 ns | -2.523 ns, TNS -194.4 ns, the stage's setup repair skipped below -2.0 ns (r17); -1.104 ns on the frozen RTL (r14) | r17; r14 | 6beaeb0; 6649e3e |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.101 ns with 749 hold buffers | r17 | 6beaeb0 |
+| global-route probe after the tree (one round, no pin access) | 0 | 230,447 with the vector banks; 328,101 on the frozen RTL | r17; r15 | 6beaeb0; d0e67b2 |
 | clock insertion, clk and pclk | balanced, ports at the mean | 5.33 ns and 1.56 ns mean; port registers within 0.55 ns | r14 | 6649e3e |
 | utilization (specification's definition) | 45% at the outline | 43.4% of the frozen netlist with spares and taps; 52.8% after the tree | r14 | 6649e3e |
 | outline | 3:1 strip | 3,867 x 1,289 um | r14 | 6649e3e |
-| global-route overflow | 0 | 329,339 (79.4% usage) after the tree; 277,991 estimated at placement | r15; r14 | d0e67b2; 6649e3e |
+| global-route overflow, frozen RTL | 0 | 329,339 (79.4% usage) after the tree; 277,991 estimated at placement (185,256 with the banks, r17) | r15; r14 | d0e67b2; 6649e3e |
 | setup and hold on global-route parasitics | 0 ns | setup -4.612 ns (TNS -1,787 ns), hold +0.028 ns | r15 | d0e67b2 |
 | detailed-route violations | 0 | 2,859,880 after the first round, 92% of them shorts | r15 | f305ec3 |
 | spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.46% after the tree, every row within 126.4 um | r14 | 6649e3e |
@@ -57,7 +61,9 @@ figure, the run that made it and the commit it was made from.
 | router's checker on the final database | 0 | 725,513 shorts, 61,737 rule markers | r16 | 7542a7d |
 | own checks after sign-off | pass | scan shift, spares (3.38%, 126.4 um), clock report (clk skew 1.153 ns at ss), four-state reset pass; utilization fails (43.4%) | r16 | 7542a7d |
 
-The design is flat, so there is no timing across a hierarchy to judge. Every
+The routed and signed-off figures (runs r15 and r16) come from the frozen
+RTL; the banks' netlist has been taken to the clock tree and a route probe
+only (run r17). The design is flat, so there is no timing across a hierarchy to judge. Every
 SRAM figure rests on the macros' typical-only Liberty view with a 10% derate
 and is an estimate. The misses stand in signoff/pending with their figures.
 
@@ -68,9 +74,14 @@ Closed, at the commit that holds this README:
 - Reference model (model/unmix_model.py), bit exact with the RTL, and the
   vector generator (model/gen_cases.py) with its generated cases in tests/cases.
 - Full RTL at SOLVER_LANES = 4 (rtl/), one module per file, frozen at commit
-  5b063da (doc/plan.rst, section 9.1, gives the outline that it sets).
-- Self-checking testbench (tb/unmix_tb.sv) of ten runs, about 6 s together,
-  passing on the RTL; coverage and mutants run in CI and pass.
+  5b063da (doc/plan.rst, section 9.1, gives the outline that it sets) and
+  changed since by the vector banks (commit 54f0ee9, specification section
+  8.3).
+- Self-checking testbench (tb/unmix_tb.sv) of ten runs, about 9 s of
+  simulation together, passing on the RTL; coverage and mutants run in CI
+  and pass. Its drop and numerics runs hold events that read x right after
+  each clear and move, so that a fault of one bank entry's write select
+  changes a result.
 - Specification, interface, review table, integration notes and the paper ECO
   of revision B (doc/).
 - Placement of the full-size design on the frozen outline within the stage's
@@ -101,11 +112,16 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   finding L1 proposes would take an estimated 28% of the overflow away, so
   it must come with the output unit held to the east end, projection out of
   the solver's region and each lane placed whole (section 4 of the r15
-  record). That change of the architecture is planned and reviewed
-  (doc/routing_change.rst, review findings W1 to W7), and its RTL has not
-  been written. Its routing probe is expected to leave about 170,000, so a
-  further change will be needed after it.
-- After the clock tree, setup misses by 1.104 ns (lane products into the
+  record). That change of the architecture was planned and reviewed
+  (doc/routing_change.rst, review findings W1 to W7). Its vector banks are
+  built, and the route probe of run r17 gives 230,447 with them, 30% below
+  the frozen RTL's 328,101. Its placement regions were not adopted, because
+  the installed OpenROAD treats an inclusive region as a fence, and a trial
+  placed far worse (runs/r17_vector_banks.rst). A further change of the
+  solver's wiring is needed.
+- After the clock tree, setup misses by 2.523 ns with the banks, because the
+  clock-tree stage skips its setup repair below -2.0 ns (sequencer paths,
+  run r17), and by 1.104 ns on the frozen RTL (lane products into the
   reduction, about 40 cells deep), and each legalization in the clock tree
   stage gives back part of its repair (runs/r14_sizing_rounds.rst). The
   lanes' and vectors' clock gate enable register is a leaf
@@ -123,20 +139,26 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   A rebuild from a clean checkout to that point takes about six hours, most
   of it in the detailed route, and was last made in parts (runs r14 and
   r15), not in one `make signoff`.
-- 199 ports meet logic without a buffer, because the flow buffers only the
-  scan outputs and clock roots (electrical check, run r16).
-- In shift mode scan_out[0] leaves a pclk register, the last of chain 0,
-  and misses output hold by 2.939 ns at ss against clk's insertion (run r16).
-- The scan_out crossing entry of signoff/unmix.toml names the register that
-  closes chain 0 after stitching by location (u_reset_apb.stage2 on run
-  r14's layout, an APB slave register on run r09's), so it must follow the
-  stitching.
+- 199 ports met logic without a buffer (electrical check, run r16). The
+  placement stage now buffers every data port, and chain 0 now opens with
+  the pclk registers and a lockup latch, so that a clk register drives
+  scan_out[0], which missed output hold by 2.939 ns at ss in shift mode
+  (run r16). Sign-off has judged neither change yet, and the scan shift
+  simulation and the crossings check have not run on the new chains.
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give wrong
   results with three lanes, because a row rotation needs four products a cycle.
 - The factor store has no read-after-write bypass: the solver's schedule never
   reads a factor entry within three cycles of its write, so the plan's bypass
   would never switch. The remaining mutant survivor (unmix_rsqrt.v, the
   output scaling's left-shift saturation) is reached by no input.
+- A second draw of mutants (seed 2) catches 90.0% of all and 85.0% of the
+  control mutants, with six survivors in code that the banks left unchanged
+  (the APB acknowledge synchronizer, the factor read count, the vectors'
+  clock-gate enable, the z row's first flag, the line search's winner
+  select and an SRAM read enable); they have no better test yet.
+- In func mode the path from chain 0's lockup latch into the clk registers
+  is timed as a pclk to clk path without an exception, and its hold has not
+  been judged by sign-off.
 - Revision B exists only as the paper ECO (doc/revision_b.rst).
 
 ## Tools
@@ -153,6 +175,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
                           # then synthesis to global placement, signoff --early and the floorplan check
     make place            # synthesis, floorplan, power grid, scan replacement, placement
     make cts              # spares, scan stitching by location, clock tree
+    make route-probe      # one-round global route of the clock tree, wire in the solver's window
     make finish           # global and detailed route, fill, final database, netlist and GDS
     make signoff          # the full sign-off command, then the project's own checks
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
