@@ -32,8 +32,9 @@ set wire_weight   0.001
 # Setup repair cannot close a path that misses by whole nanoseconds: it then
 # runs for hours and grows the area. Below the floor the stage leaves setup to
 # the logic and repairs hold alone. From -1.47 ns it took 17 minutes on four
-# threads (run r13).
-set setup_floor -2.0
+# threads (run r13), and from -2.03 ns, on sequencer paths, it reached
+# -0.90 ns in a stage of 28 minutes on six threads (run r17).
+set setup_floor -3.0
 proc repair_setup {} {
     global setup_floor setup_margin macro_reach
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
