@@ -305,7 +305,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $previous_net
             [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
-            set previous_net [odb::dbNet_create $block scan_lockup_$k\_$position]
+            set previous_net [odb::dbNet_create $block scan_lockup_$k\_$position\_q]
             [$latch findITerm Q] connect $previous_net
             incr lockups
         }
