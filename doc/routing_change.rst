@@ -461,11 +461,12 @@ The points below are not settled by this change.
 
 The banks of section 7 are built (commit 54f0ee9), and sections 2 to 7 and
 11 now stand in the specification (sections 1.1, 1.2, 3.2, 7.6, 7.9, 8.3
-and 13 there). Run r17 probed them without regions: the clock-tree
-database overflows by 230,447 against the limit of 235,000 (328,101 for the
-frozen netlist), with 4.029 m of wire in the window, and setup after the
-tree reached -2.523 ns against the limit of -1.104 ns, because the
-clock-tree stage skipped its setup repair below -2.0 ns.
+and 13 there). Run r17 probed them without regions. With the clock-tree
+stage's setup repair, setup after the tree is -0.899 ns against the limit of
+-1.104 ns, and the clock-tree database overflows by 237,621 against the
+limit of 235,000 (328,101 for the frozen netlist), with 4.077 m of wire in
+the window. Without that repair the overflow was 230,447 and setup
+-2.523 ns.
 
 The regions of section 9 were built in a trial flow and are not adopted.
 The installed OpenROAD keeps every cell outside a region's group out of the

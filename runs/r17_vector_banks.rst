@@ -43,40 +43,40 @@ read enable (seed 2).
 2 Placement and clock tree
 ==========================
 
-The flow of commit 6beaeb0 placed the netlist on six threads and built the clock tree.
 Placement met the stage's bar, and the half-cycle SRAM reads kept positive
-slack. The stitching after the spares took 1,581 registers in the longest
-chain with one lockup latch. The stitching stage failed twice on the new
-chain order, first on a buffer that placement repair had put between a
-synchronizer's stages and then on the placement's lockup latch, which was
-still in place. Both were fixed in flow/scan_chains.tcl, and the stitching
-and the tree then ran outside make on a func SDC that still held an
-exception through the lockup latch, later removed because it matches no
-path. The names of the reset and scan enable tree buffers were changed
-afterwards. The figures therefore describe these scripts and not a clean
-rebuild of the landed commit. The placed layout is runs/r17_placed.png. The table compares the run with
-run r14.
+slack. The first attempt, on the flow of commit 6beaeb0, failed twice in the
+stitching after the spares, which meets a lockup latch for the first time:
+on a buffer that placement repair had put between a synchronizer's stages,
+and on the placement's lockup latch, which was still in place. Both were
+fixed in flow/scan_chains.tcl, and the stitching and tree of that attempt
+(a) ran outside make. The tree stage measured -2.027 ns before repair,
+below its floor of -2.0 ns, so it skipped setup repair and ended at
+-2.523 ns. Its worst paths lay inside the sequencer (``row`` into
+``factor_read_dye``, ``k`` into ``drop_index``), and 98 of the 400 worst
+endpoints were sequencer to sequencer, 70 from lane 0 into the reduction.
+Such paths are repairable, so the floor went to -3.0 ns, and the netlist was
+rebuilt by make from the floorplan through the tree on the landed
+scripts, with that floor in flow/cts.tcl (b). Setup repair then took the same
+-2.027 ns to -0.608 ns, and the stage ended at -0.899 ns after its
+legalization, in 28 minutes on six threads. The stitching took 1,581
+registers in the longest chain with one lockup latch. The placed layout is
+runs/r17_placed.png. The table compares both with run r14.
 
-===============================================  ==============  ==============
-Figure                                           r14             r17
-===============================================  ==============  ==============
-setup WNS, placed, ideal clocks                  -0.377 ns       -0.585 ns
-setup TNS, placed                                -2.35 ns        -10.37 ns
-least half-cycle read slack, placed (estimate)   +0.051 ns       +0.044 ns (FA3)
-congestion estimate at placement, overflow       277,991         185,256
-setup WNS after the tree                         -1.104 ns       -2.523 ns
-setup TNS after the tree                         -49.7 ns        -194.4 ns
-hold after the tree                              +0.081 ns       +0.101 ns
-hold buffers                                     863             749
-===============================================  ==============  ==============
+===============================================  ==============  ==============  ==============
+Figure                                           r14             r17 (a)         r17 (b)
+===============================================  ==============  ==============  ==============
+setup WNS, placed, ideal clocks                  -0.377 ns       -0.585 ns       -0.585 ns
+setup TNS, placed                                -2.35 ns        -10.37 ns       -10.37 ns
+least half-cycle read slack, placed (estimate)   +0.051 ns       +0.044 ns       +0.044 ns
+congestion estimate at placement, overflow       277,991         185,256         185,256
+setup WNS after the tree                         -1.104 ns       -2.523 ns       -0.899 ns
+setup TNS after the tree                         -49.7 ns        -194.4 ns       -30.0 ns
+hold after the tree                              +0.081 ns       +0.101 ns       +0.100 ns
+hold buffers                                     863             749             750
+===============================================  ==============  ==============  ==============
 
-The setup miss after the tree is not the banks' doing. Before repair the
-stage measured -2.027 ns, below its floor of -2.0 ns, so it skipped setup
-repair altogether. Its worst paths lie inside the sequencer (``row`` into
-``factor_read_dye`` at -2.523 ns, ``k`` into ``drop_index`` at -2.387 ns),
-and 98 of the 400 worst endpoints are sequencer to sequencer, 70 from lane 0
-into the reduction. The vectors' clock-gate enable register is again a leaf
-of the tree, 3.50 ns of setup skew from the gate it drives.
+The vectors' clock-gate enable register is again a leaf of the tree, 3.50 ns
+of setup skew from the gate that it drives.
 
 3 Placement regions
 ===================
@@ -114,29 +114,30 @@ one congestion round, no pin access and two threads (make route-probe).
 The same script on run r14's clock tree gives run r15's first probe
 exactly. The table compares both with the probe's limits.
 
-===========================================  ===========  ===========  ==================
-Result                                       r14          r17          Limit or estimate
-===========================================  ===========  ===========  ==================
-global-route overflow                        328,101      230,447      235,000 or less
-usage                                        79.2%        71.6%
-signal wire, half-perimeter                  6.641 m      6.009 m
-wire at x = 1.0 to 2.5 mm                    4.559 m      4.029 m      about 3.4 m with
-                                                                       the regions
-nets longer than 300 um                      5,384        4,587
-listed overflow in the window                88.2%        89.4%
-setup WNS after the tree                     -1.104 ns    -2.523 ns    -1.104 ns or better
-===========================================  ===========  ===========  ==================
+===========================================  ===========  ===========  ===========  ==================
+Result                                       r14          r17 (a)      r17 (b)      Limit or estimate
+===========================================  ===========  ===========  ===========  ==================
+global-route overflow                        328,101      230,447      237,621      235,000 or less
+usage                                        79.2%        71.6%        72.3%
+signal wire, half-perimeter                  6.641 m      6.009 m      6.066 m
+wire at x = 1.0 to 2.5 mm                    4.559 m      4.029 m      4.077 m      about 3.4 m with
+                                                                                    the regions
+nets longer than 300 um                      5,384        4,587        4,602
+listed overflow in the window                88.2%        89.4%        88.7%
+setup WNS after the tree                     -1.104 ns    -2.523 ns    -0.899 ns    -1.104 ns or better
+===========================================  ===========  ===========  ===========  ==================
 
-The banks alone took 0.53 m of wire out of the window (0.66 m estimated)
-and 30% of the overflow, at the estimate of run r15 for the banks alone.
-The overflow limit is met and the setup limit is not. The router's own
-lines::
+The banks alone took about 0.5 m of wire out of the window (0.66 m
+estimated) and 28% to 30% of the overflow, near the estimate of run r15 for
+the banks alone. Each attempt meets one limit and misses the other: the
+repair that brings setup within its limit adds cells and wire, and the
+overflow then exceeds its limit by 2,621. The router's own lines for (b)::
 
-    met1            391789        328875           83.94%            24 /  2 / 92753
-    met2            404345        268779           66.47%             2 / 18 / 51985
-    met3            393839        312361           79.31%            15 /  2 / 65800
-    met4            251743        121852           48.40%             2 /  7 / 19909
-    Total          1441716       1031867           71.57%            43 / 29 / 230447
+    met1            391721        332586           84.90%            22 /  2 / 95409
+    met2            404345        272789           67.46%             2 / 19 / 54337
+    met3            393839        314048           79.74%            19 /  2 / 68108
+    met4            251743        122251           48.56%             1 /  7 / 19767
+    Total          1441648       1041674           72.26%            44 / 30 / 237621
 
 met1 is still the fullest layer, and 89% of the listed overflow still lies
 in the solver's window, so the routing miss stays listed. The next changes

@@ -28,6 +28,7 @@ r15    f305ec3   route     3867 x 1289   n/r        n/r          n/r      329,33
 r16    7542a7d   signoff   3867 x 1289   -5.936     -2,108       -2.939   329,339   361,614    1.131 mm2
 r17    6beaeb0*  placed    3867 x 1289   -0.585     -10.37       n/r      185,256   n/r        1.017 mm2
 r17    6beaeb0*  cts       3867 x 1289   -2.523     -194.4       +0.101   230,447   n/r        n/r
+r17b   flow      cts       3867 x 1289   -0.899     -30.0        +0.100   237,621   n/r        n/r
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -62,6 +63,7 @@ its second round, with extracted parasitics: its hold figure is the output
 hold of scan_out[0] in shift mode, its DRC figure the kit deck's count, and
 its cell area the command's. r17 (r17_vector_banks.rst) is the RTL
 with vector banks: its placed overflow is the placement stage's estimate, its
-cts overflow the one-round route probe, and its stitching and tree ran on
-the scripts of the landed commit with the differences that the record lists
-(marked \*).
+cts overflow the one-round route probe. Its first tree (r17, marked \*) ran
+outside make on scripts fixed during the run and skipped setup repair; r17b
+is the rebuild by make on the landed flow with the tree stage's setup floor
+at -3.0 ns.

@@ -38,9 +38,9 @@ figure, the run that made it and the commit it was made from.
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 107,564 (115,278 in all) | signoff --only size | 6beaeb0 |
 | setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.585 ns, TNS -10.37 ns | r17 | 6beaeb0 |
 | half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.044 ns (FA3), +0.053 ns (FA2) | r17 | 6beaeb0 |
-| setup after the clock tree, propagated clocks | 0 ns | -2.523 ns, TNS -194.4 ns, the stage's setup repair skipped below -2.0 ns (r17); -1.104 ns on the frozen RTL (r14) | r17; r14 | 6beaeb0; 6649e3e |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.101 ns with 749 hold buffers | r17 | 6beaeb0 |
-| global-route probe after the tree (one round, no pin access) | 0 | 230,447 with the vector banks; 328,101 on the frozen RTL | r17; r15 | 6beaeb0; d0e67b2 |
+| setup after the clock tree, propagated clocks | 0 ns | -0.899 ns, TNS -30.0 ns (-1.104 ns on the frozen RTL, r14) | r17 (b) | this commit's flow |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 750 hold buffers | r17 (b) | this commit's flow |
+| global-route probe after the tree (one round, no pin access) | 0 | 237,621 with the vector banks (230,447 without the tree stage's setup repair); 328,101 on the frozen RTL | r17; r15 | this commit's flow; d0e67b2 |
 | clock insertion, clk and pclk | balanced, ports at the mean | 5.33 ns and 1.56 ns mean; port registers within 0.55 ns | r14 | 6649e3e |
 | utilization (specification's definition) | 45% at the outline | 43.4% of the frozen netlist with spares and taps; 52.8% after the tree | r14 | 6649e3e |
 | outline | 3:1 strip | 3,867 x 1,289 um | r14 | 6649e3e |
@@ -114,15 +114,14 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   the solver's region and each lane placed whole (section 4 of the r15
   record). That change of the architecture was planned and reviewed
   (doc/routing_change.rst, review findings W1 to W7). Its vector banks are
-  built, and the route probe of run r17 gives 230,447 with them, 30% below
+  built, and the route probe of run r17 gives 237,621 with them, 28% below
   the frozen RTL's 328,101. Its placement regions were not adopted, because
   the installed OpenROAD treats an inclusive region as a fence, and a trial
   placed far worse (runs/r17_vector_banks.rst). A further change of the
   solver's wiring is needed.
-- After the clock tree, setup misses by 2.523 ns with the banks, because the
-  clock-tree stage skips its setup repair below -2.0 ns (sequencer paths,
-  run r17), and by 1.104 ns on the frozen RTL (lane products into the
-  reduction, about 40 cells deep), and each legalization in the clock tree
+- After the clock tree, setup misses by 0.899 ns with the banks (run r17,
+  lane 0 into the reduction and the sequencer) and by 1.104 ns on the
+  frozen RTL (lane products into the reduction, about 40 cells deep), and each legalization in the clock tree
   stage gives back part of its repair (runs/r14_sizing_rounds.rst). The
   lanes' and vectors' clock gate enable register is a leaf
   of the tree, so its enable path loses 3.7 ns and its net has a slew of
