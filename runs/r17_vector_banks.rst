@@ -148,10 +148,16 @@ square root, now without regions.
 5 Not checked
 =============
 
+The crossings check and the scan shift simulation first stopped in Yosys
+and Icarus on (a)'s and (b)'s clock-tree netlists, because a reset tree
+buffer and then the lockup latch shared a name with their nets. Both now
+take names of their own. On a copy of (b)'s database with the latch's net
+renamed, the crossings check passes (8 of 8) without the old crossing entry
+for scan_out[0], and the shift simulation passes through all eight chains
+(1,581 and 1,580 registers). The path from the lockup latch into the first
+clk register, timed in func mode as pclk to clk, has +0.637 ns of hold and
++4.207 ns of setup at ss on placement parasitics; the fast corner was not
+checked.
+
 The banks' netlist was not routed in detail, and no sign-off run was made
-on it. A crossings check on the clock-tree database stopped in Yosys, because
-a reset tree buffer and its net had one name, so the crossings of the new
-chain order were not checked. The tree buffers now take names of their own,
-and the crossing entry for scan_out[0] was removed, since a clk register now
-drives that port. The scan shift simulation was not run on the new chains.
-Five lanes were not placed.
+on it. Five lanes were not placed.

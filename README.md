@@ -38,9 +38,9 @@ figure, the run that made it and the commit it was made from.
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 107,564 (115,278 in all) | signoff --only size | 6beaeb0 |
 | setup at ss_100C_1v60, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.585 ns, TNS -10.37 ns | r17 | 6beaeb0 |
 | half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.044 ns (FA3), +0.053 ns (FA2) | r17 | 6beaeb0 |
-| setup after the clock tree, propagated clocks | 0 ns | -0.899 ns, TNS -30.0 ns (-1.104 ns on the frozen RTL, r14) | r17 (b) | this commit's flow |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 750 hold buffers | r17 (b) | this commit's flow |
-| global-route probe after the tree (one round, no pin access) | 0 | 237,621 with the vector banks (230,447 without the tree stage's setup repair); 328,101 on the frozen RTL | r17; r15 | this commit's flow; d0e67b2 |
+| setup after the clock tree, propagated clocks | 0 ns | -0.899 ns, TNS -30.0 ns (-1.104 ns on the frozen RTL, r14) | r17 (b) | 56f36be |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 750 hold buffers | r17 (b) | 56f36be |
+| global-route probe after the tree (one round, no pin access) | 0 | 237,621 with the vector banks (230,447 without the tree stage's setup repair); 328,101 on the frozen RTL | r17; r15 | 56f36be; d0e67b2 |
 | clock insertion, clk and pclk | balanced, ports at the mean | 5.33 ns and 1.56 ns mean; port registers within 0.55 ns | r14 | 6649e3e |
 | utilization (specification's definition) | 45% at the outline | 43.4% of the frozen netlist with spares and taps; 52.8% after the tree | r14 | 6649e3e |
 | outline | 3:1 strip | 3,867 x 1,289 um | r14 | 6649e3e |
@@ -142,8 +142,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   placement stage now buffers every data port, and chain 0 now opens with
   the pclk registers and a lockup latch, so that a clk register drives
   scan_out[0], which missed output hold by 2.939 ns at ss in shift mode
-  (run r16). Sign-off has judged neither change yet, and the scan shift
-  simulation and the crossings check have not run on the new chains.
+  (run r16). On run r17's clock tree the scan shift simulation passes
+  through the new chains and the crossings check passes without the old
+  scan_out entry, but sign-off has not judged a routed layout with them.
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give wrong
   results with three lanes, because a row rotation needs four products a cycle.
 - The factor store has no read-after-write bypass: the solver's schedule never
@@ -156,8 +157,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   clock-gate enable, the z row's first flag, the line search's winner
   select and an SRAM read enable); they have no better test yet.
 - In func mode the path from chain 0's lockup latch into the clk registers
-  is timed as a pclk to clk path without an exception, and its hold has not
-  been judged by sign-off.
+  is timed as a pclk to clk path without an exception. At ss on placement
+  parasitics its hold is +0.637 ns and its setup +4.207 ns (run r17); the
+  fast corner and sign-off have not judged it.
 - Revision B exists only as the paper ECO (doc/revision_b.rst).
 
 ## Tools
