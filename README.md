@@ -49,7 +49,7 @@ figure, the run that made it and the commit it was made from.
 | detailed-route violations | 0 | 2,859,880 after the first round, 92% of them shorts | r15 | f305ec3 |
 | spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.46% after the tree, every row within 126.4 um | r14 | 6649e3e |
 | scan chains | eight, balanced within 1% | 1,580 to 1,581 registers, 0.06% | r14 | 6649e3e |
-| sign-off logic checks on the clock-tree netlist | pass | gatesim (20 of 20), equiv, rtl, structure and crossings pass on run r14's netlist, crossings with the scan_out entry of this commit | r14 | 6649e3e |
+| sign-off logic checks | pass | gatesim (20 of 20), equiv, rtl, structure and crossings pass on the routed frozen netlist (r16); crossings pass on the banks' clock tree with the new chain 0 (r17) | r16; r17 | 7542a7d; 56f36be |
 | detailed-route violations after round 1 | 0 | 3,460,435 | r15 | f305ec3 |
 | setup after routing, extracted, func | 0 ns | ss -5.936 ns (TNS -2,108 ns, 1,425 endpoints), tt +1.663 ns, ff +3.196 ns | r16 | 7542a7d |
 | setup after routing, extracted, shift | 0 ns | ss +0.809 ns, tt +7.264 ns, ff +9.768 ns | r16 | 7542a7d |
