@@ -1457,11 +1457,12 @@ The workload run prints the three figures below, which the sign-off goals
 ==========
 
 The measured column below comes from the bench's workload run through
-``signoff`` at commit 5b063da, from placement and clock-tree run r14 at
-commit 6649e3e and from routing run r15 at commit f305ec3
-(runs/r14_sizing_rounds.rst, runs/r15_route_with_overflow.rst). Timing at
-placement uses ideal clocks, after the tree propagated clocks on placement
-parasitics, and after global routing its parasitics. The SRAM figures rest
+``signoff`` at commit 56f36be (with the vector banks), from placement and
+clock-tree runs r14 (frozen RTL, commit 6649e3e) and r17 (vector banks,
+commit 56f36be), from routing run r15 and the sign-off run r16 of the frozen
+RTL (commits f305ec3 and 7542a7d). Timing at placement uses ideal clocks,
+after the tree propagated clocks on placement parasitics, after global
+routing its parasitics, and at sign-off extracted parasitics. The SRAM figures rest
 on a typical-only view and are estimates.
 
 .. list-table::
@@ -1487,16 +1488,18 @@ on a typical-only view and are estimates.
    * - setup WNS, func, ss_100C_1v60
      - 0 ns
      -
-     - -0.377 ns placed, -1.104 ns after the tree, -4.612 ns on the
-       overflowing global route
+     - frozen RTL: -0.377 ns placed, -1.104 ns after the tree, -4.612 ns
+       on the overflowing global route, -5.936 ns at sign-off (r16);
+       banks: -0.585 ns placed, -0.899 ns after the tree (r17)
    * - half-cycle read slack of the farthest bit (estimate)
      - 0 ns
      -
-     - +0.051 ns placed (FA3)
+     - +0.051 ns placed (FA3, r14), +0.044 ns (FA3, r17)
    * - hold WNS, ss and ff after the tree
      - 0 ns
      -
-     - +0.081 ns, +0.028 ns on the global route
+     - +0.081 ns (r14), +0.100 ns (r17) after the tree, +0.028 ns on
+       the global route (r15), +0.000181 ns at ff at sign-off (r16)
    * - utilization of the frozen netlist with spares and taps
      - 45%
      -
@@ -1504,15 +1507,17 @@ on a typical-only view and are estimates.
    * - global-route overflow after the tree
      - 0
      -
-     - 329,339
+     - 329,339 (r15); one-round probe 328,101 for the frozen RTL and
+       237,621 with the banks (r17)
    * - detailed-route violations
      - 0
      -
-     - 2,859,880 after the first round
+     - 2,859,880 after the first round, 3,460,435 after the second (r15);
+       361,614 violations of the kit's rules at sign-off (r16)
    * - static IR drop, each rail
      - 3%
      -
-     - not run
+     - 0.834%, fed from the west edge (r16, estimate)
    * - spare area after the tree
      - 3%
      -
