@@ -1457,7 +1457,7 @@ The workload run prints the three figures below, which the sign-off goals
 ==========
 
 The measured column below comes from the bench's workload run through
-``signoff`` at commit 56f36be (with the vector banks), from placement and
+``signoff`` at commit e705959 (with the vector banks), from placement and
 clock-tree runs r14 (frozen RTL, commit 6649e3e) and r17 (vector banks,
 commit 56f36be), from routing run r15 and the sign-off run r16 of the frozen
 RTL (commits f305ec3 and 7542a7d). Timing at placement uses ideal clocks,
