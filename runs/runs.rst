@@ -38,6 +38,8 @@ r20    95f83c8   cts       3867 x 1289   -0.742     -6.6         +0.100   156,88
 r21    20d6460   placed    3867 x 1289   -0.092     -0.096       n/r      106,032   n/r        0.993 mm2
 r21    20d6460   cts       3867 x 1289   -1.115     -12.2        +0.100   155,140   n/r        1.094 mm2
 r22    ae40a78   placed    3867 x 1289   -0.125     -0.136       n/r      117,547   n/r        0.990 mm2
+r23    trials    global    3867 x 1289   n/r        n/r          n/r      88,425    n/r        n/r
+r23    trials    global    4350 x 1450   n/r        n/r          n/r      23,075    n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -112,3 +114,8 @@ r22 (r22_projection_east.rst) placed r20's netlist with projection fenced
 east of the solver's window for global placement. Its overflow is the
 placement stage's estimate. The route probe on its placed database gave
 125,139, and the clock tree was not run.
+r23 (r23_cut_capacity.rst) placed run r21's scan database globally in
+trials of unit regions and densities, and on two taller outlines in a
+scratch build, each probed before repair and the clock tree. Its first row
+is trial B0, the flow's settings (67,594 after 30 congestion rounds), and
+its second the 1,450 um strip at density 0.55 (3,879 after 30 rounds).

@@ -64,14 +64,16 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-# One congestion round without pin access, as the probes of run r15.
+# One congestion round without pin access, as the probes of run r15, unless
+# ROUNDS asks for more.
+set rounds [expr {[info exists ::env(ROUNDS)] ? $::env(ROUNDS) : 1}]
 foreach {layer adjustment} $layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set start [clock seconds]
 utl::teeFileBegin $out_dir/route_probe.rpt
-global_route -allow_congestion -congestion_iterations 1 -verbose \
+global_route -allow_congestion -congestion_iterations $rounds -verbose \
     -congestion_report_file $out_dir/congestion.drc
 utl::teeFileEnd
 set seconds [expr {[clock seconds] - $start}]
