@@ -6,15 +6,21 @@
 
 SIGNOFF_CONFIG := signoff/unmix.toml
 
-.PHONY: ci ci-function ci-global ci-early ci-floorplan
+.PHONY: ci ci-function ci-index ci-global ci-early ci-floorplan
 
-ci: ci-function ci-early ci-floorplan ci-revb
+ci: ci-function ci-index ci-early ci-floorplan ci-revb
 
 # ------------------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
 # ------------------------------------------------------------------------------
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
+
+# ------------------------------------------------------------------------------
+# Bench runs with the sequencer's index assertions
+# ------------------------------------------------------------------------------
+ci-index:
+	python3 scripts/index_checks.py $(BUILD)/index_checks $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Flow through global placement
