@@ -30,6 +30,8 @@ check_floorplan.tcl      current run's scan database                     same da
 count_eco_spares.py      each change of run B2 on run r16's database,    same netlists, gate budgets of 4 and 5
                          with its own budget
 xor_base.py              run r16's GDS against a copy of itself          copy with one NAND2 moved by one site
+index_checks.py          the RTL of the current commit                   copy of the RTL whose result phase reads the
+                                                                         active list one position early
 =======================  ==============================================  ==============================================
 
 The databases are those below. Run r03's clock-tree database is the full
@@ -64,6 +66,7 @@ clock_report.tcl         not run                    clock report: FAIL         3
 check_floorplan.tcl      FLOORPLAN CHECK PASS       FLOORPLAN CHECK FAIL       4 s
 count_eco_spares.py      count_eco_spares: PASS     count_eco_spares: FAIL     2 s
 xor_base.py              xor_base: PASS             xor_base: FAIL             3.5 min
+index_checks.py          INDEX CHECKS PASS          INDEX CHECKS FAIL          1.9 min
 =======================  =========================  =========================  ==========
 
 The times are for the full design. The four-state run spends about 8 s
@@ -237,6 +240,116 @@ against run r16's GDS. A layer
 of either file that the kit's layer properties do not name fails the check.
 That case was not tried, because neither file holds such a layer.
 
+2.9 Sequencer index assertions
+------------------------------
+
+The sequencer reads the active list through two variable part-selects,
+``active[6*read_index_a +: 6]`` and ``active[6*read_index_b +: 6]``. Both
+indices are six bits wide and the list holds 40 entries, so an index from 40
+to 63 selects past the end of the vector. The language gives X for such a
+read, as Icarus does, while Verilator gives an arbitrary value and Yosys a
+don't-care, so its value must never be used.
+
+Every variable part-select and bit-select in rtl/ was listed from the source
+and from the ``$shiftx``, ``$bmux`` and ``$demux`` cells that Yosys makes of
+them after ``proc``. Verilator's lint with ``-Wall`` warns on none of them.
+The selects whose index can leave the vector in some state, reachable or not,
+are listed below.
+
+======================================  =================  ========  ==========================================  =====
+Select                                  Module             Index     Values above the vector that are reached    Used
+======================================  =================  ========  ==========================================  =====
+``active[6*read_index_a +: 6]``         unmix_sequencer    0 to 63   62 and 63 in the first two cycles of the    no
+                                                                     result phase, 63 held while the result
+                                                                     buffer is busy. 40 in the last cycle of
+                                                                     the result phase at 40 active dyes. 63 in
+                                                                     the empty back substitution after a line
+                                                                     search drops every active dye.
+``active[6*read_index_b +: 6]``         unmix_sequencer    0 to 63   40 when position 39 of 40 is dropped. No    no
+                                                                     rotation follows, so the read that uses
+                                                                     port b is not issued.
+``mask[drop_index]``, write             unmix_sequencer    0 to 63   none in revision A. Revision B sets the     no
+                                                                     held index to 40 or above on purpose, so
+                                                                     that its extra clears change nothing.
+``mask[entering]``,                     unmix_sequencer    0 to 63   none, because the entering dye comes from   no
+``excluded[entering]``, write                                        an eligible lane, which is below DYES
+``drop_mask[column5 + lane]``, write    unmix_sequencer    0 to 63   none, because a lane is enabled only        no
+                                                                     below the active count
+``r[23*r_index +: 23]``                 unmix_vectors      0 to 63   none                                        no
+``work[24*work_row +: 24]``             unmix_vector_bank  0 to 15   none (10 rows a bank)                       no
+======================================  =================  ========  ==========================================  =====
+
+The other selects fit by construction. They are the two-bit rotations of the
+lanes and the reduction, the lane numbers taken modulo 4, the output beat,
+the ingress word and slot, ``drop_mask[highest_drop]`` (found by a loop over
+40 bits), ``mask_wide`` and ``excluded_wide`` (padded to 64 bits) and the
+normalization window of ``unmix_rsqrt`` (``lead_index`` at most 23). The
+right-hand side window of ``unmix_projection`` is a shifter that passes the
+entries at 40 and above unselected.
+
+The out-of-range reads were suspected of leaving points of the rtl check
+undecided. They do not. Run r20's rtl check left 431 of 36,256 points to
+random cycles, and its list of points not proved names 240 registers of the
+lanes' partial products, 114 of the reduction's scale products, 74 of the
+stages of the reciprocal square root, ``alpha_shift`` and two bits of
+``rsqrt_value``. An older rtl check in the build folder left 381 points of
+the same kinds. No register of the sequencer or of the vectors is among them.
+The rtl check also lets an X of the RTL match either value, so a don't-care
+of these selects cannot leave a point undecided. No RTL change follows.
+
+The check binds ``unmix_index_checks`` (tb/unmix_index_checks.sv) into
+``unmix_sequencer``. Its connections are expressions in the sequencer's own
+scope, for each place where a select's value is taken. The assertions are
+listed below.
+
+====================================  ==================================================================
+Assertion message                     Fails when
+====================================  ==================================================================
+result dye read                       a result write takes read_index_a at 40 or above
+dropped dye read                      a drop takes read_index_a at 40 or above
+Gram row read                         a gradient or forward-solve Gram read takes read_index_a above 39
+factor row read                       a factor read outside the drop head takes read_index_a above 39
+factor write dye read                 a row op of a downdate frame takes read_index_a above 39
+factor row read (port b)              the first factor read of a rotated drop takes read_index_b above 39
+pivot write dye read (port b)         a pivot op takes read_index_b above 39
+mask bit cleared                      mask_clear is asserted with drop_index above 39
+mask or exclusion bit set             an add or a dependent rejection has an entering dye above 39
+drop flag set                         an enabled lane of an x update writes a drop flag above 39
+reciprocal read                       r_load is asserted with r_index above 39
+work scalar read                      a stream or work operand cycle has work_index above 39
+====================================  ==================================================================
+
+The sign-off's bench may not reach inside the design. Its design check
+failed with the binding in design.json
+(``fail bench/inside: 1 places where the bench reaches inside the design:
+tb/unmix_index_checks.sv:117 bind unmix_sequencer``), so the binding stays
+out of design.json. ``scripts/index_checks.py`` builds the same bench with the
+binding added and runs each run of design.json. ``make ci-index`` runs it in
+CI. On the current RTL every run passes::
+
+    test=numerics            BENCH PASS
+    test=drops               BENCH PASS
+    index values above the list: read_index_a = 40 in phase 10, read_index_a = 62 in phase 10, read_index_a = 63 in phase 10
+    INDEX CHECKS PASS: 10 runs
+
+The bad input is a scratch copy of the RTL whose result phase sets
+``read_index_a`` to ``step - 3`` in place of ``step - 2``, so that the first
+result write reads position 63. Every run fails at that write::
+
+    test=workload            %Error: unmix_index_checks.sv:51: Assertion failed in unmix_tb.dut.u_solver.u_sequencer.u_index_checks: result dye read from list position 63
+    INDEX CHECKS FAIL: 10 of 10 runs (test=workload, test=tables, ...)
+
+Revision B's copy, with both patches of eco/ applied and its cases
+generated, also passes its 12 runs with the same values above the list. Its
+retired ``drop_index`` is written through the do_drop and do_x_clear clears,
+which the assertions leave out, because there the write is meant to change
+nothing.
+
+The sign-off's bench also fails on that copy, at the first result beat about
+200 ns later. The other eleven assertions were each driven once in a scratch
+testbench of the checker alone, with indices of 39 that pass and indices of 40
+or 63 that fail. The 1.9 minutes are mostly the build on three threads.
+
 3 make signoff
 ==============
 
@@ -255,6 +368,17 @@ check ran, and the target failed at the end::
 
 4 Open
 ======
+
+- The index assertions run on the RTL alone, outside the sign-off's bench,
+  because that bench may not reach inside the design. A netlist has no
+  sequencer to bind to.
+- The binding names each place that takes a value from the active list.
+  A new use of ``read_dye_a`` or ``read_dye_b`` must be added there, or it is
+  not checked.
+- The runs reach only the values of the result phase. The empty back
+  substitution (read_index_a of 63) and the drop of position 39 of 40
+  (read_index_b of 40) are not reached, and rest on reading the code. No
+  formal proof of the assertions was run.
 
 - The SDCs set no clock-path slew limit, so clock_report.tcl cannot fail on
   slew until one is added. No routed layout of the design exists yet.

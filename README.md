@@ -85,7 +85,8 @@ Closed, at the commit that holds this README:
   status as options, off for revision A.
 - Full RTL at SOLVER_LANES = 4 (rtl/), frozen at commit 5b063da and changed
   since by the vector banks (commit 54f0ee9, specification section 8.3).
-- Self-checking testbench (tb/unmix_tb.sv), coverage and mutants, in CI.
+- Self-checking testbench (tb/unmix_tb.sv), coverage and mutants, in CI,
+  and range assertions on the sequencer's indices (runs/own_checks.rst).
 - Specification, interface, review tables, integration notes and revision
   B's engineering change (doc/), with the skip rule of revision B settled
   (skip the dropped dye until the next add, specification section 3.7).
@@ -149,6 +150,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
 ## Use
 
     make ci               # the test command: bench, coverage and mutants through signoff,
+                          # the bench with the sequencer's index assertions (make ci-index),
                           # then synthesis to global placement, signoff --early and the floorplan check,
                           # then the bench of revision B's patched copy (make ci-revb)
     make revb-source      # revision A with change 1, and with both changes, as patched copies
