@@ -638,3 +638,18 @@ The points below stay open.
   boxes.
 * The share of the east end (68% with taps) exceeds 63%.
 * Five lanes are not placed or probed.
+
+13 Outcome of the first steps
+=============================
+
+Both steps of section 12 were measured before any RTL change. Projection
+held east of the window moved 0.14 m of wire out of it and raised the
+placement's congestion estimate by 11% (run r22). The lane groups placed in
+boxes (run r23, trials L1b, L2b, L3 and L3b) raised the probe of the placement
+before repair 2.4 to 3.3 times, because the nets between the groups grew
+faster than their own wire left the edges of the bay, and one set of boxes
+did not converge in global placement. The change is therefore not built.
+Run r23 also found that the frozen outline cannot hold the solver's wiring
+(30 congestion rounds leave 67,594 of overflow, against 3,879 on a strip of
+4,350 x 1,450 um), so the step that this change does not contain is a
+solver with less wire or a larger outline.

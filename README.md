@@ -19,7 +19,13 @@ the placement stage's timing bar, but global routing still overflows in the
 solver's window, where the bay between the macro rows crosses the centre
 channel. Synthesis now maps each module on its own, which took a third of
 the overflow away (run r20), and the clock tree is built from the
-floorplan (run r18). The last routed layout and the only run of the
+floorplan (run r18). Run r23 found the cause: the frozen outline is too
+small for the solver's wiring. The 456 um over the macro columns beside the
+bay carry about 1,010 horizontal tracks, more nets than that cross the bay's
+west edge, and 30 congestion rounds leave 67,594 of overflow on the frozen
+outline against 3,879 on a 4,350 x 1,450 um strip. No placement region and
+no macro arrangement of the frozen outline adds that room, so the remedy is
+a solver with less wire or a larger outline. The last routed layout and the only run of the
 sign-off command on it (runs r15 and r16) are of the frozen RTL and the
 earlier flow. Revision B's patches and ECO scripts exist and run, but have
 no signed-off revision A to start from.
@@ -50,6 +56,7 @@ estimate at ss_100C_1v60.
 | port registers against the mean clock arrival | within 0.5 ns | within 0.246 ns | r21 | 20d6460 |
 | SRAM clock pins against their capture registers | within 0.15 ns | -0.250 to +0.136 ns (clock report; -0.264 to +0.115 ns by the stage's report) | r21 | 20d6460 |
 | global-route probe after the tree (one round, no pin access) | 0 | 155,140 (237,621 with flat synthesis, r17; 328,101 on the frozen RTL, r15) | r21 | 20d6460 |
+| global route of the placement before repair, 30 congestion rounds | 0 | 67,594 (88,425 with one round; 3,879 with the same cells on a 4,350 x 1,450 um strip at density 0.55) | r23 | 51cd1e7 |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um, held by the utilization check | r16 | d5173ee |
 | utilization (a figure) | at most 70% after the tree | 47.5% placed (cell area 993,439 um2 of the rows less channels) | r21 | 20d6460 |
 | spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.38%, every row within 126.4 um | r16 | 7542a7d |
@@ -108,15 +115,21 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 
 - The placement does not route. With the synthesis by module the probe
   gives 155,140, 78% of the listed overflow at x = 1.0 to 2.5 mm, where the
-  solver bay crosses the centre channel (runs r19 to r21). A lower density
+  solver bay crosses the centre channel (runs r19 to r21). Run r23 showed
+  that the frozen outline is too small for the solver's wiring: regions that
+  keep the lanes, banks and reduction on one side of the bay's edges raised
+  the overflow 2.4 to 3.3 times, lower densities raised it, and 30
+  congestion rounds leave 67,594 where a 27% larger strip leaves 3,879. A
+  solver with about a quarter less wire in the window, or a larger outline,
+  is needed, and neither is built. A lower density
   and the placer's routability mode did not help (run r20). The planned
   change that moves the lanes beside their factor macros was reviewed
   (findings C1 to C15, doc/design_review.rst, section 6) and revised: on
   the new netlist it no longer removes enough wire as planned (unmix
   Routing Change 2). Its first step, projection fenced east of the window,
   moved 0.14 m of wire out of it but raised the placement's congestion
-  estimate by 11% and is kept off (run r22). A placement with lane boxes
-  comes next, before any RTL change.
+  estimate by 11% and is kept off (run r22). The placements with lane
+  boxes that were to come next are the region trials of run r23.
 - No clean detailed route, so no sign-off of the present netlist, no
   hand-off views and no release. The detailed route and `make signoff` from
   a clean checkout wait for a route without overflow.
