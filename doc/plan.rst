@@ -1495,7 +1495,10 @@ result with the reference model bit for bit. The runs are listed below.
        or more active dyes and drop positions 0 to 2, so that the moves of x
        cross every bank in frames over 13 cycles. Seventeen events put
        line-search candidates on x entries just cleared by an add (positions
-       20 to 38) or just written by the moves of a drop (20 to 37).
+       20 to 38) or just written by the moves of a drop (20 to 37). The last
+       two, which end with 31 and 29 active dyes and have areas up to full
+       scale, each have a line search whose move leaves the winner's x at 1
+       by rounding, so that only the clear of the winner drops it.
    * - ``test=tables``
      - reset values, table loads with the engine idle, refused accesses
        while RUN or BUSY is 1, the access phase held after ``apb_ready``, the

@@ -150,6 +150,7 @@ class RegisterSolver(model.Solver):
         self.fault = fault
         self.written = set()
         self.stops = []
+        self.clear_winner = True
 
     def selected(self, index, e):
         if e == self.entry and self.fault == "stuck":
@@ -248,7 +249,8 @@ class RegisterSolver(model.Solver):
                         winner, alpha = pos, a
                 for pos in range(k):
                     x[pos] = model.sat(x[pos] + model.rnd(alpha * model.sat(s[pos] - x[pos]), 23))
-                x[winner] = 0
+                if self.clear_winner:
+                    x[winner] = 0
                 drops = [pos for pos in range(k) if x[pos] <= 0]
                 for pos in sorted(drops, reverse=True):
                     for j in range(pos, len(active) - 1):
@@ -574,7 +576,35 @@ def drops():
             cases.event(config, areas, result)
             for side, positions in zip(covered, candidates_after_writes(result)):
                 side.update(positions)
+
+    winner_clear_events(cases, config)
     return cases
+
+
+# ------------------------------------------------------------------------------
+# Winner left above zero by its move
+# ------------------------------------------------------------------------------
+def winner_clear_events(cases, config):
+    """Adds events in which the move of a line search leaves the winner's x
+    above 0, so that only the clear of the winner drops it. The rounded step
+    leaves a residue only for x of about 10^6 b units, so the areas are those
+    of decoy events scaled close to full range. The register solver with
+    clear_winner false leaves the winner as the move left it."""
+    panel = config["panel"]
+    extra = random.Random(2111)
+    loud = lambda rng: scaled(decoy_areas(rng, panel, rng.randint(6, 20)), rng.uniform(150, 400))
+
+    def uncleared(result):
+        if result["cap"] or result["dependent"] or not busy_enough(result):
+            return False
+        rhs = model.project(panel["spectra"], result["areas"], panel["dyes"])
+        solver = register_solver(config, ([0] * model.MAX_DYES, [0] * model.MAX_DYES))
+        solver.clear_winner = False
+        return outcome(solver.solve(rhs)) != outcome(result)
+
+    for _ in range(2):
+        areas, result = search(extra, config, loud, uncleared, tries=3000)
+        cases.event(config, areas, result)
 
 
 # ------------------------------------------------------------------------------
