@@ -112,3 +112,6 @@ r22 (r22_projection_east.rst) placed r20's netlist with projection fenced
 east of the solver's window for global placement. Its overflow is the
 placement stage's estimate. The route probe on its placed database gave
 125,139, and the clock tree was not run.
+
+r24 (r24_mutant_tests.rst) ran the bench, coverage and two draws of mutants
+on the RTL alone, so it has no row in the table.

@@ -131,9 +131,11 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   XOR only on run r16's shorted route (run B2).
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give
   wrong results with three lanes.
-- The factor store has no read-after-write bypass that switches, and one
-  mutant of unmix_rsqrt.v is reached by no input. A second draw of mutants
-  (seed 2) leaves six survivors in unchanged code without better tests.
+- The factor store has no read-after-write bypass that switches. Of the
+  eight mutants that survive the default draw and a second one (seed 2),
+  the line search's winner select now fails test=drops, and the other seven
+  are shown by no input at the specified clocks, which is argued but not
+  proved (run r24).
 - In func mode the path from chain 0's lockup latch into the clk registers
   is timed as a pclk to clk path without an exception; sign-off has not
   judged it on a routed layout, nor the port buffers of the placement stage.
