@@ -119,3 +119,6 @@ trials of unit regions and densities, and on two taller outlines in a
 scratch build, each probed before repair and the clock tree. Its first row
 is trial B0, the flow's settings (67,594 after 30 congestion rounds), and
 its second the 1,450 um strip at density 0.55 (3,879 after 30 rounds).
+
+r24 (r24_mutant_tests.rst) ran the bench, coverage and two draws of mutants
+on the RTL alone, so it has no row in the table.
