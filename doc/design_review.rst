@@ -344,7 +344,8 @@ change or the reason for none. The fixes of C2, C8, C9, C10, C12 to C15 and
 the target of C1 are made in the plan. C1's zero overflow, C3 to C7 and C11
 stay open until the change is built and probed, and the change is not built
 as it stands, because on the netlist mapped by module (run r20) it is
-estimated to leave the window's wire where it is.
+estimated to leave the window's wire where it is, and the lane boxes that
+were to measure it raised the overflow (run r23).
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +417,8 @@ estimated to leave the window's wire where it is.
        the FA reads, b and the x moves. The window comes to about 3.28 m
        with projection held east against the new limit of 1.90 m, which
        keeps the change from being built.
-     - probe of r20 placed with the lane boxes, before any RTL change
+     - probe of r21 placed with lane boxes, before any RTL change (run
+       r23: every set of boxes raised the overflow 2.4 to 3.3 times)
    * - C8
      - The drop cost 163 or 164 cycles by whether scale0 was busy, while
        the plan requires exact costs.
