@@ -32,7 +32,7 @@ set port_window   0.25
 set wire_weight   0.001
 set trunk_spacing 1000.0
 set columns       8
-set region_limit  700
+set region_limit  450
 set delay_step    0.21
 
 # Setup repair cannot close a path that misses by whole nanoseconds: it then
@@ -282,7 +282,9 @@ for {set stage 1} {$stage < $trunk_stages} {incr stage} {
 # The core is cut into columns across the strip and each column into its south
 # and north half at the channel. A region in which one clock, free-running or
 # gated, still has more sinks than one tree should take is cut again at the
-# median of those sinks.
+# median of those sinks, across the longer side of their spread. A region of
+# 600 sinks over a whole half took 1.7 ns from its tap, three levels of the
+# builder's tree, against 1.2 ns for two.
 set column_width [expr {($core_x1 - $core_x0) / $columns}]
 
 proc column_of {iterm} {
@@ -311,21 +313,23 @@ proc split_region {name sinks} {
             continue
         }
         set xs [lsort -real [lmap iterm $iterms {lindex [center $iterm] 0}]]
-        set cut [lindex $xs [expr {[llength $xs] / 2}]]
-        set west {}
-        set east {}
+        set ys [lsort -real [lmap iterm $iterms {lindex [center $iterm] 1}]]
+        set axis [expr {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0] ? 1 : 0}]
+        set cut [lindex [expr {$axis ? $ys : $xs}] [expr {[llength $xs] / 2}]]
+        set low {}
+        set high {}
         dict for {other list} $sinks {
             foreach iterm $list {
-                if {[lindex [center $iterm] 0] < $cut} {
-                    dict lappend west $other $iterm
+                if {[lindex [center $iterm] $axis] < $cut} {
+                    dict lappend low $other $iterm
                 } else {
-                    dict lappend east $other $iterm
+                    dict lappend high $other $iterm
                 }
             }
         }
-        if {[dict size $west] && [dict size $east]} {
-            split_region ${name}w $west
-            split_region ${name}e $east
+        if {[dict size $low] && [dict size $high]} {
+            split_region ${name}[lindex {w s} $axis] $low
+            split_region ${name}[lindex {e n} $axis] $high
             return
         }
     }
@@ -381,7 +385,10 @@ puts "cts: [expr {[llength $regions] / 2}] regions over $columns columns"
 # for each region drives that region's taps, each beside its own sinks: a
 # buffer for clk, and for a gated clock the gate itself or a clone of it on
 # the same enable and test enable. The gate then leads its registers by one
-# region's tree.
+# region's tree. A column of more than eight regions gets a column buffer for
+# each eight: with 16 feeds on one column wire, the taps of column 3 started
+# 0.27 ns after the others.
+set feed_limit 8
 proc place_cell {inst x y} {
     global dbu
     lassign [nearest_row_point [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] [[$inst getMaster] getWidth]] bx by orient
@@ -424,10 +431,10 @@ proc build_taps {net region sinks} {
     }
 }
 
-proc build_branch {net x first last} {
-    global column_regions core_x0 column_width channel_y tree_buffer trunk_spacing
+proc build_branch {net x first last {regions {}}} {
+    global column_regions core_x0 column_width channel_y tree_buffer trunk_spacing feed_limit
     if {$first == $last} {
-        foreach {region sinks} [dict get $column_regions $first] {
+        foreach {region sinks} $regions {
             build_taps [place_clock_buffer cts_clk_${region}_feed $tree_buffer $x $channel_y $net clk_${region}_feed] $region $sinks
         }
         return
@@ -442,14 +449,27 @@ proc build_branch {net x first last} {
             continue
         }
         set next [expr {$core_x0 + ($from + $to + 1) / 2.0 * $column_width}]
-        set name [expr {$from == $to ? "clk_column$from" : "clk_${from}_$to"}]
-        set feed [place_clock_buffer cts_$name $tree_buffer $x $channel_y $net $name]
-        set repeaters [expr {int(ceil(abs($next - $x) / $trunk_spacing)) - 1}]
-        for {set index 1} {$index <= $repeaters} {incr index} {
-            set feed [place_clock_buffer cts_${name}_repeater$index $tree_buffer \
-                          [expr {$x + $index * ($next - $x) / ($repeaters + 1)}] $channel_y $feed ${name}_repeater$index]
+        set groups [list {}]
+        if {$from == $to} {
+            set column [dict get $column_regions $from]
+            set groups {}
+            for {set index 0} {$index < [llength $column]} {incr index [expr {2 * $feed_limit}]} {
+                lappend groups [lrange $column $index [expr {$index + 2 * $feed_limit - 1}]]
+            }
         }
-        build_branch $feed $next $from $to
+        foreach group $groups {
+            set name [expr {$from == $to ? "clk_column$from" : "clk_${from}_$to"}]
+            if {[set part [lsearch -exact $groups $group]] > 0} {
+                append name _[incr part]
+            }
+            set feed [place_clock_buffer cts_$name $tree_buffer $x $channel_y $net $name]
+            set repeaters [expr {int(ceil(abs($next - $x) / $trunk_spacing)) - 1}]
+            for {set index 1} {$index <= $repeaters} {incr index} {
+                set feed [place_clock_buffer cts_${name}_repeater$index $tree_buffer \
+                              [expr {$x + $index * ($next - $x) / ($repeaters + 1)}] $channel_y $feed ${name}_repeater$index]
+            }
+            build_branch $feed $next $from $to $group
+        }
     }
 }
 
@@ -542,6 +562,7 @@ proc report_taps {label means} {
 }
 
 set means [tap_means]
+set built_means $means
 report_taps built $means
 
 set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -558,8 +579,214 @@ dict for {name time} $means {
     }
 }
 estimate_parasitics -placement
-report_taps balanced [tap_means]
-puts "cts: $delayed delay buffers ahead of the taps"
+set means [tap_means]
+report_taps balanced $means
+
+# Tap trim
+# A delay buffer's delay depends on the slew that it receives and the load it
+# drives, so one pass at the nominal step misses by up to 0.28 ns, and the
+# first buffer of a chain, which takes the slow edge off the feed wire, may
+# take twice the step. Two rounds correct the chains against the measured
+# error, first by whole buffers, then by the size of each buffer, which moves
+# a tap by -0.2 to +0.17 ns from clkbuf_16 to clkbuf_2. A size is judged at
+# the tap's output, because a slow edge from a small buffer also slows the
+# tap. The clkbuf_1 is left out for its edge.
+proc delay_chain {name} {
+    set chain {}
+    set input [tap_input $name]
+    while {[set driver [[$input getNet] getFirstOutput]] ne "NULL" && [string match delaybuf_${name}_* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set input [[$driver getInst] findITerm A]
+    }
+    return $chain
+}
+
+# The arrival proc reads the last full update. Trials of a size read the
+# arrival through the pin property, which updates the fan-in of the pin alone.
+# A new master drops the estimated parasitics of the cell's nets, which would
+# time them as bare pins, so they are estimated again at once.
+proc current_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc resize_cell {inst master} {
+    global db
+    $inst swapMaster [$db findMaster $master]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+        }
+    }
+}
+
+set steps {}
+set reference {}
+dict for {name time} $means {
+    set chain [delay_chain $name]
+    if {![llength $chain]} {
+        lappend reference $time
+    }
+    foreach inst [lrange $chain 0 end-1] {
+        lappend steps [expr {[arrival [$inst findITerm X]] - [arrival [$inst findITerm A]]}]
+    }
+}
+set step [expr {[llength $steps] ? [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]] : $delay_step}]
+set target [tcl::mathfunc::max {*}$reference]
+puts [format "cts: tap target %.3f ns, delay step %.3f ns after the first buffer" $target $step]
+
+set sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set added 0
+set removed 0
+set resized 0
+proc trim_taps {round means} {
+    global target step built_means delay_buffer dbu block sizes added removed resized
+    dict for {name time} $means {
+        set error [expr {$target - $time}]
+        set chain [delay_chain $name]
+        set input [tap_input $name]
+        if {$error > 0.6 * $step} {
+            lassign [center $input] x y
+            for {set index 1} {$index <= max(1, int(floor($error / $step + 0.5)))} {incr index} {
+                set net [place_clock_buffer delaybuf_${name}_trim${round}_$index $delay_buffer [expr {$x / double($dbu)}] \
+                             [expr {$y / double($dbu)}] [$input getNet] ${name}_trim${round}_$index]
+                move_load $input $net
+                incr added
+            }
+        }
+
+        # The last buffer of a chain goes only if the tap then lies nearer the
+        # target, and the first buffer's share is measured, not the step.
+        while {[llength $chain] && $error < -0.6 * $step} {
+            set share [expr {[llength $chain] > 1 ? $step : $time - [dict get $built_means $name]}]
+            if {abs($error + $share) >= abs($error)} {
+                break
+            }
+            set inst [lindex $chain 0]
+            set chain [lrange $chain 1 end]
+            set output [[$inst findITerm X] getNet]
+            move_load $input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set error [expr {$error + $share}]
+            incr removed
+        }
+    }
+    estimate_parasitics -placement
+    set means [tap_means]
+
+    dict for {name time} $means {
+        set output [[$block findNet $name] getFirstOutput]
+        set goal [expr {[current_arrival $output] + $target - $time}]
+        foreach inst [delay_chain $name] {
+            set before [[$inst getMaster] getName]
+            set best $before
+            set best_error [expr {abs([current_arrival $output] - $goal)}]
+            foreach size $sizes {
+                resize_cell $inst $size
+                set error [expr {abs([current_arrival $output] - $goal)}]
+                if {$error < $best_error - 0.002} {
+                    set best $size
+                    set best_error $error
+                }
+            }
+            resize_cell $inst $best
+            incr resized [expr {$best ne $before}]
+        }
+    }
+    estimate_parasitics -placement
+    set means [tap_means]
+    report_taps "trim $round" $means
+    return $means
+}
+
+set means [trim_taps 1 $means]
+set means [trim_taps 2 $means]
+puts "cts: [expr {$delayed + $added - $removed}] delay buffers ahead of the taps, $added added and $removed removed in the trim, $resized resized"
+survey_tree
+
+# ------------------------------------------------------------------------------
+# Outlying registers
+# ------------------------------------------------------------------------------
+# The tree net and number of delay buffers whose arrival lies closest to the
+# target, with the wire to the new load charged at one picosecond per micron:
+# the arrival at a net's driver for a new buffer, or at a leaf's registers for
+# a moved register. A net takes a few such loads at most, so that no leaf is
+# overloaded, and only nets of the load's own clock and gate qualify.
+# A new load goes on a net of the builder's trees only. On a tap's own net
+# or its delay chain it shifts the whole tap after the trim: clk_3swsw came
+# 0.43 ns late with GR0 port 1 on its chain.
+proc inside_tap_tree {net} {
+    return [string match clkbuf_* [[[$net getFirstOutput] getInst] getName]]
+}
+
+proc best_tap {clock x y target {leaf_only 0} {family ""} {max_delays 0}} {
+    global tree dbu wire_weight tap_loads tap_limit delay_step
+    set best ""
+    set best_count 0
+    set best_cost inf
+    foreach entry $tree {
+        lassign $entry net net_clock net_family driven sinks nx ny
+        if {$net_clock ne $clock || $net_family ne $family || $driven eq "" || ($leaf_only && $sinks eq "")} {
+            continue
+        }
+        if {$clock eq "clk" && ![inside_tap_tree $net]} {
+            continue
+        }
+        if {[dict exists $tap_loads $net] && [dict get $tap_loads $net] >= $tap_limit} {
+            continue
+        }
+        set time [expr {$leaf_only ? $sinks : $driven}]
+        set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+        set count [expr {min($max_delays, max(0, int(floor(($target - $time) / $delay_step + 0.5))))}]
+        set cost [expr {$wire_weight * $distance + abs($time + $count * $delay_step - $target)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+            set best_count $count
+        }
+    }
+    if {$best ne ""} {
+        dict incr tap_loads $best
+    }
+    return [list $best $best_count $best_cost]
+}
+set tap_loads {}
+set tap_limit 4
+
+# The builder gives scattered sinks, spare flops above all, leaves of their
+# own that arrive well off their tap's mean: a leaf of 490 um at +0.29 ns and
+# a register on the second level at -0.47 ns in run r21. A register farther
+# than the window from its clock's mean moves to the leaf of its own clock and
+# gate nearest the mean, wire charged, where that gains at least 50 ps.
+set outlier_window 0.17
+survey_tree
+set clock_mean {}
+foreach clock {clk pclk} {
+    dict set clock_mean $clock [mean [lmap {iterm name} $register_clock {
+        expr {$name eq $clock ? [dict get $register_arrival $iterm] : [continue]}
+    }]]
+}
+set outliers 0
+set moved 0
+dict for {iterm time} $register_arrival {
+    set clock [dict get $register_clock $iterm]
+    if {abs($time - [dict get $clock_mean $clock]) <= $outlier_window} {
+        continue
+    }
+    incr outliers
+    lassign [best_tap $clock {*}[center $iterm] [dict get $clock_mean $clock] 1 [dict get $register_family $iterm]] tap count cost
+    if {$tap eq "" || $tap eq [$iterm getNet]} {
+        continue
+    }
+    if {$cost > abs($time - [dict get $clock_mean $clock]) - 0.05} {
+        dict incr tap_loads $tap -1
+        continue
+    }
+    move_load $iterm $tap
+    incr moved
+}
+estimate_parasitics -placement
+puts [format "cts: %d registers beyond %.2f ns of their clock's mean, %d moved" $outliers $outlier_window $moved]
 survey_tree
 
 # ------------------------------------------------------------------------------
@@ -605,42 +832,6 @@ proc capture_registers {macro port} {
     }
     return $found
 }
-
-# The tree net and number of delay buffers whose arrival lies closest to the
-# target, with the wire to the new load charged at one picosecond per micron:
-# the arrival at a net's driver for a new buffer, or at a leaf's registers for
-# a moved register. A net takes a few such loads at most, so that no leaf is
-# overloaded, and only nets of the load's own clock and gate qualify.
-proc best_tap {clock x y target {leaf_only 0} {family ""} {max_delays 0}} {
-    global tree dbu wire_weight tap_loads tap_limit delay_step
-    set best ""
-    set best_count 0
-    set best_cost inf
-    foreach entry $tree {
-        lassign $entry net net_clock net_family driven sinks nx ny
-        if {$net_clock ne $clock || $net_family ne $family || $driven eq "" || ($leaf_only && $sinks eq "")} {
-            continue
-        }
-        if {[dict exists $tap_loads $net] && [dict get $tap_loads $net] >= $tap_limit} {
-            continue
-        }
-        set time [expr {$leaf_only ? $sinks : $driven}]
-        set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
-        set count [expr {min($max_delays, max(0, int(floor(($target - $time) / $delay_step + 0.5))))}]
-        set cost [expr {$wire_weight * $distance + abs($time + $count * $delay_step - $target)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $net
-            set best_count $count
-        }
-    }
-    if {$best ne ""} {
-        dict incr tap_loads $best
-    }
-    return [list $best $best_count]
-}
-set tap_loads {}
-set tap_limit 4
 
 set clock_mean {}
 foreach clock {clk pclk} {
@@ -730,57 +921,121 @@ detailed_placement -max_displacement $macro_reach
 estimate_parasitics -placement
 report_worst_slack -max
 
-# A pin that misses its target by more than 0.08 ns takes the net and delay
-# count that the measured error points to, counted from the estimate that
-# chose its present feed, because wire and slew put every pin off that
-# estimate by about the same amount.
-set tree_driven {}
-foreach entry $tree {
-    dict set tree_driven [lindex $entry 0] [lindex $entry 3]
-}
-set sram_tolerance 0.08
-for {set round 1} {$round <= 3} {incr round} {
-    set moved 0
-    foreach {iterm buffer name target count} $sram_report {
-        set error [expr {[arrival $iterm] - $target}]
-        if {abs($error) <= $sram_tolerance} {
+# The estimate that chose a feed misses by the wire and slew of the new
+# branch, which differ from net to net, and rounds of correction against it
+# swung pins between two nets (GR0 port 1 at -0.34 ns). A pin more than
+# 0.08 ns off its target therefore tries the twelve feeds and delay counts
+# that the estimate ranks best, each timed on its own parasitics, and keeps
+# the one that lands nearest.
+proc feed_candidates {x y target} {
+    global tree dbu wire_weight tap_loads tap_limit delay_step sram_delays
+    set ranked {}
+    foreach entry $tree {
+        lassign $entry net clock family driven sinks nx ny
+        if {$clock ne "clk" || $family ne "" || $driven eq "" || ![inside_tap_tree $net]} {
             continue
         }
-        set input [$buffer findITerm A]
-        set first $input
-        set net [$input getNet]
-        set delays 0
-        while {[set driver [$net getFirstOutput]] ne "NULL" && [string match delaybuf_${name}_* [[$driver getInst] getName]]} {
-            set first [[$driver getInst] findITerm A]
-            set net [$first getNet]
-            incr delays
+        if {[dict exists $tap_loads $net] && [dict get $tap_loads $net] >= $tap_limit} {
+            continue
         }
-        if {[dict exists $tap_loads $net]} {
-            dict incr tap_loads $net -1
-        }
-        set model [expr {[arrival $input] - $error}]
-        if {[dict exists $tree_driven $net]} {
-            set model [expr {[dict get $tree_driven $net] + $delays * $delay_step - $error}]
-        }
-        lassign [best_tap clk {*}[center $iterm] $model 0 "" $sram_delays] tap count
-        if {$tap ne "" && ($tap ne $net || $count != $delays)} {
-            feed_sram_buffer $buffer $name $tap $count
-            incr moved
+        set distance [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+        for {set count 0} {$count <= $sram_delays} {incr count} {
+            lappend ranked [list [expr {$wire_weight * $distance + abs($driven + $count * $delay_step - $target)}] $net $count]
         }
     }
-    puts "cts: SRAM clock pins, round $round, $moved feeds changed"
-    if {!$moved} {
-        break
-    }
-    set_placement_padding -masters $tie_cell -left 1 -right 1
-    detailed_placement -max_displacement $macro_reach
-    estimate_parasitics -placement
-    report_worst_slack -max
+    return [lrange [lsort -real -index 0 $ranked] 0 11]
 }
+
+proc estimate_feed {buffer} {
+    set input [$buffer findITerm A]
+    while {1} {
+        set net [$input getNet]
+        est::estimate_parasitic_net [get_nets [$net getName]]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match delaybuf_sram_* [[$driver getInst] getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+    }
+    est::estimate_parasitic_net [get_nets [[[$buffer findITerm X] getNet] getName]]
+}
+
+proc feed_net {buffer name} {
+    set net [[$buffer findITerm A] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match delaybuf_${name}_* [[$driver getInst] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+set sram_tolerance 0.08
+set searched 0
+foreach {iterm buffer name target count} $sram_report {
+    if {abs([arrival $iterm] - $target) <= $sram_tolerance} {
+        continue
+    }
+    incr searched
+    set present [feed_net $buffer $name]
+    if {[dict exists $tap_loads $present]} {
+        dict incr tap_loads $present -1
+    }
+    set best ""
+    set best_error inf
+    foreach candidate [feed_candidates {*}[center $iterm] [expr {$target - $stage}]] {
+        lassign $candidate cost tap delays
+        feed_sram_buffer $buffer $name $tap $delays
+        estimate_feed $buffer
+        set error [expr {abs([current_arrival $iterm] - $target)}]
+        if {$error < $best_error} {
+            set best [list $tap $delays]
+            set best_error $error
+        }
+    }
+    feed_sram_buffer $buffer $name {*}$best
+    estimate_feed $buffer
+    dict incr tap_loads [lindex $best 0]
+}
+puts "cts: SRAM clock pins, $searched feeds chosen by timing"
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement -max_displacement $macro_reach
+estimate_parasitics -placement
+report_worst_slack -max
+
+# A pin still off its target takes the buffer sizes that bring it closest,
+# in two passes.
+set resized 0
+foreach {iterm buffer name target count} [concat $sram_report $sram_report] {
+    if {abs([current_arrival $iterm] - $target) <= $sram_tolerance} {
+        continue
+    }
+    set chain [list $buffer]
+    set input [$buffer findITerm A]
+    while {[set driver [[$input getNet] getFirstOutput]] ne "NULL" && [string match delaybuf_${name}_* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set input [[$driver getInst] findITerm A]
+    }
+    foreach inst $chain {
+        set before [[$inst getMaster] getName]
+        set best $before
+        set best_error [expr {abs([current_arrival $iterm] - $target)}]
+        foreach size $sizes {
+            resize_cell $inst $size
+            set error [expr {abs([current_arrival $iterm] - $target)}]
+            if {$error < $best_error - 0.002} {
+                set best $size
+                set best_error $error
+            }
+        }
+        resize_cell $inst $best
+        incr resized [expr {$best ne $before}]
+    }
+}
+puts "cts: SRAM clock pins, $resized buffers sized"
+
 set out [open $reports/cts_sram_clock.rpt w]
 puts $out [format "%-56s %9s %9s %9s %s" pin arrival capture offset registers]
 foreach {iterm buffer name target count} $sram_report {
-    set time [arrival $iterm]
+    set time [current_arrival $iterm]
     puts $out [format "%-56s %9.3f %9.3f %+9.3f %d" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
                    $time $target [expr {$time - $target}] $count]
 }
@@ -866,6 +1121,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts [format "cts: %d port registers within %.3f ns of the mean, %.3f ns after %d moves" [llength $port_pins] $worst $after $moved]
 }
+
+# ------------------------------------------------------------------------------
+# Final tap trim
+# ------------------------------------------------------------------------------
+# The register moves and the SRAM branches load the trees after the trim, and
+# a tap moved by up to 0.25 ns (clk_4s after outlying registers left it), so
+# the taps are trimmed once more against the same target.
+set means [trim_taps 3 [tap_means]]
+puts "cts: [expr {$delayed + $added - $removed}] delay buffers ahead of the taps after the final trim"
 
 # ------------------------------------------------------------------------------
 # Clock gate enables
