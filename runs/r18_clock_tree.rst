@@ -226,3 +226,142 @@ latest registers were not traced to their leaves. The enable nets of the
 clones are timed only on placement estimates. In shift mode scan_en toggles
 at the 36 gates' SCE pins, and its timing there was not checked. The run
 on r17b's database was not repeated for this round.
+
+8 Round 3
+=========
+
+Round 3 (run r18d) ran the stage of commit f81157b on the stitched database
+of run r21, which is also the input of run r21's tree, on four threads. Run
+r21's own clock-tree database is the reference. Both were measured by
+scripts/clock_report.tcl on placement parasitics in functional mode, at
+ss_100C_1v60 and tt_025C_1v80, and the clk registers were traced from their
+clock pins up to their taps.
+
+8.1 Cause
+---------
+
+The 0.758 ns of run r21 is set by single registers at both ends. The
+earliest, ``u_output.abundance[124]`` at 4.516 ns, hangs on the second level
+of the builder's tree of clk_5n. The latest, three ``staged_data`` registers
+and two spare flops at 5.274 ns, share one leaf of clk_2n whose sinks span
+490 um from y = 770 to 1,232 um. Without the first register the skew is
+0.617 ns.
+
+Three things spread the body. In the finished tree the taps' means lie from
+4.804 ns (clk_6n) to 5.173 ns (clk_2n), because one delay buffer takes 0.2
+ns behind another buffer and up to 0.46 ns as the first of its chain, where
+it takes the slow edge off the feed wire, against the 0.21 ns step. The
+large free running regions spread their own registers (clk_5n 0.547 ns,
+clk_7n 0.344 ns, clk_6n 0.214 ns with spare flops on sparse leaves at 4.66
+ns), while the gated taps span 0.01 to 0.11 ns. And the taps of column 3
+start up to 0.17 ns later than the others, because its eight feeds hang on
+one column wire. The latest built tap sets the insertion: the builder's
+trees take from 0.38 ns (one register) to 1.71 ns (clk_4n, 512 registers
+over 477 x 598 um) from their taps.
+
+The SRAM pins are matched before the trees settle and by an estimate that
+misses by the new branch's wire and slew. Three rounds of correction still
+changed five feeds in the last one, and GR0's port 0 ended at -0.250 ns.
+
+8.2 Changes
+-----------
+
+* A region is cut across the longer side of its sinks' spread, at 450 sinks
+  instead of 700. This gives 35 regions and 82 taps, and the vector regions
+  of column 3 hold about 310 registers each.
+* A column gets a column buffer for each eight feeds. Column 3 now holds 16
+  regions, and on one column wire its taps started 0.27 ns after the others.
+* The taps are trimmed against the latest tap without delay buffers, by
+  whole buffers at the measured step (0.219 ns) and then by the size of each
+  chain buffer (clkbuf_2 to clkbuf_16), judged at the tap's output. A first
+  buffer is removed only where its measured share brings the tap nearer.
+  Two rounds follow the balance, and one more follows the SRAM pins and the
+  port-register moves.
+* A register more than 0.17 ns from the clock mean moves to the leaf of its
+  own clock and gate nearest the mean, where that gains at least 50 ps.
+* An SRAM pin more than 0.08 ns off its target tries the twelve feeds and
+  delay counts that the estimate ranks best, each timed on its own
+  parasitics, and its buffers are then sized. Feeds come from the builder's
+  trees only.
+
+Two hazards were found on the way. A new master drops the estimated
+parasitics of the cell's nets, so a size tried with ``swapMaster`` alone is
+timed on bare pins and chose sizes that moved clk_2n 0.12 ns later. The
+stage now estimates the cell's nets after each swap. And an SRAM branch hung
+on a tap's delay chain shifts the whole tap after its trim: GR0's port 1 on
+the chain of clk_3swsw made that tap 0.43 ns late.
+
+The stage's own lines::
+
+    cts: 35 regions over 8 columns
+    cts: 82 region taps, 44 gate clones
+    cts: built taps 3.689 to 4.932 ns
+    cts: balanced taps 4.808 to 5.264 ns
+    cts: tap target 4.925 ns, delay step 0.219 ns after the first buffer
+    cts: trim 1 taps 4.702 to 4.954 ns
+    cts: trim 2 taps 4.802 to 5.020 ns
+    cts: 99 registers beyond 0.17 ns of their clock's mean, 47 moved
+    cts: SRAM clock pins, 7 feeds chosen by timing
+    cts: 2610 port registers within 0.353 ns of the mean, 0.297 ns after 44 moves
+    cts: trim 3 taps 4.733 to 4.997 ns
+
+8.3 Results
+-----------
+
+The table compares run r21's tree with round 3 (run r18d) on the same input.
+
+===================================================  ======================  ======================
+Figure                                               Run r21                 Run r18d
+===================================================  ======================  ======================
+clk insertion at ss, min / mean / max                4.516 / 4.987 / 5.274   4.659 / 4.894 / 5.060
+clk skew at ss                                       0.758 ns                0.401 ns
+clk insertion at tt, min / mean / max                2.667 / 2.899 / 3.093   2.715 / 2.845 / 2.966
+clk skew at tt                                       0.427 ns                0.251 ns
+SRAM pins against capture registers at ss            -0.250 to +0.136 ns     -0.182 to +0.066 ns
+worst port-register offset at ss                     -0.329 ns               -0.224 ns
+clock-tree pins over 150 ps at tt                    998                     1,044
+worst clock-tree slew at tt                          0.337 ns                0.339 ns
+regions, taps, gate clones                           22, 61, 36              35, 82, 44
+delay buffers ahead of the taps                      134                     160
+clock buffers, area                                  1,539, 35,699 um2       1,684, 39,298 um2
+setup WNS / TNS after the stage                      -1.115 / -12.2 ns       -0.671 / -5.5 ns
+hold after the stage                                 +0.100 ns               +0.100 ns
+hold buffers                                         216                     177
+cell area                                            1.094 mm2               1.097 mm2
+route probe overflow                                 155,140                 156,321
+stage run time                                       13 min on 8 threads     16 min on 4 threads
+===================================================  ======================  ======================
+
+The skew is 1 ps over the specification's target of 0.40 ns, on placement
+estimates. The earliest registers are now those of clk_4s
+(4.659 ns), which lost its late registers to the moves, and the latest are
+those of clk_1s (5.060 ns). The mean insertion fell by 0.09 ns but stays
+0.54 ns above the 4.35 ns target, because the vector and free-running trees
+of about 300 registers still take 1.4 to 1.7 ns from their taps. The worst
+path after the stage is still the reduction's (``scale0_low``), 0.44 ns
+better, and the tree takes 39 fewer hold buffers. Two SRAM pins are early
+beyond the 0.15 ns allowance, SP1's port 0 at -0.182 ns and FA2's port 0 at
+-0.174 ns, which were matched before the last trim moved the taps. The clock-tree slew at tt is over 150 ps on 1,044 pins, almost all
+inside the builder's trees (worst clkbuf_leaf_7_clk_6ns/A).
+
+Four tries were dropped. Trimming at the tap's input with sizes timed on
+bare pins gave 0.837 ns, with clk_2n and clk_4nn 0.4 ns late and 505
+registers moved. With the sizes timed correctly but SRAM feeds on any clock
+net, it gave 0.817 ns (clk_3swsw late with GR0's port 1, clk_4s early). The
+last trim placed before the SRAM pins instead of after the port registers
+gave 0.600 ns, with a port register of clk_7sw at -0.419 ns. Matching the
+SRAM pins once more after the last trim put all 18 within 0.08 ns of their
+targets but gave 0.490 ns of skew, setup -0.707 ns and 180 hold buffers. Its
+earliest registers sit on one leaf of clk_2s at 4.570 ns, most likely
+because a feed that moved off that tap's tree lightened it.
+
+8.4 Not checked in round 3
+--------------------------
+
+The sign-off command's logic group (size, structure, crossings, equiv and
+rtl) passed on the round's database from a scratch configuration that points
+its files at it and at run r21's synthesis, in 11 minutes. The route probe
+ran on two threads, against four for run r21. The shift mode, the fast
+corner and extracted parasitics were not run, and the tree was not routed.
+The skew is measured on placement estimates only, and it moved by up to 0.2
+ns between tries that changed only the order of the steps after the balance.
