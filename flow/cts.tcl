@@ -913,7 +913,7 @@ foreach {iterm old_net} $sram_pins {
     $iterm connect $net
     lassign [best_tap clk $x $y [expr {$target - $stage}] 0 "" $sram_delays] tap count
     feed_sram_buffer $buffer $name [expr {$tap eq "" ? $old_net : $tap}] $count
-    lappend sram_report $iterm $buffer $name $target [llength $capture]
+    lappend sram_report $iterm $buffer $name $target $capture
 }
 global_connect
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -970,7 +970,7 @@ proc feed_net {buffer name} {
 
 set sram_tolerance 0.08
 set searched 0
-foreach {iterm buffer name target count} $sram_report {
+foreach {iterm buffer name target capture} $sram_report {
     if {abs([arrival $iterm] - $target) <= $sram_tolerance} {
         continue
     }
@@ -1004,7 +1004,7 @@ report_worst_slack -max
 # A pin still off its target takes the buffer sizes that bring it closest,
 # in two passes.
 set resized 0
-foreach {iterm buffer name target count} [concat $sram_report $sram_report] {
+foreach {iterm buffer name target capture} [concat $sram_report $sram_report] {
     if {abs([current_arrival $iterm] - $target) <= $sram_tolerance} {
         continue
     }
@@ -1032,15 +1032,6 @@ foreach {iterm buffer name target count} [concat $sram_report $sram_report] {
 }
 puts "cts: SRAM clock pins, $resized buffers sized"
 
-set out [open $reports/cts_sram_clock.rpt w]
-puts $out [format "%-56s %9s %9s %9s %s" pin arrival capture offset registers]
-foreach {iterm buffer name target count} $sram_report {
-    set time [current_arrival $iterm]
-    puts $out [format "%-56s %9.3f %9.3f %+9.3f %d" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-                   $time $target [expr {$time - $target}] $count]
-}
-close $out
-puts "cts: SRAM clock pins against their capture registers, see [file tail $reports/cts_sram_clock.rpt]"
 
 # ------------------------------------------------------------------------------
 # Port registers
@@ -1130,6 +1121,53 @@ for {set round 1} {$round <= 2} {incr round} {
 # the taps are trimmed once more against the same target.
 set means [trim_taps 3 [tap_means]]
 puts "cts: [expr {$delayed + $added - $removed}] delay buffers ahead of the taps after the final trim"
+
+# The trim moves the SRAM pins with their taps. A pin that left its target
+# keeps its feed net, so that no tree net changes its load, and takes the
+# delay count that brings it nearest its capture registers' new mean.
+survey_tree
+set clk_mean [mean [lmap {iterm name} $register_clock {expr {$name eq "clk" ? [dict get $register_arrival $iterm] : [continue]}}]]
+set recounted 0
+set report {}
+foreach {iterm buffer name target capture} $sram_report {
+    set times [lmap pin $capture {expr {[dict exists $register_arrival $pin] ? [dict get $register_arrival $pin] : [continue]}}]
+    set target [expr {[llength $times] ? [mean $times] : $clk_mean}]
+    lappend report $iterm $buffer $name $target $capture
+    if {abs([current_arrival $iterm] - $target) <= $sram_tolerance} {
+        continue
+    }
+    set feed [feed_net $buffer $name]
+    set best 0
+    set best_error inf
+    for {set count 0} {$count <= $sram_delays} {incr count} {
+        feed_sram_buffer $buffer $name $feed $count
+        estimate_feed $buffer
+        set error [expr {abs([current_arrival $iterm] - $target)}]
+        if {$error < $best_error} {
+            set best $count
+            set best_error $error
+        }
+    }
+    feed_sram_buffer $buffer $name $feed $best
+    estimate_feed $buffer
+    incr recounted
+}
+set sram_report $report
+puts "cts: SRAM clock pins, $recounted off their targets after the final trim, delay counts chosen again"
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement -max_displacement $macro_reach
+estimate_parasitics -placement
+report_worst_slack -max
+
+set out [open $reports/cts_sram_clock.rpt w]
+puts $out [format "%-56s %9s %9s %9s %s" pin arrival capture offset registers]
+foreach {iterm buffer name target capture} $sram_report {
+    set time [current_arrival $iterm]
+    puts $out [format "%-56s %9.3f %9.3f %+9.3f %d" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                   $time $target [expr {$time - $target}] [llength $capture]]
+}
+close $out
+puts "cts: SRAM clock pins against their capture registers, see [file tail $reports/cts_sram_clock.rpt]"
 
 # ------------------------------------------------------------------------------
 # Clock gate enables
