@@ -1362,7 +1362,7 @@ Delay buffers that balance the taps add to the insertion above the target.
 Run r18c measured the tree on placement estimates of the per-module
 synthesis, and run r18d its third round on the stitched database of run r21,
 with the results below. In run r18d the skew misses its target by 1 ps,
-and the insertion, two macro clock pins and the clock-pin slew miss theirs.
+and the insertion and the clock-pin slew miss theirs.
 
 =================================================  ==========  ==================  ==================
 Quantity at ss_100C_1v60                           Target      Run r18c            Run r18d
@@ -1370,7 +1370,7 @@ Quantity at ss_100C_1v60                           Target      Run r18c         
 insertion at the registers, mean                   4.35 ns     4.960 ns            4.894 ns
 skew at the registers                              0.40 ns     0.943 ns            0.401 ns
 gate lead over its registers                       1.2 ns      0.58 to 1.73 ns     0.29 to 1.53 ns
-macro clock pin against its capture registers      0.15 ns     +0.226 ns           -0.182 ns
+macro clock pin against its capture registers      0.15 ns     +0.226 ns           +0.103 ns
 port registers against the mean                    0.45 ns     0.385 ns            0.224 ns
 clock-pin slew at tt_025C_1v80                     150 ps      424 ps, 950 pins    339 ps, 1,044 pins
 =================================================  ==========  ==================  ==================

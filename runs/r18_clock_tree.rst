@@ -230,7 +230,7 @@ on r17b's database was not repeated for this round.
 8 Round 3
 =========
 
-Round 3 (run r18d) ran the stage of commit f81157b on the stitched database
+Round 3 (run r18d) ran the stage of commit bc71a7a on the stitched database
 of run r21, which is also the input of run r21's tree, on four threads. Run
 r21's own clock-tree database is the reference. Both were measured by
 scripts/clock_report.tcl on placement parasitics in functional mode, at
@@ -276,7 +276,8 @@ changed five feeds in the last one, and GR0's port 0 ended at -0.250 ns.
   chain buffer (clkbuf_2 to clkbuf_16), judged at the tap's output. A first
   buffer is removed only where its measured share brings the tap nearer.
   Two rounds follow the balance, and one more follows the SRAM pins and the
-  port-register moves.
+  port-register moves. A pin that this last trim moves off its target then
+  takes its delay count again on its own feed net.
 * A register more than 0.17 ns from the clock mean moves to the leaf of its
   own clock and gate nearest the mean, where that gains at least 50 ps.
 * An SRAM pin more than 0.08 ns off its target tries the twelve feeds and
@@ -304,6 +305,7 @@ The stage's own lines::
     cts: SRAM clock pins, 7 feeds chosen by timing
     cts: 2610 port registers within 0.353 ns of the mean, 0.297 ns after 44 moves
     cts: trim 3 taps 4.733 to 4.997 ns
+    cts: SRAM clock pins, 4 off their targets after the final trim, delay counts chosen again
 
 8.3 Results
 -----------
@@ -317,34 +319,34 @@ clk insertion at ss, min / mean / max                4.516 / 4.987 / 5.274   4.6
 clk skew at ss                                       0.758 ns                0.401 ns
 clk insertion at tt, min / mean / max                2.667 / 2.899 / 3.093   2.715 / 2.845 / 2.966
 clk skew at tt                                       0.427 ns                0.251 ns
-SRAM pins against capture registers at ss            -0.250 to +0.136 ns     -0.182 to +0.066 ns
+SRAM pins against capture registers at ss            -0.250 to +0.136 ns     -0.067 to +0.103 ns
 worst port-register offset at ss                     -0.329 ns               -0.224 ns
 clock-tree pins over 150 ps at tt                    998                     1,044
 worst clock-tree slew at tt                          0.337 ns                0.339 ns
 regions, taps, gate clones                           22, 61, 36              35, 82, 44
 delay buffers ahead of the taps                      134                     160
-clock buffers, area                                  1,539, 35,699 um2       1,684, 39,298 um2
-setup WNS / TNS after the stage                      -1.115 / -12.2 ns       -0.671 / -5.5 ns
+clock buffers, area                                  1,539, 35,699 um2       1,688, 39,328 um2
+setup WNS / TNS after the stage                      -1.115 / -12.2 ns       -0.707 / -5.7 ns
 hold after the stage                                 +0.100 ns               +0.100 ns
 hold buffers                                         216                     177
 cell area                                            1.094 mm2               1.097 mm2
-route probe overflow                                 155,140                 156,321
+route probe overflow                                 155,140                 157,067
 stage run time                                       13 min on 8 threads     16 min on 4 threads
 ===================================================  ======================  ======================
 
 The skew is 1 ps over the specification's target of 0.40 ns, on placement
-estimates. The earliest registers are now those of clk_4s
-(4.659 ns), which lost its late registers to the moves, and the latest are
-those of clk_1s (5.060 ns). The mean insertion fell by 0.09 ns but stays
-0.54 ns above the 4.35 ns target, because the vector and free-running trees
-of about 300 registers still take 1.4 to 1.7 ns from their taps. The worst
-path after the stage is still the reduction's (``scale0_low``), 0.44 ns
-better, and the tree takes 39 fewer hold buffers. Two SRAM pins are early
-beyond the 0.15 ns allowance, SP1's port 0 at -0.182 ns and FA2's port 0 at
--0.174 ns, which were matched before the last trim moved the taps. The clock-tree slew at tt is over 150 ps on 1,044 pins, almost all
-inside the builder's trees (worst clkbuf_leaf_7_clk_6ns/A).
+estimates. The earliest registers are now those of clk_4s (4.659 ns), which
+lost its late registers to the moves, and the latest are those of clk_1s
+(5.060 ns). The mean insertion fell by 0.09 ns but stays 0.54 ns above the
+4.35 ns target, because the vector and free-running trees of about 300
+registers still take 1.4 to 1.7 ns from their taps. Every SRAM pin lies
+within the 0.15 ns allowance and every port register within 0.45 ns. The
+worst path after the stage is still the reduction's (scale0_low), 0.41 ns
+better, and the tree takes 39 fewer hold buffers. The clock-tree slew at tt
+is over 150 ps on 1,044 pins, almost all inside the builder's trees (worst
+clkbuf_leaf_7_clk_6ns/A).
 
-Four tries were dropped. Trimming at the tap's input with sizes timed on
+Five tries were dropped. Trimming at the tap's input with sizes timed on
 bare pins gave 0.837 ns, with clk_2n and clk_4nn 0.4 ns late and 505
 registers moved. With the sizes timed correctly but SRAM feeds on any clock
 net, it gave 0.817 ns (clk_3swsw late with GR0's port 1, clk_4s early). The
@@ -353,7 +355,10 @@ gave 0.600 ns, with a port register of clk_7sw at -0.419 ns. Matching the
 SRAM pins once more after the last trim put all 18 within 0.08 ns of their
 targets but gave 0.490 ns of skew, setup -0.707 ns and 180 hold buffers. Its
 earliest registers sit on one leaf of clk_2s at 4.570 ns, most likely
-because a feed that moved off that tap's tree lightened it.
+because a feed that moved off that tap's tree lightened it. Without any
+correction after the last trim (commit f81157b), two SRAM pins stayed early
+beyond the allowance, SP1's port 0 at -0.182 ns and FA2's port 0 at -0.174
+ns, with the same skew.
 
 8.4 Not checked in round 3
 --------------------------

@@ -37,7 +37,7 @@ r20    95f83c8   placed    3867 x 1289   -0.092     -0.096       n/r      106,03
 r20    95f83c8   cts       3867 x 1289   -0.742     -6.6         +0.100   156,888   n/r        n/r
 r21    20d6460   placed    3867 x 1289   -0.092     -0.096       n/r      106,032   n/r        0.993 mm2
 r21    20d6460   cts       3867 x 1289   -1.115     -12.2        +0.100   155,140   n/r        1.094 mm2
-r18d   f81157b   cts       3867 x 1289   -0.671     -5.5         +0.100   156,321   n/r        1.097 mm2
+r18d   bc71a7a   cts       3867 x 1289   -0.707     -5.7         +0.100   157,067   n/r        1.097 mm2
 r22    ae40a78   placed    3867 x 1289   -0.125     -0.136       n/r      117,547   n/r        0.990 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
