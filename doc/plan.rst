@@ -1294,15 +1294,19 @@ branch has its own buffer at the node that it leaves, which drives a single
 wire to the next node, and a branch wire longer than 1,000 um gets repeaters.
 
 Each column is cut at the channel into a south and a north half. A half in
-which one clock, free-running or gated, has more than 700 sinks is cut again
-at the median of those sinks, so that no tool-built tree spans more than
-481 x 640 um. The dense vector banks and projection MAC lanes give regions of
-about 120 um. At each column a feed buffer for each region drives that
-region's taps, which are placed at the centre of their own sinks: a buffer
-for ``clk``, and for each clock gate with registers in the region the gate
-itself or a clone of it. The tool builds a tree The tool builds a tree from each tap, and delay
-buffers ahead of the early taps bring each tap's mean arrival toward the
-latest, one buffer for each 0.21 ns of lead.
+which one clock, free-running or gated, has more than 450 sinks is cut again
+at the median of those sinks, across the longer side of their spread, so
+that no tool-built tree spans more than about 480 x 600 um. The dense vector
+banks and projection MAC lanes give regions of about 120 um. At each column
+a feed buffer for each region drives that region's taps, with one column
+buffer for every eight feeds, and the taps are placed at the centre of their
+own sinks: a buffer for ``clk``, and for each clock gate with registers in
+the region the gate itself or a clone of it. The tool builds a tree from
+each tap. Delay buffers ahead of the early taps then bring each tap's mean
+arrival toward the latest, first by whole buffers at the measured step of
+0.219 ns and then by the buffer's size, judged at the tap's output against
+the measured means. A register more than 0.17 ns from the clock's mean moves
+to a leaf nearer the mean when that gains 50 ps or more.
 
 A clone is a ``sky130_fd_sc_hd__sdlclkp_4`` on the same enable and test enable
 nets as its gate. It takes the gate's instance name with the region as a
@@ -1319,8 +1323,10 @@ gates, because the spectra macros are loaded over APB while the projection
 gate is off (unmix Design Review, R7). Once the taps are balanced, each pin
 gets a buffer beside it, fed from the free-running net and through up to four
 delay buffers, so that it meets the mean arrival at the registers that capture
-its read data (section 10.2). The pins are timed again and corrected in up to
-three rounds. A port register that arrives more than 0.25 ns from the mean is
+its read data (section 10.2). A pin's feed is taken only from a tool-built
+tree net, never from a tap's own net or delay chain, and a pin more than
+0.08 ns off tries its best-ranked feeds and delay counts, each timed on its
+own parasitics. The delay counts are chosen once more after the last trim. A port register that arrives more than 0.25 ns from the mean is
 moved to the leaf of its own clock and gate nearest the mean, and a second
 round takes any left beyond 0.35 ns. The ``pclk`` tree serves only the APB
 corner at the west end and is the tool's, from a buffer at its pin.

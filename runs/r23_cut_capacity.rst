@@ -66,8 +66,8 @@ Trial   Regions                                           Overflow  Usage   HPWL
                                                                             (m)      and 2,000 um
 ======  ================================================  ========  ======  =======  =====================
 B0      none, density 0.70 (the flow's settings)          88,425    52.49%  4.400    1,371 and 1,028
-B60     none, density 0.60                                97,262    57.27%  4.631
-B55     none, density 0.55                                105,678   60.00%  4.896
+B60     none, density 0.60                                97,262    57.27%  4.793
+B55     none, density 0.55                                105,678   60.00%  5.044
 L1b     lanes and reduction in the bay, banks 0 and 1     209,501   66.23%  5.464    2,694 and 1,811
         west of it, banks 2 and 3 east, projection east
 L2b     lanes 0 and 1 with their banks west of the bay,   diverged
@@ -76,11 +76,11 @@ L2b     lanes 0 and 1 with their banks west of the bay,   diverged
 L3      lane 1 and bank 1 under FA1, lane 2 and bank 2    290,464   74.60%  6.081    1,574 and 3,088
         under FA2, lanes 0 and 3, banks 0 and 3 and the
         reduction in the bay, sequencer east
-L3b     as L3, sequencer free                             254,031   75.72%  6.272
+L3b     as L3, sequencer free                             254,031   75.72%  6.272    2,362 and 2,055
 ======  ================================================  ========  ======  =======  =====================
 
-The HPWL of B55, B60, L3 and L3b is the global placement's figure before
-legalization, the others the probe's. L2b stopped in global placement::
+The HPWL is the probe's figure for the signal nets. L2b stopped in global
+placement on each of two attempts::
 
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation,
     resulting in an invalid step length (Inf or NaN).
@@ -109,6 +109,7 @@ Die (um)        Area (mm2)  Bay (um)  Channel  Density  Overflow  Usage   30 rou
                                       (um)
 ==============  ==========  ========  =======  =======  ========  ======  =========
 3,867 x 1,289   4.98        494       309      0.70     88,425    52.49%  67,594
+3,867 x 1,289   4.98        494       309      0.55     105,678   60.00%  stopped
 4,350 x 1,450   6.31        977       467      0.70     36,494    33.22%
 4,350 x 1,450   6.31        977       467      0.55     23,075    35.62%  3,879
 4,950 x 1,650   8.17        1,577     667      0.70     29,571    24.41%
@@ -120,13 +121,37 @@ macro rows' halos. The last column is the probe with 30 congestion rounds
 in place of one (``ROUNDS=30``), which took 19 to 21 minutes each. On the
 frozen outline the extra rounds took the overflow from 88,425 to 67,594 and
 added 33% of wire (7.04 m to 9.33 m routed), so the router cannot spread the
-demand that the single round leaves. On the taller strips at density 0.55
+demand that the single round leaves. At density 0.55 on the frozen outline
+the router stopped in its 20th round::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
+    (208, 64) usage=65535 limit=2200
+
+so that trial has no 30-round figure. On the taller strips at density 0.55
 they left 3,879 (1,450 um) and 1,561 (1,650 um), so a global route nearly
 converges there. With one round the 1,650 um strip still shows a hot spot at
 x = 1,950 to 2,300 um and y = 1,000 to 1,300 um, where the nets belong to
 bank 2 (1,737 nets), lanes 2, 0, 3 and 1 (1,195, 1,122, 631 and 429), the
 reduction (968) and the sequencer (405). The extra rounds spread it into the
 room that the taller strip leaves round the solver.
+
+The two taller strips were then taken at density 0.55 through the landed
+placement, spare, stitch and clock-tree stages of commit 0401fcc (four and
+three threads), with run r21 on the frozen outline for comparison. Setup is
+at ss_100C_1v60 on placement parasitics, and the probe is of the clock-tree
+database.
+
+==============  =======  ==============  ==============  ========  ======  =========
+Die (um)        Density  Setup placed    Setup after     Probe,    Usage   30 rounds
+                         (ns, TNS)       the tree        1 round
+==============  =======  ==============  ==============  ========  ======  =========
+3,867 x 1,289   0.70     -0.092, -0.096  -1.115, -12.2   155,140   63.40%  not run
+4,350 x 1,450   0.55     -0.260, -0.409  -0.623, -8.588  49,677    41.39%  D1450_CTS
+4,950 x 1,650   0.55     -0.138, -0.360  -0.617, -4.898  43,137    30.06%  D1650_CTS
+==============  =======  ==============  ==============  ========  ======  =========
+
+Repair and the tree raise the one-round probe 2.2 and 2.5 times on the
+taller strips and 1.75 times on the frozen outline (88,425 to 155,140).
 
 4 Diagnosis
 ===========

@@ -50,11 +50,11 @@ estimate at ss_100C_1v60.
 | gate simulation, equivalence and RTL check of the new synthesis | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (431 of 36,256 points by random cycles) on the synthesis and clock-tree netlists | r20 | 95f83c8 |
 | setup, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.092 ns, TNS -0.096 ns | r21 | 20d6460 |
 | half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.044 ns (FA3) | r17 | 6beaeb0 |
-| setup after the clock tree, propagated clocks | 0 ns | -1.115 ns, TNS -12.2 ns (reduction select to scale register) | r21 | 20d6460 |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 216 hold buffers (764 with the stock tree, r20) | r21 | 20d6460 |
-| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.758 ns, clk insertion 4.516 to 5.274 ns (clock report); 0.943 ns in the tree's own trial against 1.369 ns for the stock tree | r21; r18c | 20d6460; 8575de2 |
-| port registers against the mean clock arrival | within 0.5 ns | within 0.246 ns | r21 | 20d6460 |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.250 to +0.136 ns (clock report; -0.264 to +0.115 ns by the stage's report) | r21 | 20d6460 |
+| setup after the clock tree, propagated clocks | 0 ns | -0.707 ns, TNS -5.7 ns with the third tree (-1.115 ns, TNS -12.2 ns in run r21, reduction select to scale register) | r18d | bc71a7a |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 177 hold buffers (216 in run r21, 764 with the stock tree, r20) | r18d | bc71a7a |
+| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.401 ns, clk insertion 4.659 to 5.060 ns, mean 4.894 ns against 4.35 ns (clock report on placement estimates; 0.758 ns in run r21) | r18d | bc71a7a |
+| port registers against the mean clock arrival | within 0.5 ns | within 0.224 ns | r18d | bc71a7a |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.067 to +0.103 ns (clock report) | r18d | bc71a7a |
 | global-route probe after the tree (one round, no pin access) | 0 | 155,140 (237,621 with flat synthesis, r17; 328,101 on the frozen RTL, r15) | r21 | 20d6460 |
 | global route of the placement before repair, 30 congestion rounds | 0 | 67,594 (88,425 with one round; 3,879 with the same cells on a 4,350 x 1,450 um strip at density 0.55) | r23 | 51cd1e7 |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um, held by the utilization check | r16 | d5173ee |
@@ -133,13 +133,14 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 - No clean detailed route, so no sign-off of the present netlist, no
   hand-off views and no release. The detailed route and `make signoff` from
   a clean checkout wait for a route without overflow.
-- Setup after the tree misses by 1.115 ns inside the reduction (run r21),
-  and no carry-save reduction of the lane products is built.
-- Clock skew is 0.758 ns against the specification's 0.40 ns (run r21),
-  two SRAM clock pins are more than 0.15 ns early (GR0's port 0 against
-  its capture registers, SP0's port 1 against the clk mean), and 950 clock pins exceed 150 ps of slew at tt on placement
-  estimates (run r18).
-  The lanes' and vectors' clock-gate enable register stays a leaf.
+- Setup after the tree misses by 0.707 ns inside the reduction (run r18d,
+  1.115 ns in run r21), and no carry-save reduction of the lane products is
+  built.
+- The third tree (run r18d) brings the skew to 0.401 ns, 1 ps over the
+  specification's 0.40 ns with no margin, on placement estimates. Its mean
+  insertion is 4.894 ns against 4.35 ns, and 1,044 clock pins exceed 150 ps
+  of slew at tt, nearly all inside the trees that the tool builds from the
+  taps. The lanes' and vectors' clock-gate enable register stays a leaf.
 - Revision B's sign-off waits for revision A's. Its equivalence is proved
   for both stages on run r21's clock-tree database (run B3), its routing and
   XOR only on run r16's shorted route (run B2).
