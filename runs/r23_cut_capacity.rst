@@ -146,21 +146,30 @@ Die (um)        Density  Setup placed    Setup after     Probe,    Usage   30 ro
                          (ns, TNS)       the tree        1 round
 ==============  =======  ==============  ==============  ========  ======  =========
 3,867 x 1,289   0.70     -0.092, -0.096  -1.115, -12.2   155,140   63.40%  not run
-4,350 x 1,450   0.55     -0.260, -0.409  -0.623, -8.588  49,677    41.39%  D1450_CTS
-4,950 x 1,650   0.55     -0.138, -0.360  -0.617, -4.898  43,137    30.06%  D1650_CTS
+4,350 x 1,450   0.55     -0.260, -0.409  -0.623, -8.588  49,677    41.39%  stopped
+4,950 x 1,650   0.55     -0.138, -0.360  -0.617, -4.898  43,137    30.06%  stopped
 ==============  =======  ==============  ==============  ========  ======  =========
 
 Repair and the tree raise the one-round probe 2.2 and 2.5 times on the
 taller strips and 1.75 times on the frozen outline (88,425 to 155,140).
+The 30-round probes of the two clock-tree databases were stopped after 93
+and 118 minutes. Each time its 30 rounds ended, the router took the
+non-default rules off the clock nets to reduce congestion and began another
+30 rounds, which it does only while overflow remains. It had begun its
+fourth set (97 rounds on the 1,650 um strip, 114 on the 1,450 um strip)
+without an overflow figure, so neither strip is shown to route after the
+tree.
 
 4 Diagnosis
 ===========
 
-The frozen outline is too small for the solver's wiring. The solver's nets
-need more tracks than the rows round the crossing of the bay and the centre
-channel give, and the 456 um of height over the macro columns beside the
-bay carry a third fewer tracks than the nets that cross its west edge. The
-same placement on a strip 27% larger in area (1,450 um high) nearly routes
+The frozen outline is too small for the solver's wiring, and the taller
+strips tried here are not shown to be large enough once the design is
+repaired and clocked. The solver's nets need more tracks than the rows
+round the crossing of the bay and the centre channel give, and the 456 um of
+height over the macro columns beside the bay carry a quarter fewer tracks
+than the nets that cross its west edge. Before repair and the tree, the same
+placement on a strip 27% larger in area (1,450 um high) nearly routes
 globally at density 0.55 once the router may detour. No macro arrangement of
 the frozen outline adds that room: the south row holds 3,212 um of macros
 in a core 3,847 um wide, so with every other channel narrowed to its two
@@ -173,14 +182,16 @@ netlist, and the netlist of 100,463 cells is 2.6 times the plan's estimate.
 The remedy is therefore either a solver whose wire fits the frozen outline
 (fewer nets across each edge of the bay than its 1,010 tracks, and about a
 quarter less demand in the window), which is a change of the
-microarchitecture, or an outline of about 4,350 x 1,450 um, which the
+microarchitecture, or an outline of more than 4,350 x 1,450 um, which the
 specification's sizing rule and the frozen outline do not allow.
 
 5 Not checked
 =============
 
-The trials were not repaired, clock-tree built or routed beyond the probe.
-The scratch floorplans of section 3 (die height edited in a copy of the
-settings) are not committed, and their floorplan, power grid and spare
-checks were not run. The probe's single congestion round leaves routes over
+The trials of sections 1 and 2 were not repaired, clock-tree built or
+routed beyond the probe. The taller strips of section 3 ran the scripts of
+commit 0401fcc with the die height and, for the runs through the tree, the
+placement density edited in a scratch copy of the settings, which is not
+committed. Their floorplan, spare, utilization and signoff checks were not
+run, and they were not routed beyond the probe. The probe's single congestion round leaves routes over
 the macros, where the capacity is 0, which counts against every trial alike.

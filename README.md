@@ -22,10 +22,12 @@ the overflow away (run r20), and the clock tree is built from the
 floorplan (run r18). Run r23 found the cause: the frozen outline is too
 small for the solver's wiring. The 456 um over the macro columns beside the
 bay carry about 1,010 horizontal tracks, more nets than that cross the bay's
-west edge, and 30 congestion rounds leave 67,594 of overflow on the frozen
-outline against 3,879 on a 4,350 x 1,450 um strip. No placement region and
-no macro arrangement of the frozen outline adds that room, so the remedy is
-a solver with less wire or a larger outline. The last routed layout and the only run of the
+west edge, and before repair and the tree 30 congestion rounds leave
+67,594 of overflow on the frozen outline against 3,879 on a
+4,350 x 1,450 um strip (after the tree even that strip is not shown to
+route). No placement region and no macro arrangement of the frozen outline
+adds that room, so the remedy is a solver with less wire or a larger
+outline. The last routed layout and the only run of the
 sign-off command on it (runs r15 and r16) are of the frozen RTL and the
 earlier flow. Revision B's patches and ECO scripts exist and run, but have
 no signed-off revision A to start from.
@@ -119,9 +121,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   that the frozen outline is too small for the solver's wiring: regions that
   keep the lanes, banks and reduction on one side of the bay's edges raised
   the overflow 2.4 to 3.3 times, lower densities raised it, and 30
-  congestion rounds leave 67,594 where a 27% larger strip leaves 3,879. A
-  solver with about a quarter less wire in the window, or a larger outline,
-  is needed, and neither is built. A lower density
+  congestion rounds leave 67,594 where a 27% larger strip leaves 3,879
+  before repair and the tree. A solver with about a quarter less wire in
+  the window, or a larger outline, is needed, and neither is built. A lower density
   and the placer's routability mode did not help (run r20). The planned
   change that moves the lanes beside their factor macros was reviewed
   (findings C1 to C15, doc/design_review.rst, section 6) and revised: on
@@ -181,7 +183,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 15.6 minutes on three threads with an empty HOME from a clean checkout (commit 55177ca). Builds go to
+`make ci` took 16.6 minutes on three threads with an empty HOME from a clean checkout (commit d16f895). Builds go to
 build/unmix (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
