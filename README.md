@@ -101,7 +101,8 @@ Closed, at the commit that holds this README:
   (skip the dropped dye until the next add, specification section 3.7).
 - Synthesis by module (run r20), placement on the frozen outline within the
   stage's timing bar, the clock tree designed from the floorplan with
-  region trees and cloned gates (run r18), spares and scan stitching.
+  region trees and cloned gates (runs r18 and r18d), spares and scan
+  stitching.
 - Constraints by mode (constraints/), the flow from synthesis to finish
   (flow/, Makefile), `make handoff`, `make signoff` with the project's own
   checks, each seen to fail on a bad input (runs/own_checks.rst), the
