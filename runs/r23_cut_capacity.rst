@@ -85,6 +85,10 @@ placement on each of two attempts::
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation,
     resulting in an invalid step length (Inf or NaN).
 
+The placement of L1b is shown in r23_L1b_placed.png (lanes and reduction
+in the bay, the banks' boxes in the channel either side of it, projection
+at the east end), drawn by flow/layout_image.py from the trial database.
+
 Every region set made the overflow worse, by 2.4 to 3.3 times. Confining a
 unit removes its internal nets from the edge, but the nets between units are
 far more than the units' port lists suggest, because the logic that several
