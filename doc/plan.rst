@@ -1064,16 +1064,28 @@ short for a tap to the halos and channels of the planning table.
 
 The die height was set from the spare count of an earlier layout, so the rows
 hold the frozen area at 45.6% rather than 45.0%. The centre channel is
-308.66 um high. The width that the south row leaves over, 454.02 um, widens
-the channel between GR0 and GR1, and the one between FA1 and FA2, to
-494.02 um, with 474.02 um of rows between the halos. The east end beside FA3
-is 520.10 um wide. The utilization figures above count the bay's rows as
-free rows and no channel keep-out in it.
+308.66 um high.
+
+SP1 stands turned by a quarter (R270) in the south-east corner, where its
+footprint is 416.54 um wide and 683.10 um high, so the south row takes
+3,125.62 um with its channels and end halos (section 9.2). The width that it
+leaves over, 720.82 um, widens the channel between GR0 and GR1, and the one
+between FA1 and FA2, to 760.82 um, with 740.82 um of rows between the halos.
+The east end beside FA3 is 253.30 um wide and holds the output unit. Over
+SP1 the centre channel narrows to 42.10 um between SP1's halo and FA3's. The
+utilization figures above count the bay's rows as free rows and no channel
+keep-out in it.
 
 With the logic of the frozen netlist in the centre channel alone, global
 routing needed about twice the channel's horizontal tracks at x = 1.1 to
 1.8 mm (run r10). The bay gives the solver room north and south of the
-channel, where every factor and Gram read port lies at its side.
+channel, where every factor and Gram read port lies at its side. A vertical
+cut over the macro columns meets only 456 um of rows, about 1,010 horizontal
+tracks, while the bay's cut meets the full core height, so the bay's width
+sets how much of the solver's wiring stays off the macro columns (run r23).
+Turning SP1 is the only change of the macro rows that widens the bay
+without a pin on the east edge, and it widened the bay from 474.02 to
+740.82 um of rows (run r25).
 
 9.2 Macro placement
 -------------------
@@ -1107,16 +1119,18 @@ pattern and places them by the rules of the table below.
      - R0
      - port 0 south to the in_* pins, port 1 north to projection
    * - SP1
-     - south row, east end
-     - MX
-     - port 0 north, port 1 tied on the south strip
+     - south-east corner, from the south strip to 722.76 um
+     - R270
+     - port 0 west to the channel beside IB and to the centre channel,
+       its address and control north, port 1 tied on the east and south
+       edges
    * - FA0 to FA3
      - north row, west to east, the bay between FA1 and FA2
      - MX
      - port 1 south to the lanes, port 0 north to the write channel
 
 The solver bay is a full-height column of free rows between GR0 and GR1 and
-between FA1 and FA2, centred near x = 1.67 mm. The lanes sit in it where the
+between FA1 and FA2, centred near x = 1.83 mm. The lanes sit in it where the
 bay crosses the centre channel, and the farthest factor read pins, at the
 outer ends of FA0 and FA3, lie about 1.8 mm from there. Projection has no
 recurrence, and its reads from SP0 at the far west end take an extra register
@@ -1142,8 +1156,8 @@ The sketch below shows the plan. It is not to scale.
     +-------------------------+       +---------------------------+         |
     | APB, regs    sequencer, lanes, reduce, rsqrt, vectors   b, projection |
     +-------------------------+       +---------------------------+---------+
-    | SP0 (MX)      GR0 (MX)  |  bay  |  GR1 (MX)   IB (R0)   SP1 (MX)      |
-    | tie-off strip           |       |             ingress logic           |
+    | SP0 (MX)      GR0 (MX)  |  bay  |  GR1 (MX)   IB (R0)  | SP1 (R270)   |
+    | tie-off strip           |       |             ingress  |              |
     +-----------------------------------------------------------------------+
     west edge: apb_*, clk, pclk, rst_n, presetn, scan_*   south edge: in_*
 
@@ -1395,7 +1409,9 @@ synchronizer's first stage. The spare flops are on the chains.
 ---------------
 
 The grid has met1 rails, met4 straps in the channels and met5 straps from west
-to east over the whole strip, joined to each macro's met4 ring. It is fed only
+to east over the whole strip, joined to each macro's met4 ring. The turned SP1
+has its met4 ring sides along the met5 straps, so its upright met3 sides are
+joined to met5 by stacked vias instead. It is fed only
 at the west ends of the met5 straps. The drop limit is the specification's 3%
 on each rail, with each macro at 5 mW, and it is shared between the levels of
 the grid as below.
