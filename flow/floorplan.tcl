@@ -37,6 +37,7 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 setup_design
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
@@ -85,8 +86,9 @@ set centre_y1 [expr {$north_top - $sram_height - $macro_halo}]
 # core edge, and the north row's east end keeps the rest for the output unit.
 set south_length [expr {2.0 * $macro_halo - $macro_channel}]
 foreach entry $south_row {
-    lassign $entry label master
-    set south_length [expr {$south_length + [um [[[ord::get_db] findMaster $master] getWidth]] + $macro_channel}]
+    lassign $entry label master pattern orient
+    set side [expr {$orient in {R90 R270} ? "getHeight" : "getWidth"}]
+    set south_length [expr {$south_length + [um [[[ord::get_db] findMaster $master] $side]] + $macro_channel}]
 }
 set bay_width [expr {floor(($core_x1 - $core_x0 - $south_length) / 0.46) * 0.46}]
 if {$bay_width < $macro_channel} {
@@ -103,7 +105,16 @@ foreach {row top} [list $south_row $south_top $north_row $north_top] {
         set width  [um [[$inst getMaster] getWidth]]
         set height [um [[$inst getMaster] getHeight]]
         set y      [expr {$top - $height}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        # A turned macro keeps the row's bottom edge and rises into the centre
+        # channel. place_macro checks the unturned outline against the core,
+        # so it is placed through the database.
+        if {$orient in {R90 R270}} {
+            lassign [list $height $width] width height
+            $inst setOrient $orient
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        } else {
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        }
         $inst setPlacementStatus FIRM
         lappend placed_macros $inst
         puts [format "floorplan: %-3s %-34s %-2s at (%8.2f %7.2f) top %7.2f" \

@@ -37,9 +37,16 @@ add_pdn_connect -grid core -layers {met4 met5}
 # ------------------------------------------------------------------------------
 # Each macro's vccd1 and vssd1 ring has upright met4 sides, which the met5
 # straps cross and join.
-define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -orient {R0 R180 MX MY} \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
+
+# A macro turned by a quarter has its met4 ring sides along the met5 straps,
+# so its upright met3 sides are joined to met5 by stacked vias.
+define_pdn_grid -name sram_turned -macro -cells $sram_masters -voltage_domains CORE -orient {R90 R270 MXR90 MYR90} \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+add_pdn_connect -grid sram_turned -layers {met3 met5}
+add_pdn_connect -grid sram_turned -layers {met4 met5}
 
 pdngen -dont_add_pins
 

@@ -91,12 +91,14 @@ set north_channel   62.0
 set macro_top_grid  6.9
 set macro_top_shift 0.8
 
+# SP1 stands turned in the south-east corner, where the east edge has no pins,
+# so the south row is 266.56 um shorter and the bay that much wider (run r25).
 set south_row {
     {SP0 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra0*u_macro            MX}
     {GR0 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram0*u_macro      MX}
     {GR1 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram1*u_macro      MX}
     {IB  sky130_sram_1kbyte_1rw1r_32x256_8 u_ingress*u_buffer*u_macro                 R0}
-    {SP1 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra1*u_macro            MX}
+    {SP1 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra1*u_macro            R270}
 }
 set north_row {
     {FA0 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor0*u_macro  MX}

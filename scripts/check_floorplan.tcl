@@ -49,7 +49,7 @@ set expected {
     u_solver/u_gram_store/u_gram0 south MX 1
     u_solver/u_gram_store/u_gram1 south MX 2
     u_ingress/u_buffer        south  R0  3
-    u_projection/u_spectra1   south  MX  4
+    u_projection/u_spectra1   south  R270 4
     u_solver/u_factor_store/u_factor0 north MX 0
     u_solver/u_factor_store/u_factor1 north MX 1
     u_solver/u_factor_store/u_factor2 north MX 2

@@ -7,7 +7,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/unit_regions.tcl
-source runs/r23_trials.tcl
+source [expr {[info exists ::env(TRIALS)] ? $::env(TRIALS) : "runs/r23_trials.tcl"}]
 set_thread_count $threads
 file mkdir $build
 
@@ -39,7 +39,8 @@ if {[dict exists $trial regions]} {
         lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         odb::dbBlockage_destroy $blockage
     }
-    set created [create_unit_regions $regions {u_projection.lower_} 0.65]
+    set free [expr {[dict exists $trial free] ? [dict get $trial free] : {u_projection.lower_}}]
+    set created [create_unit_regions $regions $free 0.65]
 }
 
 # ------------------------------------------------------------------------------
