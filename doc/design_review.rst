@@ -478,3 +478,80 @@ were to measure it raised the overflow (run r23).
      - low
      - Corrected.
      - none needed
+
+7 Review of the turned SP1
+==========================
+
+The change that turns SP1 into the south-east corner and widens the solver
+bay (specification, sections 9.1, 9.2, 11.1 and 11.3) was reviewed in one
+read that had only the requirements and the plan. The review recomputed the
+south row (3,125.62 um), the bay (720.82 um), the east end beside FA3
+(253.30 um) and the neck over SP1 (42.10 um) and found them right. Its
+findings are listed below with the fix made in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - FA2 and FA3 move east by 266.80 um and the bay's centre by half of
+       that, so the farthest factor read grows from about 1.82 to 1.95 mm,
+       which at the budget's 1.4 ns/mm projects the last measured slack of
+       +0.044 ns to about -0.15 ns.
+     - high
+     - Distance restated as 1.95 mm. The read was timed on the placed
+       layout before the change was taken: the farthest FA3 bit ran
+       2.51 mm with +0.221 ns and the worst FA3 bit kept +0.051 ns, every
+       macro read positive (run r25, typical model, estimate).
+     - ``place_sram_read.rpt``, run r25
+   * - F2
+     - The clock tree's last column node, on the channel's middle at
+       x = 3.61 mm, falls inside the turned SP1.
+     - medium
+     - Section 11.1 states that every clock buffer stands at the nearest
+       free row point, so the last column's node and feeds stand beside
+       SP1 and in the neck. The tree was built with 34 regions and 77 taps
+       and the clock report passes (skew 0.332 ns at ss).
+     - clock report, run r25
+   * - F3
+     - The plan tied SP1's port 1 on the east and south edges, but under
+       R270 its two upper address bits land on the west face, and its east
+       face holds only read outputs.
+     - low
+     - Faces restated: address and control tied on the south strip, the
+       upper address bits on the west face, dout1 left open.
+     - floorplan check (orientation), LVS at sign-off
+   * - F4
+     - The bay's centre is near x = 1.80 mm, not 1.83 mm.
+     - low
+     - Corrected.
+     - none needed
+   * - F5
+     - The cut over the macro columns was given as 456 um of rows, which
+       counts the die margins and halos, and the new cut over SP1 and FA3
+       was not mentioned.
+     - low
+     - Restated as 391.72 um of rows (431.72 um between the macro
+       bodies), and the 125.16 um cut over SP1 and FA3 is named with the
+       nets that cross it.
+     - route probe by region, run r25
+   * - F6
+     - The planning derivation of section 9.1 still used the upright row
+       of 3,392.18 um and said that the east end holds the output unit at
+       any width.
+     - low
+     - The derivation is marked as taking every macro upright, and "at any
+       width" is dropped.
+     - none needed
+   * - F7
+     - The plan called SP1 the only macro whose turn widens the bay, but a
+       turned SP0 saves the same width.
+     - low
+     - The reason is given: a turned SP0 leaves 42 um of the west edge
+       beside the centre channel for 105 pins that need 143 um.
+     - none needed

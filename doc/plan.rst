@@ -1008,8 +1008,9 @@ of 0.57 mm2 and for the floor.
      - 1,153.1 um
      - 1,130.7 um
 
-The lower row needs 4 x 683.10 + 479.78 = 3,212.18 um of macros, four 40 um
-channels and two 10 um end halos, which is 3,392.18 um. The floor is the cell
+The planning derivation takes every macro upright. The lower row then needs
+4 x 683.10 + 479.78 = 3,212.18 um of macros, four 40 um channels and two
+10 um end halos, which is 3,392.18 um. The floor is the cell
 area at which the width equals that row, 0.50 mm2 (unmix Design Review, R4).
 Below it the channels that carry no port face are first narrowed to what global
 routing shows they need. If the row still does not fit, the outline is the
@@ -1018,7 +1019,7 @@ miss with its figure. Cells are never added to reach the area.
 
 The upper row of four factor macros needs 2,872.40 um with its channels and
 end halos, 519.78 um less than the lower row, and that length at the east end
-beside FA3 holds the output unit at any width. The width that the lower row
+beside FA3 holds the output unit. The width that the lower row
 leaves over on the core stands as the solver bay (section 9.2), which is
 67 um wide at the planning size and closed at the floor. The two rows with their halos take
 873.08 um of the height, which leaves 280 um (258 um at the floor) for the
@@ -1071,8 +1072,9 @@ footprint is 416.54 um wide and 683.10 um high, so the south row takes
 3,125.62 um with its channels and end halos (section 9.2). The width that it
 leaves over, 720.82 um, widens the channel between GR0 and GR1, and the one
 between FA1 and FA2, to 760.82 um, with 740.82 um of rows between the halos.
-The east end beside FA3 is 253.30 um wide and holds the output unit. Over
-SP1 the centre channel narrows to 42.10 um between SP1's halo and FA3's. The
+The east end beside FA3 is 253.30 um wide and holds the output unit and the
+131 result pins (a pitch of 1.93 um). Over SP1 the centre channel narrows to
+42.10 um between SP1's halo and FA3's. The
 utilization figures above count the bay's rows as free rows and no channel
 keep-out in it.
 
@@ -1080,12 +1082,19 @@ With the logic of the frozen netlist in the centre channel alone, global
 routing needed about twice the channel's horizontal tracks at x = 1.1 to
 1.8 mm (run r10). The bay gives the solver room north and south of the
 channel, where every factor and Gram read port lies at its side. A vertical
-cut over the macro columns meets only 456 um of rows, about 1,010 horizontal
-tracks, while the bay's cut meets the full core height, so the bay's width
-sets how much of the solver's wiring stays off the macro columns (run r23).
-Turning SP1 is the only change of the macro rows that widens the bay
-without a pin on the east edge, and it widened the bay from 474.02 to
-740.82 um of rows (run r25).
+cut over the macro columns meets 391.72 um of rows (431.72 um between the
+macro bodies), about 1,010 horizontal tracks of met1 and met3 after the
+router's adjustments, while the bay's cut meets the full core height, so the
+bay's width sets how much of the solver's wiring stays off the macro columns
+(run r23). The cut over SP1 and FA3 is the narrowest of the strip, 125.16 um
+of rows in the neck, the write channel and the strip. Only the output unit's
+inputs, FA3's east pins and SP1's address and control cross it.
+
+Turning SP1 widened the bay from 474.02 to 740.82 um of rows (run r25). A
+turned SP0 would save the same width, but it would rise into the centre
+channel at the west end and leave 42 um of the west edge beside the channel,
+where the 105 pins of APB, clocks, resets and scan need 143 um at the pins'
+pitch of 1.36 um.
 
 9.2 Macro placement
 -------------------
@@ -1122,17 +1131,20 @@ pattern and places them by the rules of the table below.
      - south-east corner, from the south strip to 722.76 um
      - R270
      - port 0 west to the channel beside IB and to the centre channel,
-       its address and control north, port 1 tied on the east and south
-       edges
+       its address and control north, port 1's address and control tied
+       on the south strip, its two upper address bits on the west face,
+       dout1 on the east face left open
    * - FA0 to FA3
      - north row, west to east, the bay between FA1 and FA2
      - MX
      - port 1 south to the lanes, port 0 north to the write channel
 
 The solver bay is a full-height column of free rows between GR0 and GR1 and
-between FA1 and FA2, centred near x = 1.83 mm. The lanes sit in it where the
+between FA1 and FA2, centred near x = 1.80 mm. The lanes sit in it where the
 bay crosses the centre channel, and the farthest factor read pins, at the
-outer ends of FA0 and FA3, lie about 1.8 mm from there. Projection has no
+outer ends of FA0 and FA3, lie about 1.95 mm from its centre. Placed, the
+farthest FA3 bit ran 2.51 mm to its capture register and kept 0.22 ns, and
+the worst FA3 bit 0.05 ns (run r25, an estimate on the typical model). Projection has no
 recurrence, and its reads from SP0 at the far west end take an extra register
 stage. The ingress buffer is raised so that the ingress logic fits on the
 channel under it.
@@ -1306,6 +1318,9 @@ middle of the core (x = 1.93 mm). From there a binary tree of buffers on the
 channel halves the span three times, down to eight columns of 481 um. Each
 branch has its own buffer at the node that it leaves, which drives a single
 wire to the next node, and a branch wire longer than 1,000 um gets repeaters.
+Every buffer stands at the free row point nearest its place. East of
+x = 3.41 mm the channel's middle lies inside the turned SP1, so the last
+column's node and feeds stand in the rows beside SP1 and in the neck over it.
 
 Each column is cut at the channel into a south and a north half. A half in
 which one clock, free-running or gated, has more than 450 sinks is cut again

@@ -135,6 +135,17 @@ Its first run stopped on a cell of unknown origin, a repair buffer named
 ``split`` with no number. The resizer's names are now matched with or without
 a number.
 
+The clock tree's third round (run r18d) clones the datapath clock gates by
+region under the gate's own name with a suffix (``u_gate_lanes.u_cell_2sw``).
+On run r25's clock-tree database the check stopped on them as logic cells
+missing from the scan database::
+
+    UTILIZATION FAIL: 40 cells with synthesis names are not in build/s7/SE/scan.odb, first u_gate_lanes.u_cell_1s ...
+
+The clones now count as clock-tree cells, and the database passes at 50.4%.
+Against the scan database of run r14's netlist the same database still
+fails, with 19,468 cells with synthesis names missing.
+
 2.3 Scan shift
 --------------
 

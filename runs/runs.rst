@@ -41,6 +41,9 @@ r18d   bc71a7a   cts       3867 x 1289   -0.707     -5.7         +0.100   157,06
 r22    ae40a78   placed    3867 x 1289   -0.125     -0.136       n/r      117,547   n/r        0.990 mm2
 r23    trials    global    3867 x 1289   n/r        n/r          n/r      88,425    n/r        n/r
 r23    trials    global    4350 x 1450   n/r        n/r          n/r      23,075    n/r        n/r
+r25    trials    global    3867 x 1289   n/r        n/r          n/r      58,275    n/r        n/r
+r25    db0542f   placed    3867 x 1289   +0.022     0.000        n/r      72,437    n/r        0.985 mm2
+r25    db0542f   cts       3867 x 1289   -0.307     -1.7         +0.100   110,926   n/r        1.088 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -124,3 +127,10 @@ its second the 1,450 um strip at density 0.55 (3,879 after 30 rounds).
 
 r24 (r24_mutant_tests.rst) ran the bench, coverage and two draws of mutants
 on the RTL alone, so it has no row in the table.
+
+r25 (r25_turned_sp1.rst, layout r25_placed.png) turned SP1 into the
+south-east corner, which widens both halves of the solver bay to
+720.82 um. Its first row is trial SE, placed globally from run r21's
+synthesis and probed before repair (42,041 after 30 rounds). The other two
+rows are the flow of db0542f on that floorplan, built by make through the
+clock tree with run r18d's tree and probed after it.

@@ -172,6 +172,9 @@ foreach inst [$block getInsts] {
         set kind [expr {[regexp {^_\d+_$} $name] ? "logic" : "tie"}]
     } elseif {[regexp {^(clkbuf_|clkload|clock_input_|sram_clock_|delaybuf_|cts_)} $name]} {
         set kind clock
+    } elseif {[regexp {^u_gate_[a-z]+\.u_cell_[0-9a-z]+$} $name]} {
+        # Clock gate clones of the tree's regions carry their gate's name
+        set kind clock
     } elseif {[regexp {^hold\d*$} $name]} {
         set kind hold
     } elseif {[regexp {^(place|wire|load_slew|max_cap|max_length|fanout|split|rebuffer|clone|buffer|input|output)\d*$} $name]} {
@@ -212,7 +215,8 @@ foreach inst [$scan_block getInsts] {
 set missing {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[regexp {^(_\d+_$|u_)} $name] && [[$inst getMaster] getName] ne $tie_cell && [$scan_block findInst $name] eq "NULL"} {
+    if {[regexp {^(_\d+_$|u_)} $name] && ![regexp {^u_gate_[a-z]+\.u_cell_[0-9a-z]+$} $name]
+            && [[$inst getMaster] getName] ne $tie_cell && [$scan_block findInst $name] eq "NULL"} {
         lappend missing $name
     }
 }
