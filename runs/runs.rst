@@ -134,3 +134,7 @@ south-east corner, which widens both halves of the solver bay to
 synthesis and probed before repair (42,041 after 30 rounds). The other two
 rows are the flow of db0542f on that floorplan, built by make through the
 clock tree with run r18d's tree and probed after it.
+
+r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
+across the bay's cuts and the lanes' operand rotations in the bench, so it
+has no row in the table.

@@ -158,6 +158,14 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   XOR only on run r16's shorted route (run B2).
 - SOLVER_LANES = 3 is not complete: drops that need Givens rotations give
   wrong results with three lanes.
+- The feedback registers and 24-bit feedback muxes of lanes 1 to 3 have a
+  constant select and serve no function, because the synthesis by module
+  maps one lane for all four (run r26). The lanes' operand rotations carry
+  at most 6% of the nets across the bay's west edge, so removing them is
+  not the remedy for the overflow (run r26).
+- The bench ends with `$finish` after a failure, so a simulator's exit
+  status does not give its verdict; the project's runners read the
+  `BENCH PASS` or `BENCH FAIL` line.
 - The factor store has no read-after-write bypass that switches. Of the
   eight mutants that survive the default draw and a second one (seed 2),
   the line search's winner select now fails test=drops, and the other seven
