@@ -122,6 +122,23 @@ The probe's layers after the tree are met1 67.95% (overflow 43,911), met2
 of the listed overflow still lies in x = 1.0 to 2.5 mm, now at the bay's
 west half and the channel west of it, where three of the four lanes stand.
 
+The same flow was run once more with the placement density at 0.60 in a
+scratch copy of the settings, because trial SE60 had the lowest one-round
+figure. Setup after the tree came to -0.069 ns (TNS -0.07) and the probe to
+100,282 (9.6% below r25), with every half-cycle read positive (least FA2
++0.064 ns), but the clk skew rose to 0.613 ns at ss against the
+specification's 0.40 ns. The tap of the vectors gate's own region ended at
+5.282 ns against 4.80 to 5.00 ns for the others::
+
+    cts: trim 2 taps 4.766 to 5.023 ns
+    cts: 2526 port registers within 0.510 ns of the mean, 0.435 ns after 31 moves
+    cts: trim 3 tap clk_vectors              input 3.344 ns, registers 5.282 ns
+    cts: trim 3 taps 4.799 to 5.282 ns
+
+The register moves after the second trim loaded that tree, and the final
+trim only delays early taps, so it could not bring the others up to it. The
+density stays at 0.70 until the tree's final trim holds that tap.
+
 4 Diagnosis and fix
 ===================
 
@@ -146,6 +163,9 @@ open.
   macro at the same point and connected both supply nets.
 - The stacked vias of SP1's grid have not been through the kit's DRC deck,
   and no LVS was run.
-- The spare, utilization and floorplan checks, the early sign-off and the
-  scan shift simulation were not run on the run's database, only in CI on
-  the checkout's global placement.
+- On the clock-tree database the floorplan check passed (49.4% with the
+  channels free), the spare check passed (390 groups, 3.44%, every row point
+  within 104.1 um) and the utilization check passed at 50.4% once it counted
+  the tree's gate clones as clock cells (runs/own_checks.rst). The early
+  sign-off and the scan shift simulation were not run on it, only in CI on
+  the checkout's global placement (early).

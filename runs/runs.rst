@@ -44,6 +44,7 @@ r23    trials    global    4350 x 1450   n/r        n/r          n/r      23,075
 r25    trials    global    3867 x 1289   n/r        n/r          n/r      58,275    n/r        n/r
 r25    db0542f   placed    3867 x 1289   +0.022     0.000        n/r      72,437    n/r        0.985 mm2
 r25    db0542f   cts       3867 x 1289   -0.307     -1.7         +0.100   110,926   n/r        1.088 mm2
+r25    db0542f*  cts       3867 x 1289   -0.069     -0.07        +0.100   100,282   n/r        1.100 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -133,7 +134,9 @@ south-east corner, which widens both halves of the solver bay to
 720.82 um. Its first row is trial SE, placed globally from run r21's
 synthesis and probed before repair (42,041 after 30 rounds). The other two
 rows are the flow of db0542f on that floorplan, built by make through the
-clock tree with run r18d's tree and probed after it.
+clock tree with run r18d's tree and probed after it, and the row marked \*
+is the same flow with the placement density at 0.60 in a scratch copy of
+the settings, whose clk skew rose to 0.613 ns.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it
