@@ -1118,8 +1118,17 @@ for {set round 1} {$round <= 2} {incr round} {
 # ------------------------------------------------------------------------------
 # The register moves and the SRAM branches load the trees after the trim, and
 # a tap moved by up to 0.25 ns (clk_4s after outlying registers left it), so
-# the taps are trimmed once more against the same target.
-set means [trim_taps 3 [tap_means]]
+# the taps are trimmed once more. A tap without a delay chain cannot be made
+# earlier, so the target rises to the latest of those: the port register
+# moves once took the vectors gate's own region 0.39 ns past it (run r27).
+set means [tap_means]
+dict for {name time} $means {
+    if {![llength [delay_chain $name]] && $time > $target} {
+        set target $time
+    }
+}
+puts [format "cts: final tap target %.3f ns" $target]
+set means [trim_taps 3 $means]
 puts "cts: [expr {$delayed + $added - $removed}] delay buffers ahead of the taps after the final trim"
 
 # The trim moves the SRAM pins with their taps. A pin that left its target

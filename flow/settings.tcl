@@ -137,7 +137,10 @@ set scan_chains     8
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set place_density   0.70
+# With SP1 turned, 0.60 gave 9% less overflow after the tree than 0.70 and
+# setup within 0.11 ns (run r27). On the upright floorplan a lower density had
+# raised the overflow (run r23).
+set place_density   0.60
 # Fence of projection east of the solver's window during global placement.
 # Off: it moved 0.14 m of wire out of the window and raised the placement's
 # congestion estimate by 11% (run r22).
