@@ -8,7 +8,7 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Placement of run r25 on the frozen outline, SP1 turned in the south-east corner and the solver in the widened bay](runs/r25_placed.png)
+![Placement of run r27 on the frozen outline, SP1 turned in the south-east corner and the solver in the widened bay](runs/r27_placed.png)
 
 The design is **not signed off**, and neither revision has a clean route.
 The RTL was frozen at commit 5b063da and last changed at commit 54f0ee9,
@@ -19,7 +19,8 @@ the placement stage's timing bar, but global routing still overflows in the
 solver's window, where the bay between the macro rows crosses the centre
 channel. SP1 now stands turned in the south-east corner, which widens the
 bay from 474 to 741 um of rows and took 28% off the overflow after the
-clock tree (run r25). Synthesis now maps each module on its own, which took a third of
+clock tree (run r25), and a placement density of 0.60 took another 9% off
+and brought setup after the tree within 0.11 ns (run r27). Synthesis now maps each module on its own, which took a third of
 the overflow away (run r20), and the clock tree is built from the
 floorplan (run r18). Run r23 found the cause: the frozen outline is too
 small for the solver's wiring. The 456 um over the macro columns beside the
@@ -37,9 +38,9 @@ no signed-off revision A to start from.
 ## Targets and measured results
 
 The table gives each target of the specification with the latest measured
-figure, the run that made it and the commit it was made from. Run r25 is
-the flow of commit db0542f, with SP1 turned, built by make through the
-clock tree and the route probe (runs/runs.rst). Every figure before routing is a placement
+figure, the run that made it and the commit it was made from. Run r27 is
+the flow of commit 505044f, with SP1 turned and density 0.60, built by make
+through the clock tree and the route probe (runs/runs.rst). Every figure before routing is a placement
 estimate at ss_100C_1v60.
 
 | target | limit | measured | run | commit |
@@ -52,18 +53,18 @@ estimate at ss_100C_1v60.
 | mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | `make ci` (signoff --only mutants) | 6beaeb0 |
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 100,463 in all (115,278 before the synthesis by module) | r20, r21 | 95f83c8 |
 | gate simulation, equivalence and RTL check of the new synthesis | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (431 of 36,256 points by random cycles) on the synthesis and clock-tree netlists | r20 | 95f83c8 |
-| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | +0.022 ns, TNS 0 (-0.092 ns before the turned SP1, r21) | r25 | db0542f |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.051 ns (FA3) | r25 | db0542f |
-| setup after the clock tree, propagated clocks | 0 ns | -0.307 ns, TNS -1.7 ns, work index into the reciprocal square root operand (-0.707 ns on the upright floorplan, r18d) | r25 | db0542f |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 245 hold buffers (177 in run r18d, 764 with the stock tree, r20) | r25 | db0542f |
-| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.332 ns, clk insertion 4.945 to 5.278 ns, mean 5.122 ns against 4.35 ns (clock report on placement estimates; 0.401 ns in run r18d) | r25 | db0542f |
-| port registers against the mean clock arrival | within 0.5 ns | within 0.156 ns | r25 | db0542f |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.092 to +0.125 ns (clock report) | r25 | db0542f |
-| global-route probe after the tree (one round, no pin access) | 0 | 110,926 (155,140 before the turned SP1, r21; 237,621 with flat synthesis, r17) | r25 | db0542f |
+| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | +0.027 ns, TNS 0 (-0.092 ns before the turned SP1, r21) | r27 | 505044f |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | r27 | 505044f |
+| setup after the clock tree, propagated clocks | 0 ns | -0.101 ns, TNS -0.17 ns, work index into the reciprocal square root operand (-0.307 ns at density 0.70, r25; -0.707 ns on the upright floorplan, r18d) | r27 | 505044f |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 255 hold buffers (177 in run r18d, 764 with the stock tree, r20) | r27 | 505044f |
+| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.422 ns (missed), clk insertion 5.123 to 5.545 ns, mean 5.305 ns against 4.35 ns (clock report on placement estimates; 0.332 ns at density 0.70, r25) | r27 | 505044f |
+| port registers against the mean clock arrival | within 0.5 ns | within 0.240 ns | r27 | 505044f |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.123 to +0.146 ns (clock report) | r27 | 505044f |
+| global-route probe after the tree (one round, no pin access) | 0 | 100,645 (110,926 at density 0.70, r25; 155,140 before the turned SP1, r21) | r27 | 505044f |
 | global route of the placement before repair, 30 congestion rounds | 0 | 42,041 (58,275 with one round; 67,594 before the turned SP1, r23) | r25 | db0542f |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um, held by the utilization check | r16 | d5173ee |
-| utilization (a figure) | at most 70% after the tree | 47.1% placed, 50.4% after the tree (1,087,702 um2 of cells) | r25 | db0542f |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.44%, every row within 104.1 um (check on the clock-tree database) | r25 | db0542f |
+| utilization (a figure) | at most 70% after the tree | 47.6% placed, 51.0% after the tree (1,102,404 um2 of cells) | r27 | 505044f |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.40%, every row within 104.1 um (check on the clock-tree database) | r27 | 505044f |
 | scan chains | eight, balanced within 1% | 1,575 to 1,576 registers each with the spare flops, 0.06% | r25 | db0542f |
 | global-route overflow, full route | 0 | 329,339 (79.4% usage) after the tree, frozen RTL | r15 | d0e67b2 |
 | detailed-route violations after round 1 | 0 | 3,460,435 on the overflowing route | r15 | f305ec3 |
@@ -121,10 +122,9 @@ Closed, at the commit that holds this README:
 
 Open, with the figures above; the misses of targets stand in signoff/pending:
 
-- The placement does not route. With SP1 turned the probe after the tree
-  gives 110,926, 87% of the listed overflow at x = 1.0 to 2.5 mm, now in the
-  bay's west half and the channel west of it (run r25; 155,140 in run r21
-  before the turn). Run r23 showed
+- The placement does not route. With SP1 turned and density 0.60 the probe
+  after the tree gives 100,645, 84% of the listed overflow at x = 1.0 to
+  2.5 mm (run r27; 155,140 in run r21 before the turn). Run r23 showed
   that the frozen outline is too small for the solver's wiring: regions that
   keep the lanes, banks and reduction on one side of the bay's edges raised
   the overflow 2.4 to 3.3 times, lower densities raised it, and 30
@@ -144,15 +144,16 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 - No clean detailed route, so no sign-off of the present netlist, no
   hand-off views and no release. The detailed route and `make signoff` from
   a clean checkout wait for a route without overflow.
-- Setup after the tree misses by 0.307 ns, from the sequencer's work index
-  into the reciprocal square root operand (run r25; 0.707 ns in run r18d),
+- Setup after the tree misses by 0.101 ns, from the sequencer's work index
+  into the reciprocal square root operand (run r27; 0.707 ns in run r18d),
   and no carry-save reduction of the lane products is built.
-- The third tree gives 0.332 ns of skew on the turned-SP1 floorplan, on
-  placement estimates (run r25). Its mean insertion is 5.122 ns against
-  4.35 ns, and 2,023 clock pins exceed 150 ps of slew at ss (1,044 at tt in
-  run r18d, tt not measured in run r25), nearly all inside the trees that the
-  tool builds from the taps. The lanes' and vectors' clock-gate enable
-  register stays a leaf.
+- The clk skew is 0.422 ns against the specification's 0.40 ns, on
+  placement estimates (run r27; 0.332 ns at density 0.70 in run r25), from
+  the spread of registers within the taps. The mean insertion is 5.305 ns
+  against 4.35 ns, and clock-pin slew over 150 ps was 2,023 pins at ss in
+  run r25 and 1,044 at tt in run r18d (not measured in run r27), nearly all
+  inside the trees that the tool builds from the taps. The lanes' and
+  vectors' clock-gate enable register stays a leaf.
 - Revision B's sign-off waits for revision A's. Its equivalence is proved
   for both stages on run r21's clock-tree database (run B3), its routing and
   XOR only on run r16's shorted route (run B2).
