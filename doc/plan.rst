@@ -1335,7 +1335,9 @@ each tap. Delay buffers ahead of the early taps then bring each tap's mean
 arrival toward the latest, first by whole buffers at the measured step of
 0.219 ns and then by the buffer's size, judged at the tap's output against
 the measured means. A register more than 0.17 ns from the clock's mean moves
-to a leaf nearer the mean when that gains 50 ps or more.
+to a leaf nearer the mean when that gains 50 ps or more. The moves load some
+trees, so the taps are trimmed once more at the end, against the latest tap
+that has no delay chain, because such a tap cannot be made earlier.
 
 A clone is a ``sky130_fd_sc_hd__sdlclkp_4`` on the same enable and test enable
 nets as its gate. It takes the gate's instance name with the region as a
