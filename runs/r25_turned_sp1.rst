@@ -155,9 +155,10 @@ open.
 5 Not checked
 =============
 
-- The trials were not repaired or clock-tree built, and the 30-round probe
-  was not run after the tree, where run r23 found that even a larger strip
-  did not converge in four sets of 30 rounds.
+- The trials were not repaired or clock-tree built. A 30-round probe of the
+  clock-tree database (four threads) was stopped after 60 minutes in its
+  fourth set of 30 rounds, having taken the non-default rules off the clock
+  nets, so, as for the larger strips of run r23, it is not shown to converge.
 - The flow run built its floorplan and grid with the trial's scripts, which
   gave the turn by environment. A rebuild from commit db0542f placed every
   macro at the same point and connected both supply nets.
