@@ -215,3 +215,21 @@ start database of the flat synthesis, not from the scripts. The first try
 of B3 stopped because the configuration named build/unmix for the
 synthesis and views; the build folder is now a variable of
 signoff/unmix_revb.toml that make passes.
+
+4 Run B4
+========
+
+Run B4 repeated the equivalence on run r27's clock-tree database, with SP1
+turned and density 0.60, by ``make revb-equiv THREADS=4
+BUILD=build/s7/SE60 REVA_PLACED=<copy of r27's cts.odb>`` on commit
+b05a9e3. The scripts found their spares by query on the new placement:
+change 1 took a mux2, two NOR2 and two inverters within 32.6 um of their
+nets and rewired 12 nets, and change 2 took the flop, three NOR2 of which
+one with its inverter, two NAND2, two mux2 and another inverter within
+75.6 um and rewired 25 nets. Both stages are proved against the synthesis
+of their patched RTL::
+
+    PASS  equiv        6 of 6 items passed, 31 s      (A with change 1)
+    PASS  equiv        6 of 6 items passed, 31 s      (revision B)
+
+The spare count and the XOR need a routed database and were not run.

@@ -50,6 +50,7 @@ r27    505044f   cts       3867 x 1289   -0.101     -0.17        +0.100   100,64
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
+B4     b05a9e3   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -127,6 +128,9 @@ trials of unit regions and densities, and on two taller outlines in a
 scratch build, each probed before repair and the clock tree. Its first row
 is trial B0, the flow's settings (67,594 after 30 congestion rounds), and
 its second the 1,450 um strip at density 0.55 (3,879 after 30 rounds).
+
+B4 (revb_eco_trial.rst) did the same on run r27's clock-tree database,
+with SP1 turned, and both stages were proved again.
 
 r24 (r24_mutant_tests.rst) ran the bench, coverage and two draws of mutants
 on the RTL alone, so it has no row in the table.
