@@ -224,9 +224,8 @@ turned and density 0.60, by ``make revb-equiv THREADS=4
 BUILD=build/s7/SE60 REVA_PLACED=<copy of r27's cts.odb>`` on commit
 b05a9e3. The scripts found their spares by query on the new placement:
 change 1 took a mux2, two NOR2 and two inverters within 32.6 um of their
-nets and rewired 12 nets, and change 2 took the flop, three NOR2 of which
-one with its inverter, two NAND2, two mux2 and another inverter within
-75.6 um and rewired 25 nets. Both stages are proved against the synthesis
+nets and rewired 12 nets, and change 2 took the flop, four NOR2, two NAND2,
+two mux2 and two inverters within 75.6 um and rewired 25 nets. Both stages are proved against the synthesis
 of their patched RTL::
 
     PASS  equiv        6 of 6 items passed, 31 s      (A with change 1)
