@@ -85,6 +85,18 @@ the figure that the skew target serves, so the density is taken, and the
 skew stays listed as a miss. The overflow of 100,645 still forbids the
 detailed route.
 
+A second pass of the outlier moves after the final trim was tried on the
+same database and left it unchanged, because by the tree stage's own
+survey no register then lies beyond 0.17 ns of the mean::
+
+    cts: 0 registers beyond 0.17 ns of their clock's mean, 0 moved
+
+On the finished stage the latest registers are the ingress registers under
+IB (u_ingress.buffer_enable at 5.545 ns) and the earliest the register
+block's at the west end (u_regs.table_word[2] at 5.123 ns), so the spread
+arises after the survey, in the stage's repair and legalization, and the
+pass is not kept.
+
 5 Not checked
 =============
 
