@@ -93,9 +93,9 @@ survey no register then lies beyond 0.17 ns of the mean::
 
 On the finished stage the latest registers are the ingress registers under
 IB (u_ingress.buffer_enable at 5.545 ns) and the earliest the register
-block's at the west end (u_regs.table_word[2] at 5.123 ns), so the spread
-arises after the survey, in the stage's repair and legalization, and the
-pass is not kept.
+block's at the west end (u_regs.table_word[2] at 5.123 ns). The survey does
+not see that spread at the point of the second pass, and where it arises
+was not traced. The pass is not kept.
 
 5 Not checked
 =============
