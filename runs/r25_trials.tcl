@@ -23,3 +23,8 @@ dict set trials P2 {free {} regions {
 # Lower densities on the turned-SP1 floorplan
 dict set trials B60 {density 0.60}
 dict set trials B55 {density 0.55}
+
+# Lanes held in the bay, everything else free
+dict set trials LB {regions {
+    {lanes {1476 20 2177 1265} {u_solver.lanes[0]. u_solver.lanes[1]. u_solver.lanes[2]. u_solver.lanes[3].}}
+}}

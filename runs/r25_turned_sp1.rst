@@ -34,13 +34,15 @@ SE     SP1 turned, bay 720.82 um                    58,275    50.30%  4.224   42
 SE60   SE, density 0.60                             53,792    54.02%
 SE55   SE, density 0.55                             62,503    57.22%
 SO     SP1 turned, north row unchanged              87,724    52.21%
+LB     SE, the four lanes boxed in the bay          274,826   78.02%
 =====  ===========================================  ========  ======  ======  =========
 
 Only a bay that is wider at both halves helped. Widening the south half alone
 (SO) left the overflow where it was, because the lanes and banks crowd the
 north half and the crossing of the centre channel. Boxing projection east of
 the window raised the overflow again, as in run r22, although the box now
-stands in the channel beside a wider bay. SE took 34% off the one-round figure
+stands in the channel beside a wider bay, and boxing the lanes in the wider
+bay raised it 4.7 times, as the unit regions of run r23 did. SE took 34% off the one-round figure
 and 38% off the figure after 30 rounds. It also shortened the signal wire by
 4%, because the lanes, banks and sequencer lie closer together in the bay.
 
