@@ -33,6 +33,7 @@ set wire_weight   0.001
 set trunk_spacing 1000.0
 set columns       8
 set region_limit  450
+set region_gap    150
 set delay_step    0.21
 
 # Setup repair cannot close a path that misses by whole nanoseconds: it then
@@ -284,7 +285,10 @@ for {set stage 1} {$stage < $trunk_stages} {incr stage} {
 # gated, still has more sinks than one tree should take is cut again at the
 # median of those sinks, across the longer side of their spread. A region of
 # 600 sinks over a whole half took 1.7 ns from its tap, three levels of the
-# builder's tree, against 1.2 ns for two.
+# builder's tree, against 1.2 ns for two. A region whose sinks leave a gap of
+# more than 150 um from south to north is first cut in that gap: the ingress
+# registers under IB, 400 um below the channel, shared a tree with it and
+# came 0.24 ns after the mean (run r27).
 set column_width [expr {($core_x1 - $core_x0) / $columns}]
 
 proc column_of {iterm} {
@@ -307,7 +311,27 @@ proc centroid {iterms} {
 }
 
 proc split_region {name sinks} {
-    global region_limit regions
+    global region_limit region_gap regions dbu
+    set ys [lsort -real [concat {*}[lmap {domain iterms} $sinks {lmap iterm $iterms {lindex [center $iterm] 1}}]]]
+    set gap 0
+    foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+        if {$high - $low > $gap} {
+            set gap [expr {$high - $low}]
+            set cut [expr {($low + $high) / 2.0}]
+        }
+    }
+    if {$gap > $region_gap * $dbu} {
+        set low {}
+        set high {}
+        dict for {domain iterms} $sinks {
+            foreach iterm $iterms {
+                dict lappend [expr {[lindex [center $iterm] 1] < $cut ? "low" : "high"}] $domain $iterm
+            }
+        }
+        split_region ${name}b $low
+        split_region ${name}t $high
+        return
+    }
     dict for {domain iterms} $sinks {
         if {[llength $iterms] <= $region_limit} {
             continue
