@@ -1322,8 +1322,11 @@ Every buffer stands at the free row point nearest its place. East of
 x = 3.41 mm the channel's middle lies inside the turned SP1, so the last
 column's node and feeds stand in the rows beside SP1 and in the neck over it.
 
-Each column is cut at the channel into a south and a north half. A half in
-which one clock, free-running or gated, has more than 450 sinks is cut again
+Each column is cut at the channel into a south and a north half. A half
+whose sinks leave a gap of more than 150 um from south to north is cut in
+that gap first, so that the ingress registers under IB and the spare flops
+in the strips get trees of their own. A half in which one clock,
+free-running or gated, has more than 450 sinks is cut again
 at the median of those sinks, across the longer side of their spread, so
 that no tool-built tree spans more than about 480 x 600 um. The dense vector
 banks and projection MAC lanes give regions of about 120 um. At each column
@@ -1398,19 +1401,20 @@ Skew is measured at the registers of each clock with propagated clocks.
 Delay buffers that balance the taps add to the insertion above the target.
 Run r18c measured the tree on placement estimates of the per-module
 synthesis, and run r18d its third round on the stitched database of run r21,
-with the results below. In run r18d the skew misses its target by 1 ps,
-and the insertion and the clock-pin slew miss theirs.
+with the results below. Run r27 measured it on the turned-SP1 floorplan at
+density 0.60, with the final target and the gap rule. The insertion and the
+clock-pin slew miss their targets in every run.
 
-=================================================  ==========  ==================  ==================
-Quantity at ss_100C_1v60                           Target      Run r18c            Run r18d
-=================================================  ==========  ==================  ==================
-insertion at the registers, mean                   4.35 ns     4.960 ns            4.894 ns
-skew at the registers                              0.40 ns     0.943 ns            0.401 ns
-gate lead over its registers                       1.2 ns      0.58 to 1.73 ns     0.29 to 1.53 ns
-macro clock pin against its capture registers      0.15 ns     +0.226 ns           +0.103 ns
-port registers against the mean                    0.45 ns     0.385 ns            0.224 ns
-clock-pin slew at tt_025C_1v80                     150 ps      424 ps, 950 pins    339 ps, 1,044 pins
-=================================================  ==========  ==================  ==================
+=================================================  ==========  ==================  ==================  ==================
+Quantity at ss_100C_1v60                           Target      Run r18c            Run r18d            Run r27
+=================================================  ==========  ==================  ==================  ==================
+insertion at the registers, mean                   4.35 ns     4.960 ns            4.894 ns            5.317 ns
+skew at the registers                              0.40 ns     0.943 ns            0.401 ns            0.378 ns
+gate lead over its registers                       1.2 ns      0.58 to 1.73 ns     0.29 to 1.53 ns     not measured
+macro clock pin against its capture registers      0.15 ns     +0.226 ns           +0.103 ns           -0.126 ns
+port registers against the mean                    0.45 ns     0.385 ns            0.224 ns            0.195 ns
+clock-pin slew at tt_025C_1v80                     150 ps      424 ps, 950 pins    339 ps, 1,044 pins  not measured
+=================================================  ==========  ==================  ==================  ==================
 
 11.2 Scan
 ---------

@@ -137,8 +137,8 @@ set scan_chains     8
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-# With SP1 turned, 0.60 gave 9% less overflow after the tree than 0.70 and
-# setup within 0.11 ns (run r27). On the upright floorplan a lower density had
+# With SP1 turned, 0.60 gave 10% less overflow after the tree than 0.70 and
+# setup within 0.13 ns (run r27). On the upright floorplan a lower density had
 # raised the overflow (run r23).
 set place_density   0.60
 # Fence of projection east of the solver's window during global placement.

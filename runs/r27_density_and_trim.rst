@@ -97,7 +97,40 @@ block's at the west end (u_regs.table_word[2] at 5.123 ns). The survey does
 not see that spread at the point of the second pass, and where it arises
 was not traced. The pass is not kept.
 
-5 Not checked
+6 The ingress registers
+=======================
+
+The ingress registers under IB lie about 400 um south of the centre
+channel, in the raised strip, and shared the south half of column 6 with
+the channel's sinks, so the builder's tree of that region reached them
+late. flow/cts.tcl now cuts a region first wherever its sinks leave a gap of
+more than 150 um from south to north, which gives the strip under IB its
+own region (6sb, 127 clk sinks) and a few small regions of spare flops in
+the strips. The tree stage ran again on the same placement (commit
+3b91880), and its figures replace those of section 3 in the README::
+
+    cts: region 6sb clk 127
+    cts: 84 region taps, 39 gate clones
+    cts: trim 3 taps 5.216 to 5.353 ns
+
+==========================================  =====================  =====================
+Figure                                      r27, section 3         r27, gap rule
+==========================================  =====================  =====================
+clk skew at ss (clock report)               0.422 ns               0.378 ns
+clk insertion (min, mean, max)              5.123, 5.305, 5.545    5.123, 5.317, 5.501
+setup after the tree                        -0.101 ns, TNS -0.17   -0.124 ns, TNS -0.29
+hold after the tree (hold buffers)          +0.100 ns (255)        +0.100 ns (228)
+SRAM clock pins against capture registers   -0.123 to +0.146 ns    -0.126 to +0.097 ns
+port registers against the mean             within 0.240 ns        within 0.195 ns
+route probe after the tree, one round       100,645                100,298
+cell area after the tree                    1.102 mm2              1.103 mm2
+==========================================  =====================  =====================
+
+The skew now meets the specification's 0.40 ns on placement estimates, and
+the worst path is the same work-index path. The floorplan, spare and
+utilization checks pass on the new database (3.39% of spares, 51.0%).
+
+7 Not checked
 =============
 
 Hold and setup were judged at ss on placement parasitics only, and the

@@ -47,6 +47,7 @@ r25    db0542f   cts       3867 x 1289   -0.307     -1.7         +0.100   110,92
 r25    db0542f*  cts       3867 x 1289   -0.069     -0.07        +0.100   100,282   n/r        1.100 mm2
 r27    505044f   placed    3867 x 1289   +0.027     0.000        n/r      68,011    n/r        0.996 mm2
 r27    505044f   cts       3867 x 1289   -0.101     -0.17        +0.100   100,645   n/r        1.102 mm2
+r27    3b91880   cts       3867 x 1289   -0.124     -0.29        +0.100   100,298   n/r        1.103 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -147,7 +148,8 @@ the settings, whose clk skew rose to 0.613 ns.
 r27 (r27_density_and_trim.rst, layout r27_placed.png) is the flow of
 505044f, density 0.60 with the tree's final target raised to the latest tap
 without a delay chain, built by make through the clock tree and probed
-after it.
+after it. Its last row is the tree stage run again on the same placement at
+3b91880, which cuts a region at a gap of 150 um between its sinks.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

@@ -20,7 +20,7 @@ solver's window, where the bay between the macro rows crosses the centre
 channel. SP1 now stands turned in the south-east corner, which widens the
 bay from 474 to 741 um of rows and took 28% off the overflow after the
 clock tree (run r25), and a placement density of 0.60 took another 9% off
-and brought setup after the tree within 0.11 ns (run r27). Synthesis now maps each module on its own, which took a third of
+and brought setup after the tree within 0.13 ns (run r27). Synthesis now maps each module on its own, which took a third of
 the overflow away (run r20), and the clock tree is built from the
 floorplan (run r18). Run r23 found the cause: the frozen outline is too
 small for the solver's wiring. The 456 um over the macro columns beside the
@@ -39,8 +39,9 @@ no signed-off revision A to start from.
 
 The table gives each target of the specification with the latest measured
 figure, the run that made it and the commit it was made from. Run r27 is
-the flow of commit 505044f, with SP1 turned and density 0.60, built by make
-through the clock tree and the route probe (runs/runs.rst). Every figure before routing is a placement
+the flow with SP1 turned and density 0.60, built by make through the clock
+tree and the route probe, with the tree stage run again at commit 3b91880
+(runs/runs.rst). Every figure before routing is a placement
 estimate at ss_100C_1v60.
 
 | target | limit | measured | run | commit |
@@ -55,16 +56,16 @@ estimate at ss_100C_1v60.
 | gate simulation, equivalence and RTL check of the new synthesis | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (431 of 36,256 points by random cycles) on the synthesis and clock-tree netlists | r20 | 95f83c8 |
 | setup, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | +0.027 ns, TNS 0 (-0.092 ns before the turned SP1, r21) | r27 | 505044f |
 | half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | r27 | 505044f |
-| setup after the clock tree, propagated clocks | 0 ns | -0.101 ns, TNS -0.17 ns, work index into the reciprocal square root operand (-0.307 ns at density 0.70, r25; -0.707 ns on the upright floorplan, r18d) | r27 | 505044f |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 255 hold buffers (177 in run r18d, 764 with the stock tree, r20) | r27 | 505044f |
-| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.422 ns (missed), clk insertion 5.123 to 5.545 ns, mean 5.305 ns against 4.35 ns (clock report on placement estimates; 0.332 ns at density 0.70, r25) | r27 | 505044f |
-| port registers against the mean clock arrival | within 0.5 ns | within 0.240 ns | r27 | 505044f |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.123 to +0.146 ns (clock report) | r27 | 505044f |
-| global-route probe after the tree (one round, no pin access) | 0 | 100,645 (110,926 at density 0.70, r25; 155,140 before the turned SP1, r21) | r27 | 505044f |
+| setup after the clock tree, propagated clocks | 0 ns | -0.124 ns, TNS -0.29 ns, work index into the reciprocal square root operand (-0.307 ns at density 0.70, r25; -0.707 ns on the upright floorplan, r18d) | r27 | 3b91880 |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 228 hold buffers (177 in run r18d, 764 with the stock tree, r20) | r27 | 3b91880 |
+| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.378 ns, clk insertion 5.123 to 5.501 ns, mean 5.317 ns against 4.35 ns (clock report on placement estimates; 0.332 ns at density 0.70, r25) | r27 | 3b91880 |
+| port registers against the mean clock arrival | within 0.5 ns | within 0.195 ns | r27 | 3b91880 |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.126 to +0.097 ns (clock report) | r27 | 3b91880 |
+| global-route probe after the tree (one round, no pin access) | 0 | 100,298 (110,926 at density 0.70, r25; 155,140 before the turned SP1, r21) | r27 | 3b91880 |
 | global route of the placement before repair, 30 congestion rounds | 0 | 42,041 (58,275 with one round; 67,594 before the turned SP1, r23) | r25 | db0542f |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um, held by the utilization check | r16 | d5173ee |
-| utilization (a figure) | at most 70% after the tree | 47.6% placed, 51.0% after the tree (1,102,404 um2 of cells) | r27 | 505044f |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.40%, every row within 104.1 um (check on the clock-tree database) | r27 | 505044f |
+| utilization (a figure) | at most 70% after the tree | 47.6% placed, 51.0% after the tree (1,102,711 um2 of cells) | r27 | 3b91880 |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.39%, every row within 104.1 um (check on the clock-tree database) | r27 | 3b91880 |
 | scan chains | eight, balanced within 1% | 1,575 to 1,576 registers each with the spare flops, 0.06% | r25 | db0542f |
 | global-route overflow, full route | 0 | 329,339 (79.4% usage) after the tree, frozen RTL | r15 | d0e67b2 |
 | detailed-route violations after round 1 | 0 | 3,460,435 on the overflowing route | r15 | f305ec3 |
@@ -123,7 +124,7 @@ Closed, at the commit that holds this README:
 Open, with the figures above; the misses of targets stand in signoff/pending:
 
 - The placement does not route. With SP1 turned and density 0.60 the probe
-  after the tree gives 100,645, 84% of the listed overflow at x = 1.0 to
+  after the tree gives 100,298, 84% of the listed overflow at x = 1.0 to
   2.5 mm (run r27; 155,140 in run r21 before the turn). Run r23 showed
   that the frozen outline is too small for the solver's wiring: regions that
   keep the lanes, banks and reduction on one side of the bay's edges raised
@@ -144,16 +145,15 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 - No clean detailed route, so no sign-off of the present netlist, no
   hand-off views and no release. The detailed route and `make signoff` from
   a clean checkout wait for a route without overflow.
-- Setup after the tree misses by 0.101 ns, from the sequencer's work index
+- Setup after the tree misses by 0.124 ns, from the sequencer's work index
   into the reciprocal square root operand (run r27; 0.707 ns in run r18d),
   and no carry-save reduction of the lane products is built.
-- The clk skew is 0.422 ns against the specification's 0.40 ns, on
-  placement estimates (run r27; 0.332 ns at density 0.70 in run r25), from
-  the spread of registers within the taps. The mean insertion is 5.305 ns
-  against 4.35 ns, and clock-pin slew over 150 ps was 2,023 pins at ss in
-  run r25 and 1,044 at tt in run r18d (not measured in run r27), nearly all
-  inside the trees that the tool builds from the taps. The lanes' and
-  vectors' clock-gate enable register stays a leaf.
+- The clk skew of 0.378 ns meets the specification's 0.40 ns on placement
+  estimates only (run r27). The mean insertion is 5.317 ns against 4.35 ns,
+  and 2,132 clock pins exceed 150 ps of slew at ss (1,044 at tt in run
+  r18d, tt not measured in run r27), nearly all inside the trees that the
+  tool builds from the taps. The lanes' and vectors' clock-gate enable
+  register stays a leaf.
 - Revision B's sign-off waits for revision A's. Its equivalence is proved
   for both stages on run r27's clock-tree database (run B4), its routing and
   XOR only on run r16's shorted route (run B2).
