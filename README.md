@@ -19,17 +19,16 @@ the placement stage's timing bar, but global routing still overflows in the
 solver's window, where the bay between the macro rows crosses the centre
 channel. SP1 now stands turned in the south-east corner, which widens the
 bay from 474 to 741 um of rows and took 28% off the overflow after the
-clock tree (run r25), and a placement density of 0.60 took another 9% off
+clock tree (run r25), and a placement density of 0.60 took another 10% off
 and brought setup after the tree within 0.13 ns (run r27). Synthesis now maps each module on its own, which took a third of
 the overflow away (run r20), and the clock tree is built from the
 floorplan (run r18). Run r23 found the cause: the frozen outline is too
-small for the solver's wiring. The 456 um over the macro columns beside the
-bay carry about 1,010 horizontal tracks, more nets than that cross the bay's
-west edge, and before repair and the tree 30 congestion rounds leave
-67,594 of overflow on the frozen outline against 3,879 on a
-4,350 x 1,450 um strip (after the tree even that strip is not shown to
-route). No placement region and no macro arrangement of the frozen outline
-adds that room, so the remedy is a solver with less wire or a larger
+small for the solver's wiring. The 391.72 um of rows over the macro
+columns beside the bay carry about 1,010 horizontal tracks, and more nets
+than that cross the bay's west edge. No placement region helped, the turned
+SP1 is the one macro arrangement that added room, and the lanes' operand
+rotations carry at most 6% of the crossing (run r26), so the remedy is a
+solver datapath with fewer bits across the bay's edges, or a larger
 outline. The last routed layout and the only run of the
 sign-off command on it (runs r15 and r16) are of the frozen RTL and the
 earlier flow. Revision B's patches and ECO scripts exist and run, but have
