@@ -201,7 +201,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 16.3 minutes on three threads with an empty HOME from a clean checkout (commit 60a861f). Builds go to
+`make ci` took 17.6 minutes on three threads with an empty HOME from a clean checkout (commit 85314c2). Builds go to
 build/unmix (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
