@@ -1413,7 +1413,7 @@ skew at the registers                              0.40 ns     0.943 ns         
 gate lead over its registers                       1.2 ns      0.58 to 1.73 ns     0.29 to 1.53 ns     not measured
 macro clock pin against its capture registers      0.15 ns     +0.226 ns           +0.103 ns           -0.126 ns
 port registers against the mean                    0.45 ns     0.385 ns            0.224 ns            0.195 ns
-clock-pin slew at tt_025C_1v80                     150 ps      424 ps, 950 pins    339 ps, 1,044 pins  not measured
+clock-pin slew at tt_025C_1v80                     150 ps      424 ps, 950 pins    339 ps, 1,044 pins  339 ps, 1,042 pins
 =================================================  ==========  ==================  ==================  ==================
 
 11.2 Scan

@@ -133,6 +133,7 @@ utilization checks pass on the new database (3.39% of spares, 51.0%).
 7 Not checked
 =============
 
-Hold and setup were judged at ss on placement parasitics only, and the
-clock-pin slew at tt was not measured. No 30-round probe of this database
+Hold and setup were judged on placement parasitics only. The clock report
+at tt_025C_1v80 on the final tree gives 1,042 clock pins over 150 ps (worst
+339 ps at cts_clk_5n/A) and 0.217 ns of skew. No 30-round probe of this database
 was run.

@@ -149,9 +149,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   and no carry-save reduction of the lane products is built.
 - The clk skew of 0.378 ns meets the specification's 0.40 ns on placement
   estimates only (run r27). The mean insertion is 5.317 ns against 4.35 ns,
-  and 2,132 clock pins exceed 150 ps of slew at ss (1,044 at tt in run
-  r18d, tt not measured in run r27), nearly all inside the trees that the
-  tool builds from the taps. The lanes' and vectors' clock-gate enable
+  and 1,042 clock pins exceed 150 ps of slew at tt (worst 339 ps at
+  cts_clk_5n/A) and 2,132 at ss, nearly all inside the trees that the tool
+  builds from the taps (run r27). The lanes' and vectors' clock-gate enable
   register stays a leaf.
 - Revision B's sign-off waits for revision A's. Its equivalence is proved
   for both stages on run r27's clock-tree database (run B4), its routing and
