@@ -555,3 +555,65 @@ findings are listed below with the fix made in the plan.
      - The reason is given: a turned SP0 leaves 42 um of the west edge
        beside the centre channel for 105 pins that need 143 um.
      - none needed
+
+8 Review of the paired lane operands
+====================================
+
+The change that gives each lane its own factor macro and bank and one
+partner (l XOR 2) on its b and z paths, in place of the 4:1 rotations
+(specification, sections 7.2, 7.10, 8.3 and 10.2), was reviewed in one read
+that had only the requirements and the plan. The review worked every step at
+m = 0 to 3 and found the lane roles, the rotation algebra, the start item,
+the last frame, five lanes and the costs of sections 7.3, 7.5 and 7.6
+(2,478 and 299 cycles) sound. Its findings are listed below with the fix
+made in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The pivot item's sum of squares lies on lanes 0 and 2 at m = 0, a
+       pair that no pair select gives, and the plan gave no rule for it.
+     - medium
+     - The start and pivot items take the four-lane sum, with the idle
+       lanes' products at 0, as the RTL does.
+     - bench, drops and workload runs (the worst drop removes position 0
+       of 13, with frames at every m)
+   * - P2
+     - The half-cycle budget used a 1.8 mm route where the farthest FA3
+       bit ran 2.51 mm, so its 1.142 ns margin does not hold.
+     - medium
+     - The budget is re-based on 2.51 mm: margin 0.099 ns, and -0.40 ns
+       with twice the typical read. The read is judged on the placed
+       design.
+     - ``place_sram_read.rpt``, run r28
+   * - P3
+     - One shared ``partner_select`` bit cannot set lanes m and m + 1 to
+       their own source and the other two to the partner.
+     - low
+     - One bit for each lane, with the bits of each item stated.
+     - bench, drops run
+   * - P4
+     - Lane indices lacked mod 4, and the z row's entries were said to be
+       held by the factor macros.
+     - low
+     - Every index is taken mod 4, and the z row names banks m and m + 1.
+     - none needed
+   * - P5
+     - The Gram term of a forward row or a new diagonal can be any entry
+       of its group, and after the change only one lane gets each entry.
+     - low
+     - The reduction keeps its own 4:1 select of the group for that term.
+     - bench, numerics run
+   * - P6
+     - The feedback multiplexer of lanes 0 and 1 was not placed, and on
+       the read path it would cost 0.5 ns.
+     - low
+     - It sits after the operand registers, at the multiplier's inputs.
+     - half-cycle read report, run r28

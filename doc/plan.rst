@@ -582,7 +582,7 @@ Cycle  Step
 =====  ========================================================================
 1      factor and Gram addresses registered into the macros
 2      read data buffered within 100 um of each pin and captured at the lane
-       operand registers through the 4:1 rotation mux and the bypass mux
+       operand registers through the 2:1 partner mux and the bypass mux
 3, 4   24x24 multiply, partial products then carry-propagate add
 5      sum across lanes into the row accumulator
 6, 7   scale by the stored reciprocal
@@ -767,6 +767,55 @@ drop at position 0 of 13                  300     299  a move with the z rotatio
 triangular-solve row turnaround             8       8  ``result0`` written into its bank in cycle 8
 ======================================  =====  ======  ===============================================
 
+7.10 Lane operand sources
+-------------------------
+
+Each lane reads at most two sources of each kind, so that its operand
+inputs come from its own factor macro and bank and from one partner. Lane l
+(l = 0 to 3) takes its a operand from factor macro FA l and its own bank, and
+its b and z operands from FA l and bank l or from FA (l XOR 2) and bank
+(l XOR 2), chosen by bit l of ``partner_select`` from the sequencer. Its Gram
+operand is entry l of the four-entry group. The reduction keeps its own 4:1
+select of the group for the single Gram term of a forward row and of a new
+diagonal. With five lanes the Gram operand keeps its rotation over the next
+group (section 7.1), and the fifth lane reads no factor or bank source. The
+feedback multiplexer of lanes 0 and 1 sits after the operand registers, at
+the multiplier's inputs in cycle 3, so it is not on a macro's read path.
+
+In the steps other than the downdate a group starts at a column that is a
+multiple of 4, so lane l works on the column held by FA l and bank l and
+never selects its partner. In a downdate frame for the column pair
+(c, c + 1), with m = c mod 4, the lanes are given the roles below. u and v
+are entries c and c + 1 of a row, held by FA m and FA (m + 1) mod 4, or of z,
+held by bank m and bank (m + 1) mod 4. The frame's scales are frame_a and
+frame_b. Every lane index is taken mod 4. In a row or z row item bits
+(m + 2) mod 4 and (m + 3) mod 4 of ``partner_select`` are set, and in every
+other item none is.
+
+=============  ============================  ===============
+Lane           Row and z row items           Start
+=============  ============================  ===============
+m              frame_a x u, own source       u x u, own
+(m + 1) mod 4  frame_b x v, own source       v x v, own
+(m + 2) mod 4  frame_b x u, partner source   idle
+(m + 3) mod 4  frame_a x v, partner source   idle
+=============  ============================  ===============
+
+In the pivot item lane (m + 2) mod 4 squares its own entry c + 2 of the next
+pivot row, and the feedback lane squares the rotated pivot entry that the
+reduction returns on ``result1``. The other two lanes are idle.
+
+For row and z row items the reduction forms its pair sum from lanes m and
+m + 1 and its pair difference from lane m + 3 less lane m + 2, selected by
+``pair_rotate`` = m, which the sequencer gives with the item (frame_a u +
+frame_b v and frame_a v - frame_b u). The start and pivot items take the
+four-lane sum of cycle 5 as the operand of the reciprocal square root, with
+the idle lanes' operands and products at 0, so a*a + b*b needs no pair
+select. The feedback lane is lane 0, or lane 1 when m = 2 because lane 0
+then squares the pivot row's entry. Only lanes 0 and 1 therefore carry the
+feedback register and multiplexer. The lane roles change no operand value, product or sum, so
+results and cycle costs stay those of sections 4 and 7.3.
+
 8 Memories and address maps
 ===========================
 
@@ -855,8 +904,8 @@ x, the work vector (s, u and e in turn) and z are held by position in four
 banks, one beside each factor lane. Bank l
 (``u_solver.u_vectors.banks[l].u_bank``, on ``clk_vectors``) holds entries
 4i + l (i = 0 to 9) of all three, 720 flip-flops, and no other lane writes
-them. Lane l reads its own x and work entries, every lane reads z from all
-four banks, and the reduction reads all three. r is held in ``unmix_vectors``, which instantiates the banks, and is
+them. Lane l reads its own x and work entries and z from its own bank and
+from bank l XOR 2 (section 7.10), and the reduction reads all three. r is held in ``unmix_vectors``, which instantiates the banks, and is
 read through a 40:1 multiplexer by ``r_index``.
 
 With five lanes there are still four banks. The fifth lane uses no vector
@@ -1241,16 +1290,19 @@ clock uncertainty                                             0.400
 skew allowance between macro clock and capture register       0.150
 macro clock to data, 0.529 ns typical at 27.6 fF, x 1.10      0.582
 buffer within 100 um of the pin                               0.350
-repeated route of up to 1.8 mm, FA0 or FA3 to the bay        2.520
-4:1 rotation mux                                              0.800
+repeated route of up to 2.51 mm, FA3 to its lane             3.514
+2:1 partner mux                                               0.500
 bypass mux                                                    0.500
 capture register setup                                        0.300
-5% on-chip variation of the data path                         0.238
-margin                                                        0.827
+5% on-chip variation of the data path                         0.272
+margin                                                        0.099
 ==========================================================  =======
 
-With the macro's read taken at twice its typical delay (1.058 ns) in place
-of the derated figure, the margin is still 0.33 ns. The macro clock pins are
+The route is the farthest bit measured placed (run r25), at 1.4 ns/mm. With
+the macro's read taken at twice its typical delay (1.058 ns) in place of the
+derated figure, the margin would be -0.40 ns. The read therefore holds only
+while the macro's clock to data stays within 1.28 times its typical figure,
+and it is judged on the placed design. The macro clock pins are
 balanced with the registers that capture their data, because a late macro
 clock shortens the read.
 
