@@ -2,19 +2,29 @@
 // unmix_lane.v : one 24x24 multiply-accumulate lane of the solver
 // ==============================================================================
 
-module unmix_lane (
+module unmix_lane #(
+    parameter FEEDBACK    = 0,
+    parameter GRAM_ROTATE = 0
+) (
     input             clk,
+    // Unread without the feedback
+    // verilator lint_off UNUSEDSIGNAL
     input             rst_n,
+    // verilator lint_on UNUSEDSIGNAL
 
     input      [2:0]  a_select,
     input      [2:0]  b_select,
     input      [1:0]  c_select,
+    input             partner_select,
+    // Unread in an aligned lane
+    // verilator lint_off UNUSEDSIGNAL
     input      [1:0]  gram_rotate,
-    input      [1:0]  factor_rotate_a,
-    input      [1:0]  factor_rotate_b,
-    input      [63:0] gram_entries,
-    input      [95:0] factor_data,
-    input      [95:0] z_values,
+    // verilator lint_on UNUSEDSIGNAL
+    input      [(GRAM_ROTATE ? 64 : 16)-1:0] gram_entries,
+    input      [23:0] factor_own,
+    input      [23:0] factor_partner,
+    input      [23:0] z_own,
+    input      [23:0] z_partner,
     input      [23:0] work_value,
     input      [23:0] x_value,
     input      [23:0] x_broadcast,
@@ -23,8 +33,11 @@ module unmix_lane (
     input      [23:0] frame_b,
     input      [23:0] solution,
 
+    // Unread without the feedback
+    // verilator lint_off UNUSEDSIGNAL
     input             feedback_next,
     input      [23:0] feedback,
+    // verilator lint_on UNUSEDSIGNAL
 
     input      [2:0]  update_mode,
     input             force_zero,
@@ -72,14 +85,23 @@ module unmix_lane (
     // ------------------------------------------------------------------------------
     // Operand registers
     // ------------------------------------------------------------------------------
-    // Read data of the macros arrives late in the cycle, so the rotation muxes
+    // Read data of the macros arrives late in the cycle, so the partner muxes
     // sit right at these registers and everything else is premuxed.
-    wire [15:0] gram_entry = gram_entries[16 * gram_rotate +: 16];
-    wire [23:0] factor_a   = factor_data[24 * factor_rotate_a +: 24];
-    wire [23:0] factor_b   = factor_data[24 * factor_rotate_b +: 24];
-    wire [23:0] z_rotated  = z_values[24 * factor_rotate_b +: 24];
+    wire [15:0] gram_entry;
+    wire [23:0] factor_b   = partner_select ? factor_partner : factor_own;
+    wire [23:0] z_value    = partner_select ? z_partner : z_own;
     wire [24:0] difference = {work_value[23], work_value} - {x_value[23], x_value};
     wire [23:0] step_value = saturate({{7{difference[24]}}, difference});
+
+    // Three or five lanes cross the Gram store's quads, so each lane then
+    // picks its entry from a window of four.
+    generate
+        if (GRAM_ROTATE) begin : gram_window
+            assign gram_entry = gram_entries[16 * gram_rotate +: 16];
+        end else begin : gram_aligned
+            assign gram_entry = gram_entries;
+        end
+    endgenerate
 
     reg  [23:0] operand_a;
     reg  [23:0] operand_b;
@@ -90,7 +112,7 @@ module unmix_lane (
     always @(posedge clk) begin
         case (a_select)
             A_GRAM:    operand_a <= {gram_entry, 8'd0};
-            A_FACTOR:  operand_a <= factor_a;
+            A_FACTOR:  operand_a <= factor_own;
             A_WORK:    operand_a <= work_value;
             A_ALPHA:   operand_a <= alpha;
             A_FRAME_A: operand_a <= frame_a;
@@ -101,7 +123,7 @@ module unmix_lane (
         case (b_select)
             B_X:        operand_b <= x_broadcast;
             B_WORK:     operand_b <= work_value;
-            B_Z:        operand_b <= z_rotated;
+            B_Z:        operand_b <= z_value;
             B_SOLUTION: operand_b <= solution;
             B_STEP:     operand_b <= step_value;
             B_FACTOR:   operand_b <= factor_b;
@@ -110,7 +132,7 @@ module unmix_lane (
 
         case (c_select)
             C_X:     operand_c1 <= x_value;
-            C_Z:     operand_c1 <= z_rotated;
+            C_Z:     operand_c1 <= z_value;
             default: operand_c1 <= work_value;
         endcase
         operand_c2 <= operand_c1;
@@ -122,17 +144,27 @@ module unmix_lane (
     // ------------------------------------------------------------------------------
     // The feedback select is registered here, beside the multiplier it steers,
     // from a decode that the sequencer makes a stage early.
-    reg         feedback_enable;
+    wire [23:0] multiplicand;
+    wire [23:0] multiplier;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            feedback_enable <= 1'b0;
-        else
-            feedback_enable <= feedback_next;
-    end
+    generate
+        if (FEEDBACK) begin : feedback_path
+            reg feedback_enable;
 
-    wire [23:0] multiplicand = feedback_enable ? feedback : operand_a;
-    wire [23:0] multiplier   = feedback_enable ? feedback : operand_b;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    feedback_enable <= 1'b0;
+                else
+                    feedback_enable <= feedback_next;
+            end
+
+            assign multiplicand = feedback_enable ? feedback : operand_a;
+            assign multiplier   = feedback_enable ? feedback : operand_b;
+        end else begin : operand_path
+            assign multiplicand = operand_a;
+            assign multiplier   = operand_b;
+        end
+    endgenerate
 
     wire signed [35:0] partial_low_next  = $signed(multiplicand) * $signed({1'b0, multiplier[11:0]});
     wire signed [35:0] partial_high_next = $signed(multiplicand) * $signed(multiplier[23:12]);

@@ -31,6 +31,7 @@ module unmix_reduce #(
     input  [1:0]                  frame_load,
     input  [1:0]                  frame_rotate_a,
     input  [1:0]                  frame_rotate_b,
+    input  [1:0]                  pair_rotate,
 
     input  [1:0]                  accumulate_mode,
     input  [2:0]                  operand_mode,
@@ -123,10 +124,20 @@ module unmix_reduce #(
             lane_sum = lane_sum + {{2{products[48 * lane + 47]}}, products[48 * lane +: 48]};
     end
 
+    // A Givens row leaves its products on the lanes from the row's column
+    // mod 4 onwards, so the pair adders take them in that order.
+    wire [1:0]  pair_lane_1 = pair_rotate + 2'd1;
+    wire [1:0]  pair_lane_2 = pair_rotate + 2'd2;
+    wire [1:0]  pair_lane_3 = pair_rotate + 2'd3;
+    wire [47:0] product_0   = products[48 * pair_rotate +: 48];
+    wire [47:0] product_1   = products[48 * pair_lane_1 +: 48];
+    wire [47:0] product_2   = products[48 * pair_lane_2 +: 48];
+    wire [47:0] product_3   = products[48 * pair_lane_3 +: 48];
+
     // The rounding keeps bits 21 and up of these sums
     // verilator lint_off UNUSEDSIGNAL
-    wire [48:0] pair_sum        = {products[47], products[47:0]} + {products[95], products[95:48]};
-    wire [48:0] pair_difference = {products[143], products[143:96]} - {products[191], products[191:144]};
+    wire [48:0] pair_sum        = {product_0[47], product_0} + {product_1[47], product_1};
+    wire [48:0] pair_difference = {product_3[47], product_3} - {product_2[47], product_2};
     // verilator lint_on UNUSEDSIGNAL
 
     // ------------------------------------------------------------------------------
@@ -263,11 +274,13 @@ module unmix_reduce #(
         end
     end
 
+    // A start or a pivot puts its two squares on any two lanes and zero on
+    // the others, so the root takes the whole lane sum.
     always @(posedge clk) begin
         if (stream)
             rsqrt_value <= denominator_zero ? 48'd1 : {{23{1'b0}}, denominator};
         else if (root_sum)
-            rsqrt_value <= {pair_sum[47:0]};
+            rsqrt_value <= lane_sum[47:0];
         else if (root_diagonal)
             rsqrt_value <= {{24{accumulator_saturated[23]}}, accumulator_saturated};
     end

@@ -49,10 +49,9 @@ module unmix_sequencer #(
     output reg [3*SOLVER_LANES-1:0]   lane_a_select,
     output reg [3*SOLVER_LANES-1:0]   lane_b_select,
     output reg [2*SOLVER_LANES-1:0]   lane_c_select,
-    output reg [2*SOLVER_LANES-1:0]   lane_gram_rotate,
-    output reg [2*SOLVER_LANES-1:0]   lane_factor_rotate_a,
-    output reg [2*SOLVER_LANES-1:0]   lane_factor_rotate_b,
-    output reg                        lane_feedback_next,
+    output [2*SOLVER_LANES-1:0]       lane_gram_rotate,
+    output reg [FACTOR_LANES-1:0]     lane_partner_select,
+    output reg [1:0]                  lane_feedback_next,
     output reg [2:0]                  lane_update_mode,
     output reg [SOLVER_LANES-1:0]     lane_force_zero,
     output reg                        lane_gradient_finish,
@@ -88,6 +87,7 @@ module unmix_sequencer #(
     output reg [1:0]                  frame_load,
     output reg [1:0]                  frame_rotate_a,
     output reg [1:0]                  frame_rotate_b,
+    output reg [1:0]                  pair_rotate,
     output reg [1:0]                  accumulate_mode,
     output reg [2:0]                  operand_mode,
     output reg                        r_load,
@@ -962,21 +962,22 @@ module unmix_sequencer #(
     reg  [3*LANES-1:0] a_select_next;
     reg  [3*LANES-1:0] b_select_next;
     reg  [2*LANES-1:0] c_select_next;
-    reg  [2*LANES-1:0] rotate_a_next;
-    reg  [2*LANES-1:0] rotate_b_next;
+    reg  [FL-1:0]      partner_next;
     reg  [2:0]         a_choice;
     reg  [2:0]         b_choice;
-    reg  [1:0]         rotate_a_choice;
-    reg  [1:0]         rotate_b_choice;
-    reg  [1:0]         rotation_lane;
+    reg                partner_choice;
+    reg  [1:0]         lane_offset;
 
+    // Lane l reads FA l and bank l, or those of its partner l ^ 2. A Givens
+    // row on columns c and c + 1 has the lanes at offsets 0 and 2 from c read
+    // column c and those at offsets 1 and 3 read column c + 1, which puts the
+    // lanes at offsets 2 and 3 on their partner.
     always @(*) begin
         for (select_lane = 0; select_lane < LANES; select_lane = select_lane + 1) begin
-            a_choice        = A_ZERO;
-            b_choice        = B_ZERO;
-            rotate_a_choice = column0[1:0] + select_lane[1:0];
-            rotate_b_choice = column0[1:0] + select_lane[1:0];
-            rotation_lane   = (select_lane == 0 || select_lane == 3) ? column0[1:0] : column0[1:0] + 2'd1;
+            a_choice       = A_ZERO;
+            b_choice       = B_ZERO;
+            partner_choice = 1'b0;
+            lane_offset    = select_lane[1:0] - column0[1:0];
             if (kind0 == KIND_GRADIENT) begin
                 a_choice = A_GRAM;
                 b_choice = pipe_zero ? B_ZERO : B_X;
@@ -991,43 +992,37 @@ module unmix_sequencer #(
                         b_choice = lanes0[select_lane] ? B_WORK : B_ZERO;
                     end
                     KIND_ZDOT: begin
-                        a_choice        = A_WORK;
-                        b_choice        = lanes0[select_lane] ? B_Z : B_ZERO;
-                        rotate_b_choice = select_lane[1:0];
+                        a_choice = A_WORK;
+                        b_choice = lanes0[select_lane] ? B_Z : B_ZERO;
                     end
                     KIND_BACK: begin
-                        a_choice        = A_FACTOR;
-                        b_choice        = B_SOLUTION;
-                        rotate_b_choice = select_lane[1:0];
+                        a_choice = A_FACTOR;
+                        b_choice = B_SOLUTION;
                     end
                     KIND_UPDATE: begin
                         a_choice = A_ALPHA;
                         b_choice = B_STEP;
                     end
                     KIND_ROW: begin
-                        a_choice        = select_lane[0] ? A_FRAME_B : A_FRAME_A;
-                        b_choice        = B_FACTOR;
-                        rotate_b_choice = rotation_lane;
+                        a_choice       = (lane_offset == 2'd1 || lane_offset == 2'd2) ? A_FRAME_B : A_FRAME_A;
+                        b_choice       = B_FACTOR;
+                        partner_choice = lane_offset[1];
                     end
                     KIND_ZROW: begin
-                        a_choice        = select_lane[0] ? A_FRAME_B : A_FRAME_A;
-                        b_choice        = B_Z;
-                        rotate_b_choice = rotation_lane;
+                        a_choice       = (lane_offset == 2'd1 || lane_offset == 2'd2) ? A_FRAME_B : A_FRAME_A;
+                        b_choice       = B_Z;
+                        partner_choice = lane_offset[1];
                     end
                     KIND_PIVOT: begin
-                        if (select_lane == 1) begin
-                            a_choice        = A_FACTOR;
-                            b_choice        = B_FACTOR;
-                            rotate_a_choice = column0[1:0] + 2'd2;
-                            rotate_b_choice = column0[1:0] + 2'd2;
+                        if (lane_offset == 2'd2) begin
+                            a_choice = A_FACTOR;
+                            b_choice = B_FACTOR;
                         end
                     end
                     KIND_START: begin
-                        if (select_lane < 2) begin
-                            a_choice        = A_FACTOR;
-                            b_choice        = B_FACTOR;
-                            rotate_a_choice = column0[1:0] + select_lane[1:0];
-                            rotate_b_choice = column0[1:0] + select_lane[1:0];
+                        if (!lane_offset[1]) begin
+                            a_choice = A_FACTOR;
+                            b_choice = B_FACTOR;
                         end
                     end
                     default: begin
@@ -1043,8 +1038,8 @@ module unmix_sequencer #(
                 c_select_next[2*select_lane +: 2] = 2'd2;
             else
                 c_select_next[2*select_lane +: 2] = 2'd0;
-            rotate_a_next[2*select_lane +: 2] = rotate_a_choice;
-            rotate_b_next[2*select_lane +: 2] = rotate_b_choice;
+            if (select_lane < FL)
+                partner_next[select_lane] = partner_choice;
         end
     end
 
@@ -1093,39 +1088,60 @@ module unmix_sequencer #(
                         (read_base + ((read_lane[5:0] < read_skew) ? 6'd1 : 6'd0)) == read_row[5:0];
     end
 
+    // A pivot's feedback goes to lane 0, or to lane 1 while lane 0 holds the
+    // pivot entry (column mod 4 = 2).
+    wire feedback_issue = kind0 == KIND_PIVOT && next0;
+    wire pivot_on_lane0 = column0[1:0] == 2'd2;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_a_select        <= {3*LANES{1'b0}};
-            lane_b_select        <= {3*LANES{1'b0}};
-            lane_c_select        <= {2*LANES{1'b0}};
-            lane_gram_rotate     <= {2*LANES{1'b0}};
-            lane_factor_rotate_a <= {2*LANES{1'b0}};
-            lane_factor_rotate_b <= {2*LANES{1'b0}};
-            lane_column          <= 6'd0;
-            lane_read_rows       <= {READ_ROWS*FL{1'b0}};
-            constant_load        <= 1'b0;
-            constant_select      <= 2'd0;
-            frame_load           <= 2'd0;
-            frame_rotate_a       <= 2'd0;
-            frame_rotate_b       <= 2'd0;
-            lane_feedback_next   <= 1'b0;
+            lane_a_select         <= {3*LANES{1'b0}};
+            lane_b_select         <= {3*LANES{1'b0}};
+            lane_c_select         <= {2*LANES{1'b0}};
+            lane_partner_select   <= {FL{1'b0}};
+            lane_column           <= 6'd0;
+            lane_read_rows        <= {READ_ROWS*FL{1'b0}};
+            constant_load         <= 1'b0;
+            constant_select       <= 2'd0;
+            frame_load            <= 2'd0;
+            frame_rotate_a        <= 2'd0;
+            frame_rotate_b        <= 2'd0;
+            lane_feedback_next    <= 2'd0;
         end else begin
-            lane_a_select        <= a_select_next;
-            lane_b_select        <= b_select_next;
-            lane_c_select        <= c_select_next;
-            lane_gram_rotate     <= {LANES{column0[1:0]}};
-            lane_factor_rotate_a <= rotate_a_next;
-            lane_factor_rotate_b <= rotate_b_next;
-            lane_column          <= column0;
-            lane_read_rows       <= read_rows_next;
-            constant_load        <= (kind0 == KIND_DOT || kind0 == KIND_SQUARE) && first0;
-            constant_select      <= entering[1:0];
-            frame_load           <= (kind0 == KIND_START) ? 2'd1 : (kind0 == KIND_PIVOT && next0) ? 2'd2 : 2'd0;
-            frame_rotate_a       <= column0[1:0];
-            frame_rotate_b       <= column0[1:0] + ((kind0 == KIND_START) ? 2'd1 : 2'd2);
-            lane_feedback_next   <= kind0 == KIND_PIVOT && next0;
+            lane_a_select         <= a_select_next;
+            lane_b_select         <= b_select_next;
+            lane_c_select         <= c_select_next;
+            lane_partner_select   <= partner_next;
+            lane_column           <= column0;
+            lane_read_rows        <= read_rows_next;
+            constant_load         <= (kind0 == KIND_DOT || kind0 == KIND_SQUARE) && first0;
+            constant_select       <= entering[1:0];
+            frame_load            <= (kind0 == KIND_START) ? 2'd1 : (kind0 == KIND_PIVOT && next0) ? 2'd2 : 2'd0;
+            frame_rotate_a        <= column0[1:0];
+            frame_rotate_b        <= column0[1:0] + ((kind0 == KIND_START) ? 2'd1 : 2'd2);
+            lane_feedback_next[0] <= feedback_issue && !pivot_on_lane0;
+            lane_feedback_next[1] <= feedback_issue && pivot_on_lane0;
         end
     end
+
+    // Three or five lanes cross the Gram store's quads, and only then does a
+    // lane select its Gram entry.
+    generate
+        if (SOLVER_LANES != 4) begin : gram_window
+            reg [2*LANES-1:0] gram_rotate;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    gram_rotate <= {2*LANES{1'b0}};
+                else
+                    gram_rotate <= {LANES{column0[1:0]}};
+            end
+
+            assign lane_gram_rotate = gram_rotate;
+        end else begin : gram_aligned
+            assign lane_gram_rotate = {2*LANES{1'b0}};
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------------
     // Stage 3: right-hand side
@@ -1159,7 +1175,10 @@ module unmix_sequencer #(
             root_diagonal     <= 1'b0;
             root_tag          <= 6'd0;
             scale_source_next <= 2'd0;
+            pair_rotate       <= 2'd0;
         end else begin
+            pair_rotate <= column3[1:0];
+
             case (kind3)
                 KIND_GRADIENT: lane_update_mode <= first3 ? UPDATE_FIRST : UPDATE_NEXT;
                 KIND_BACK:     lane_update_mode <= UPDATE_BACK;

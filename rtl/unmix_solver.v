@@ -44,6 +44,8 @@ module unmix_solver #(
     localparam LANES        = SOLVER_LANES;
     localparam FACTOR_LANES = (SOLVER_LANES < 4) ? SOLVER_LANES : 4;
     localparam READ_ROWS    = (40 + FACTOR_LANES - 1) / FACTOR_LANES;
+    localparam GRAM_ROTATE  = (SOLVER_LANES != 4);
+    localparam GRAM_WIDTH   = GRAM_ROTATE ? 64 : 16;
 
     // ------------------------------------------------------------------------------
     // Interconnect
@@ -68,9 +70,8 @@ module unmix_solver #(
     wire [3*LANES-1:0]         lane_b_select;
     wire [2*LANES-1:0]         lane_c_select;
     wire [2*LANES-1:0]         lane_gram_rotate;
-    wire [2*LANES-1:0]         lane_factor_rotate_a;
-    wire [2*LANES-1:0]         lane_factor_rotate_b;
-    wire                       lane_feedback_next;
+    wire [FACTOR_LANES-1:0]    lane_partner_select;
+    wire [1:0]                 lane_feedback_next;
     wire [2:0]                 lane_update_mode;
     wire [LANES-1:0]           lane_force_zero;
     wire                       lane_gradient_finish;
@@ -116,6 +117,7 @@ module unmix_solver #(
     wire [1:0]                 frame_load;
     wire [1:0]                 frame_rotate_a;
     wire [1:0]                 frame_rotate_b;
+    wire [1:0]                 pair_rotate;
     wire [1:0]                 accumulate_mode;
     wire [2:0]                 operand_mode;
     wire                       r_load;
@@ -200,8 +202,7 @@ module unmix_solver #(
         .lane_b_select        (lane_b_select),
         .lane_c_select        (lane_c_select),
         .lane_gram_rotate     (lane_gram_rotate),
-        .lane_factor_rotate_a (lane_factor_rotate_a),
-        .lane_factor_rotate_b (lane_factor_rotate_b),
+        .lane_partner_select  (lane_partner_select),
         .lane_feedback_next   (lane_feedback_next),
         .lane_update_mode     (lane_update_mode),
         .lane_force_zero      (lane_force_zero),
@@ -236,6 +237,7 @@ module unmix_solver #(
         .frame_load           (frame_load),
         .frame_rotate_a       (frame_rotate_a),
         .frame_rotate_b       (frame_rotate_b),
+        .pair_rotate          (pair_rotate),
         .accumulate_mode      (accumulate_mode),
         .operand_mode         (operand_mode),
         .r_load               (r_load),
@@ -260,20 +262,54 @@ module unmix_solver #(
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-            localparam PORT = (lane < FACTOR_LANES) ? lane : 0;
+            localparam PORT     = (lane < FACTOR_LANES) ? lane : 0;
+            localparam FEEDBACK = (lane < 2) ? 1 : 0;
 
-            unmix_lane u_lane (
+            wire        partner_select;
+            wire [23:0] factor_own;
+            wire [23:0] factor_partner;
+            wire [23:0] z_own;
+            wire [23:0] z_partner;
+            wire        feedback_next;
+
+            // Own and partner operands
+            if (lane < FACTOR_LANES) begin : factor_lane
+                assign partner_select = lane_partner_select[lane];
+                assign factor_own     = factor_data[24*lane +: 24];
+                assign factor_partner = factor_data[24*(lane ^ 2) +: 24];
+                assign z_own          = z_ports[24*lane +: 24];
+                assign z_partner      = z_ports[24*(lane ^ 2) +: 24];
+            end else begin : gram_lane
+                assign partner_select = 1'b0;
+                assign factor_own     = 24'd0;
+                assign factor_partner = 24'd0;
+                assign z_own          = 24'd0;
+                assign z_partner      = 24'd0;
+            end
+
+            // Pivot feedback
+            if (FEEDBACK) begin : feedback_lane
+                assign feedback_next = lane_feedback_next[lane];
+            end else begin : plain_lane
+                assign feedback_next = 1'b0;
+            end
+
+            unmix_lane #(
+                .FEEDBACK    (FEEDBACK),
+                .GRAM_ROTATE (GRAM_ROTATE)
+            ) u_lane (
                 .clk             (clk_lanes),
                 .rst_n           (rst_n),
                 .a_select        (lane_a_select[3*lane +: 3]),
                 .b_select        (lane_b_select[3*lane +: 3]),
                 .c_select        (lane_c_select[2*lane +: 2]),
+                .partner_select  (partner_select),
                 .gram_rotate     (lane_gram_rotate[2*lane +: 2]),
-                .factor_rotate_a (lane_factor_rotate_a[2*lane +: 2]),
-                .factor_rotate_b (lane_factor_rotate_b[2*lane +: 2]),
-                .gram_entries    (gram_entries[16*lane +: 64]),
-                .factor_data     (factor_data),
-                .z_values        (z_ports),
+                .gram_entries    (gram_entries[16*lane +: GRAM_WIDTH]),
+                .factor_own      (factor_own),
+                .factor_partner  (factor_partner),
+                .z_own           (z_own),
+                .z_partner       (z_partner),
                 .work_value      (work_lanes[24*PORT +: 24]),
                 .x_value         (x_lanes[24*PORT +: 24]),
                 .x_broadcast     (x_scalar),
@@ -281,7 +317,7 @@ module unmix_solver #(
                 .frame_a         (frame_a),
                 .frame_b         (frame_b),
                 .solution        (result0),
-                .feedback_next   (lane == 0 && lane_feedback_next),
+                .feedback_next   (feedback_next),
                 .feedback        (result1),
                 .update_mode     (lane_update_mode),
                 .force_zero      (lane_force_zero[lane]),
@@ -336,6 +372,7 @@ module unmix_solver #(
         .frame_load      (frame_load),
         .frame_rotate_a  (frame_rotate_a),
         .frame_rotate_b  (frame_rotate_b),
+        .pair_rotate     (pair_rotate),
         .accumulate_mode (accumulate_mode),
         .operand_mode    (operand_mode),
         .r_load          (r_load),
