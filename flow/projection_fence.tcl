@@ -10,8 +10,8 @@ set dbu   [$block getDefUnits]
 # ------------------------------------------------------------------------------
 # Box
 # ------------------------------------------------------------------------------
-# The centre channel east of the halos of GR1 and FA2, up to the core's east
-# edge.
+# The centre channel from the east edge of the solver bay, where SP0 and FA2
+# begin, up to the core's east edge.
 proc row_macro {row label} {
     foreach entry $row {
         lassign $entry entry_label master pattern
@@ -41,7 +41,7 @@ set north_bottom [[$block getCoreArea] yMax]
 foreach entry $north_row {
     set north_bottom [expr {min($north_bottom, [[[row_macro $north_row [lindex $entry 0]] getBBox] yMin])}]
 }
-set fence_x0 [expr {max([[[row_macro $south_row GR1] getBBox] xMax], [[[row_macro $north_row FA2] getBBox] xMax]) + $halo}]
+set fence_x0 [expr {max([[[row_macro $south_row SP0] getBBox] xMin], [[[row_macro $north_row FA2] getBBox] xMin])}]
 set fence_y0 [expr {$south_top + $halo}]
 set fence_x1 [[$block getCoreArea] xMax]
 set fence_y1 [expr {$north_bottom - $halo}]
@@ -50,7 +50,7 @@ set fence_y1 [expr {$north_bottom - $halo}]
 # Members
 # ------------------------------------------------------------------------------
 # Registers named u_projection.*, less the SP0 capture registers, which stay
-# over SP0's read port at the west end so that its read keeps its half cycle.
+# free beside SP0's read port so that its read keeps its half cycle.
 # Logic joins when every load of its outputs is a member, a fenced register or
 # an input of SP0 or SP1, so logic that other units share is left free.
 set register_masters [dict create]

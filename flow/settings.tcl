@@ -79,10 +79,12 @@ set core_margin_y   10.88
 set macro_halo      10.0
 set macro_channel   40.0
 # The width that the south row leaves over on the core stands as the solver
-# bay between GR0 and GR1 and, above it, between FA1 and FA2, so that the
+# bay between GR1 and SP0 and, above it, between FA1 and FA2, so that the
 # lanes have room on both sides of the centre channel beside every factor and
-# Gram read port (unmix Design Review, L2).
-set bay_after       {GR0 FA1}
+# Gram read port (unmix Design Review, L2). Both Gram macros stand west of the
+# bay, so that SP0, IB and SP1 lie together east of it with projection
+# (run r28).
+set bay_after       {GR1 FA1}
 set south_strip     18.0
 set north_channel   62.0
 
@@ -94,9 +96,9 @@ set macro_top_shift 0.8
 # SP1 stands turned in the south-east corner, where the east edge has no pins,
 # so the south row is 266.56 um shorter and the bay that much wider (run r25).
 set south_row {
-    {SP0 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra0*u_macro            MX}
     {GR0 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram0*u_macro      MX}
     {GR1 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram1*u_macro      MX}
+    {SP0 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra0*u_macro            MX}
     {IB  sky130_sram_1kbyte_1rw1r_32x256_8 u_ingress*u_buffer*u_macro                 R0}
     {SP1 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra1*u_macro            R270}
 }
@@ -141,10 +143,11 @@ set scan_chains     8
 # setup within 0.13 ns (run r27). On the upright floorplan a lower density had
 # raised the overflow (run r23).
 set place_density   0.60
-# Fence of projection east of the solver's window during global placement.
-# Off: it moved 0.14 m of wire out of the window and raised the placement's
-# congestion estimate by 11% (run r22).
-set projection_fence 0
+# Fence of projection in the centre channel east of the solver bay during
+# global placement. With SP0 east of the bay beside IB and SP1 it took 14% off
+# the placement's route probe (run r28). With SP0 at the west end it had
+# raised the congestion estimate by 11% (run r22).
+set projection_fence 1
 set setup_margin    0.05
 set signal_layers   met1-met4
 set clock_layers    met3-met4
