@@ -1119,7 +1119,7 @@ hold the frozen area at 45.6% rather than 45.0%. The centre channel is
 SP1 stands turned by a quarter (R270) in the south-east corner, where its
 footprint is 416.54 um wide and 683.10 um high, so the south row takes
 3,125.62 um with its channels and end halos (section 9.2). The width that it
-leaves over, 720.82 um, widens the channel between GR0 and GR1, and the one
+leaves over, 720.82 um, widens the channel between GR1 and SP0, and the one
 between FA1 and FA2, to 760.82 um, with 740.82 um of rows between the halos.
 The east end beside FA3 is 253.30 um wide and holds the output unit and the
 131 result pins (a pitch of 1.93 um). Over SP1 the centre channel narrows to
@@ -1145,6 +1145,13 @@ channel at the west end and leave 42 um of the west edge beside the channel,
 where the 105 pins of APB, clocks, resets and scan need 143 um at the pins'
 pitch of 1.36 um.
 
+Both Gram macros stand west of the bay and SP0 east of it, beside IB and
+SP1, so that projection and its three macros lie together in the centre
+channel east of the bay, where projection is fenced during global
+placement. With SP0 at the west end the placer drew projection into the
+bay between its macros, where its logic carried 15% of the window's wire,
+and the move took 14% off the placement's route probe (run r28).
+
 9.2 Macro placement
 -------------------
 
@@ -1160,15 +1167,15 @@ pattern and places them by the rules of the table below.
      - Position
      - Orientation
      - Faces
-   * - SP0
-     - south row, west end
+   * - GR0
+     - south row, west end, under FA0
      - MX
      - port 0 north to the centre channel, port 1 tied on the south strip
-   * - GR0
+   * - GR1
      - south row, second, under FA1, west of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
-   * - GR1
+   * - SP0
      - south row, third, under FA2, east of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
@@ -1188,22 +1195,25 @@ pattern and places them by the rules of the table below.
      - MX
      - port 1 south to the lanes, port 0 north to the write channel
 
-The solver bay is a full-height column of free rows between GR0 and GR1 and
+The solver bay is a full-height column of free rows between GR1 and SP0 and
 between FA1 and FA2, centred near x = 1.80 mm. The lanes sit in it where the
 bay crosses the centre channel, and the farthest factor read pins, at the
 outer ends of FA0 and FA3, lie about 1.95 mm from its centre. Placed, the
 farthest FA3 bit ran 2.51 mm to its capture register and kept 0.22 ns, and
-the worst FA3 bit 0.05 ns (run r25, an estimate on the typical model). Projection has no
-recurrence, and its reads from SP0 at the far west end take an extra register
-stage. The ingress buffer is raised so that the ingress logic fits on the
+the worst FA3 bit 0.05 ns (run r25, an estimate on the typical model).
+Projection has no recurrence. Its reads from SP0, SP1 and the ingress
+buffer keep the two capture stages that SP0 needed at the west end, which
+now only lengthen the projection's pipeline by a cycle that the solve hides
+(section 7.7). The ingress buffer is raised so that the ingress logic fits on the
 channel under it.
 
 In the macro's own view (R0), port 0's address and control pins lie on its
 left edge and port 1's on its right edge, and port 1's two upper address bits
 lie on the face of port 0. A used port therefore needs access on its side edge
 as well as its face, and a tied-off port is tied on three edges. In MX the
-side pins of FA1's port 1 and GR1's port 0 lie on the bay's edges, and those
-of GR0's port 0 and FA2's port 1 on the channels beyond. The factor read
+side pins of FA1's port 1 and SP0's port 0 lie on the bay's edges, those of
+GR1's port 0 and FA2's port 1 on the channels beyond, and those of GR0's
+port 0 in the halo at the west end. The factor read
 port's two upper address bits lie on the north face, in the write channel.
 
 The sketch below shows the plan. It is not to scale.
@@ -1215,9 +1225,9 @@ The sketch below shows the plan. It is not to scale.
     | write channel: factor write staging, spares                           |
     | FA0 (MX)      FA1 (MX)  |       |  FA2 (MX)      FA3 (MX)  | output   |
     +-------------------------+       +---------------------------+         |
-    | APB, regs    sequencer, lanes, reduce, rsqrt, vectors   b, projection |
+    | APB, regs    lanes, vectors, sequencer, reduce, rsqrt |  projection, b |
     +-------------------------+       +---------------------------+---------+
-    | SP0 (MX)      GR0 (MX)  |  bay  |  GR1 (MX)   IB (R0)  | SP1 (R270)   |
+    | GR0 (MX)      GR1 (MX)  |  bay  |  SP0 (MX)   IB (R0)  | SP1 (R270)   |
     | tie-off strip           |       |             ingress  |              |
     +-----------------------------------------------------------------------+
     west edge: apb_*, clk, pclk, rst_n, presetn, scan_*   south edge: in_*
