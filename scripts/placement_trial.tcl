@@ -2,7 +2,9 @@
 # placement_trial.tcl : global placement trial with unit regions
 # ==============================================================================
 # openroad -no_init -exit scripts/placement_trial.tcl, with BUILD, SCAN_ODB,
-# TRIAL (an entry of runs/r23_trials.tcl) and THREADS in the environment.
+# TRIAL (an entry of the trials file, runs/r23_trials.tcl or TRIALS) and
+# THREADS in the environment. A trial may set density, regions, free and
+# routability.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -47,7 +49,11 @@ if {[dict exists $trial regions]} {
 # Placement
 # ------------------------------------------------------------------------------
 set_placement_padding -masters $tie_cell -left 1 -right 1
-global_placement -density $density
+if {[dict exists $trial routability]} {
+    global_placement -density $density -routability_driven
+} else {
+    global_placement -density $density
+}
 release_unit_regions $created
 foreach box $blockages {
     [odb::dbBlockage_create $block {*}$box] setSoft
