@@ -50,8 +50,8 @@ set design_file     [open design.json]
 set rtl_files       [dict get [json::json2dict [read $design_file]] files]
 close $design_file
 set synth_netlist   $build/synth/unmix.v
-set fast_adder_modules {*unmix_reduce* unmix_lane}
-set fast_modules    {*unmix_reduce* unmix_lane *unmix_sequencer* *unmix_rsqrt*}
+set fast_adder_modules {*unmix_reduce* *unmix_lane*}
+set fast_modules    {*unmix_reduce* *unmix_lane* *unmix_sequencer* *unmix_rsqrt*}
 set abc_fast_ps     7000
 # Period of 13,333 ps less 400 ps of setup uncertainty and about 900 ps of
 # clock-to-output and setup at the slow corner.

@@ -20,6 +20,12 @@ foreach lib $sram_libs {
 read_verilog -sv -defer {*}$rtl_files
 hierarchy -check -top $design
 
+# A module pattern of the settings that matches nothing would leave that
+# module on the area mapping without a word, so each must match.
+foreach pattern [lsort -unique [concat $fast_adder_modules $fast_modules]] {
+    select -assert-min 1 $pattern
+}
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
@@ -68,7 +74,9 @@ foreach module $fast_modules {
 }
 set abc_script $build/synth/abc_fast.script
 set script [open $abc_script w]
-foreach command [list strash dch balance "map -D $abc_fast_ps" "buffer -p" "upsize -D $abc_fast_ps" "dnsize -D $abc_fast_ps"] {
+# topo orders the mapped network before buffering, because without it ABC
+# stops on a node without fanout in the lanes that carry the feedback.
+foreach command [list strash dch balance "map -D $abc_fast_ps" topo "buffer -p" "upsize -D $abc_fast_ps" "dnsize -D $abc_fast_ps"] {
     puts $script $command
 }
 close $script
