@@ -33,8 +33,13 @@ proc row_macro {row label} {
 }
 
 set halo [expr {round($macro_halo * $dbu)}]
+# A turned macro rises into the channel, so only the upright ones set its
+# bottom.
 set south_top 0
 foreach entry $south_row {
+    if {[lindex $entry 3] in {R90 R270}} {
+        continue
+    }
     set south_top [expr {max($south_top, [[[row_macro $south_row [lindex $entry 0]] getBBox] yMax])}]
 }
 set north_bottom [[$block getCoreArea] yMax]
