@@ -734,7 +734,7 @@ outer loop and channel c in the inner loop. It takes ceil(n/2) * 48 issue
 cycles, 960 for 40 dyes, and six more for its pipeline. It starts when the
 solver takes the previous b, so it is hidden behind any solve of about 970
 cycles or more. A 40-dye event that ends with 7 active dyes and no drop costs
-980 cycles and is the smallest that hides it. Ingress takes an event in 48
+979 cycles and is the smallest that hides it. Ingress takes an event in 48
 cycles.
 
 7.8 Sustained workload
@@ -1150,7 +1150,13 @@ SP1, so that projection and its three macros lie together in the centre
 channel east of the bay, where projection is fenced during global
 placement. With SP0 at the west end the placer drew projection into the
 bay between its macros, where its logic carried 15% of the window's wire,
-and the move took 14% off the placement's route probe (run r28).
+and the move took 14% off the placement's route probe (run r28). The fence
+is an inclusive region for the global placer alone, so other cells may
+stand in it, and it is released before legalization, so the read buffers of
+FA2 and FA3, the clock tree's nodes and the spares are placed in it as
+anywhere else. With five lanes port 1 of GR0 and GR1 is read on the south
+strip, and that read has no budget on this floorplan, so a five-lane build
+needs a floorplan of its own.
 
 9.2 Macro placement
 -------------------
@@ -1225,7 +1231,7 @@ The sketch below shows the plan. It is not to scale.
     | write channel: factor write staging, spares                           |
     | FA0 (MX)      FA1 (MX)  |       |  FA2 (MX)      FA3 (MX)  | output   |
     +-------------------------+       +---------------------------+         |
-    | APB, regs    lanes, vectors, sequencer, reduce, rsqrt |  projection, b |
+    | APB, regs   lanes, vectors, sequencer, reduce, rsqrt    projection, b  |
     +-------------------------+       +---------------------------+---------+
     | GR0 (MX)      GR1 (MX)  |  bay  |  SP0 (MX)   IB (R0)  | SP1 (R270)   |
     | tie-off strip           |       |             ingress  |              |
@@ -1308,7 +1314,11 @@ capture register setup                                        0.300
 margin                                                        0.099
 ==========================================================  =======
 
-The route is the farthest bit measured placed (run r25), at 1.4 ns/mm. With
+The route is the farthest bit measured placed (run r25), at 1.4 ns/mm. GR0
+at the west end is as far from the lanes as FA0, and its reads are judged
+with the factor reads. The clock-path variation between regions of section
+11.1 (0.315 ns) is not in the table, and it is in the timing after the
+clock tree, where the read is judged. With
 the macro's read taken at twice its typical delay (1.058 ns) in place of the
 derated figure, the margin would be -0.40 ns. The read therefore holds only
 while the macro's clock to data stays within 1.28 times its typical figure,
