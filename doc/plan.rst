@@ -1231,7 +1231,7 @@ The sketch below shows the plan. It is not to scale.
     | write channel: factor write staging, spares                           |
     | FA0 (MX)      FA1 (MX)  |       |  FA2 (MX)      FA3 (MX)  | output   |
     +-------------------------+       +---------------------------+         |
-    | APB, regs   lanes, vectors, sequencer, reduce, rsqrt    projection, b  |
+    | APB, regs   lanes, vectors, sequencer, reduce, rsqrt    projection, b |
     +-------------------------+       +---------------------------+---------+
     | GR0 (MX)      GR1 (MX)  |  bay  |  SP0 (MX)   IB (R0)  | SP1 (R270)   |
     | tie-off strip           |       |             ingress  |              |
