@@ -617,3 +617,74 @@ made in the plan.
      - low
      - It sits after the operand registers, at the multiplier's inputs.
      - half-cycle read report, run r28
+
+9 Review of the Gram macros west of the bay
+===========================================
+
+The change that puts GR0 and GR1 west of the solver bay and SP0 east of it,
+beside IB and SP1, with projection fenced in the centre channel east of the
+bay (specification, sections 9.1 and 9.2), was reviewed in one read that
+had only the requirements and the plan. The review found the row geometry,
+the Gram reads with four lanes, SP0's read path, the APB table loads, the
+macro faces in MX and their tie-offs, GR0's pins beside the west-edge pins,
+the ingress path, the cuts over the macro columns, the macro clock pins, IR
+drop, scan and the pin counts sound. Its findings are listed below with the
+fix made in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - If the fence kept other cells out, FA2's and FA3's read buffers,
+       the clock nodes of the east columns and the spares could not stand
+       in the channel east of the bay (a FA3 bit would detour about
+       350 um).
+     - medium
+     - The plan states that the fence is an inclusive region for the
+       global placer alone and is released before legalization.
+     - spare check and half-cycle read report, run r29
+   * - S2
+     - With five lanes, port 1 of GR0 is read on the south strip, about
+       1.83 mm from the bay, with no budget.
+     - medium
+     - The plan states that a five-lane build needs a floorplan of its
+       own. Five lanes were not placed before the change either.
+     - none; five lanes are not built
+   * - S3
+     - The Gram read from GR0 at the west end has no line in the
+       half-cycle budget.
+     - low
+     - GR0 is named with the factor reads, and its reads are judged on
+       the placed design.
+     - ``place_sram_read.rpt``, run r29
+   * - S4
+     - The sketch put the solver over SP0's column and was one character
+       too long.
+     - low
+     - Redrawn.
+     - none needed
+   * - S5
+     - The plan gave neither projection's area nor the fence's share.
+     - low
+     - The fence stage prints both and stops above a 60% share.
+     - placement log, run r29
+   * - N1
+     - Outside the change: the half-cycle budget leaves out the clock-path
+       variation between regions (0.315 ns), which would take the FA3
+       read's margin to -0.216 ns.
+     - medium
+     - The plan says that the variation is judged in the timing after the
+       clock tree, and the read is timed there.
+     - setup after the clock tree, run r29
+   * - N2
+     - Outside the change: an event of 7 active dyes costs 979 cycles,
+       not 980.
+     - low
+     - Corrected.
+     - none needed
