@@ -32,6 +32,9 @@ count_eco_spares.py      each change of run B2 on run r16's database,    same ne
 xor_base.py              run r16's GDS against a copy of itself          copy with one NAND2 moved by one site
 index_checks.py          the RTL of the current commit                   copy of the RTL whose result phase reads the
                                                                          active list one position early
+synth.tcl module         the settings of the current commit              the same settings with the lane pattern
+patterns                                                                 written as ``unmix_lane``, which the
+                                                                         parameterized lanes no longer match
 =======================  ==============================================  ==============================================
 
 The databases are those below. Run r03's clock-tree database is the full
@@ -360,6 +363,21 @@ The sign-off's bench also fails on that copy, at the first result beat about
 200 ns later. The other eleven assertions were each driven once in a scratch
 testbench of the checker alone, with indices of 39 that pass and indices of 40
 or 63 that fail. The 1.9 minutes are mostly the build on three threads.
+
+2.10 Module patterns of the synthesis
+-------------------------------------
+
+flow/synth.tcl maps the modules that the settings name in
+``fast_modules`` for delay and gives those in ``fast_adder_modules``
+Kogge-Stone adders. Once the lanes took parameters (run r28), Yosys named
+them ``$paramod...\unmix_lane``, the pattern ``unmix_lane`` matched nothing,
+and the lanes were mapped for area with only a warning in the log. The
+synthesis now asserts that each pattern selects at least one object. With
+the pattern ``unmix_lane`` a copy of the script's first part stops::
+
+    ERROR: Assertion failed: selection contains 0 elements, less than the minimum number 1: unmix_lane
+
+With the settings of the current commit (``*unmix_lane*``) it passes.
 
 3 make signoff
 ==============
