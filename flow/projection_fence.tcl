@@ -10,8 +10,8 @@ set dbu   [$block getDefUnits]
 # ------------------------------------------------------------------------------
 # Box
 # ------------------------------------------------------------------------------
-# The centre channel from the east edge of the solver bay, where SP0 and FA2
-# begin, up to the core's east edge.
+# The centre channel from the east edge of the solver bay, where the macros
+# after the bay begin, up to the core's east edge.
 proc row_macro {row label} {
     foreach entry $row {
         lassign $entry entry_label master pattern
@@ -46,7 +46,17 @@ set north_bottom [[$block getCoreArea] yMax]
 foreach entry $north_row {
     set north_bottom [expr {min($north_bottom, [[[row_macro $north_row [lindex $entry 0]] getBBox] yMin])}]
 }
-set fence_x0 [expr {max([[[row_macro $south_row SP0] getBBox] xMin], [[[row_macro $north_row FA2] getBBox] xMin])}]
+set fence_x0 0
+foreach row [list $south_row $north_row] {
+    set labels [lmap entry $row {lindex $entry 0}]
+    foreach label $bay_after {
+        set position [lsearch $labels $label]
+        if {$position >= 0} {
+            set after [row_macro $row [lindex $labels [expr {$position + 1}]]]
+            set fence_x0 [expr {max($fence_x0, [[$after getBBox] xMin])}]
+        }
+    }
+}
 set fence_y0 [expr {$south_top + $halo}]
 set fence_x1 [[$block getCoreArea] xMax]
 set fence_y1 [expr {$north_bottom - $halo}]

@@ -79,12 +79,13 @@ set core_margin_y   10.88
 set macro_halo      10.0
 set macro_channel   40.0
 # The width that the south row leaves over on the core stands as the solver
-# bay between GR1 and SP0 and, above it, between FA1 and FA2, so that the
+# bay between GR1 and SP0 and, above it, between FA2 and FA1, so that the
 # lanes have room on both sides of the centre channel beside every factor and
 # Gram read port (unmix Design Review, L2). Both Gram macros stand west of the
 # bay, so that SP0, IB and SP1 lie together east of it with projection
-# (run r28).
-set bay_after       {GR1 FA1}
+# (run r28). FA2 stands west of the bay and FA1 east of it, so that each lane
+# finds its own factor macro and its partner's on one side (run r30).
+set bay_after       {GR1 FA2}
 set south_strip     18.0
 set north_channel   62.0
 
@@ -104,8 +105,8 @@ set south_row {
 }
 set north_row {
     {FA0 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor0*u_macro  MX}
-    {FA1 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor1*u_macro  MX}
     {FA2 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor2*u_macro  MX}
+    {FA1 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor1*u_macro  MX}
     {FA3 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor3*u_macro  MX}
 }
 
