@@ -1120,7 +1120,7 @@ SP1 stands turned by a quarter (R270) in the south-east corner, where its
 footprint is 416.54 um wide and 683.10 um high, so the south row takes
 3,125.62 um with its channels and end halos (section 9.2). The width that it
 leaves over, 720.82 um, widens the channel between GR1 and SP0, and the one
-between FA1 and FA2, to 760.82 um, with 740.82 um of rows between the halos.
+between FA2 and FA1, to 760.82 um, with 740.82 um of rows between the halos.
 The east end beside FA3 is 253.30 um wide and holds the output unit and the
 131 result pins (a pitch of 1.93 um). Over SP1 the centre channel narrows to
 42.10 um between SP1's halo and FA3's. The
@@ -1178,11 +1178,11 @@ pattern and places them by the rules of the table below.
      - MX
      - port 0 north to the centre channel, port 1 tied on the south strip
    * - GR1
-     - south row, second, under FA1, west of the bay
+     - south row, second, under FA2, west of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
    * - SP0
-     - south row, third, under FA2, east of the bay
+     - south row, third, under FA1, east of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
    * - IB
@@ -1197,12 +1197,17 @@ pattern and places them by the rules of the table below.
        on the south strip, its two upper address bits on the west face,
        dout1 on the east face left open
    * - FA0 to FA3
-     - north row, west to east, the bay between FA1 and FA2
+     - north row, FA0, FA2, FA1 and FA3 from west to east, the bay
+       between FA2 and FA1
      - MX
      - port 1 south to the lanes, port 0 north to the write channel
 
 The solver bay is a full-height column of free rows between GR1 and SP0 and
-between FA1 and FA2, centred near x = 1.80 mm. The lanes sit in it where the
+between FA2 and FA1, centred near x = 1.80 mm. Lane l reads FA l and its
+partner's FA (l XOR 2) (section 7.10), so FA0 and FA2 stand west of the bay
+for lanes 0 and 2, and FA1 and FA3 east of it for lanes 1 and 3. With FA1
+west of the bay, lane 1's partner read from FA3 ran 2.97 mm and missed its
+half cycle by 0.345 ns (run r29). The lanes sit in it where the
 bay crosses the centre channel, and the farthest factor read pins, at the
 outer ends of FA0 and FA3, lie about 1.95 mm from its centre. Placed, the
 farthest FA3 bit ran 2.51 mm to its capture register and kept 0.22 ns, and
@@ -1217,8 +1222,8 @@ In the macro's own view (R0), port 0's address and control pins lie on its
 left edge and port 1's on its right edge, and port 1's two upper address bits
 lie on the face of port 0. A used port therefore needs access on its side edge
 as well as its face, and a tied-off port is tied on three edges. In MX the
-side pins of FA1's port 1 and SP0's port 0 lie on the bay's edges, those of
-GR1's port 0 and FA2's port 1 on the channels beyond, and those of GR0's
+side pins of FA2's port 1 and SP0's port 0 lie on the bay's edges, those of
+GR1's port 0 and FA1's port 1 on the channels beyond, and those of GR0's
 port 0 in the halo at the west end. The factor read
 port's two upper address bits lie on the north face, in the write channel.
 
@@ -1229,7 +1234,7 @@ The sketch below shows the plan. It is not to scale.
     north edge: out_* over the north-east end
     +-----------------------------------------------------------------------+
     | write channel: factor write staging, spares                           |
-    | FA0 (MX)      FA1 (MX)  |       |  FA2 (MX)      FA3 (MX)  | output   |
+    | FA0 (MX)      FA2 (MX)  |       |  FA1 (MX)      FA3 (MX)  | output   |
     +-------------------------+       +---------------------------+         |
     | APB, regs   lanes, vectors, sequencer, reduce, rsqrt    projection, b |
     +-------------------------+       +---------------------------+---------+

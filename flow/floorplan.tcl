@@ -50,7 +50,7 @@ puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um,\
 # Macro rows
 # ------------------------------------------------------------------------------
 # Both rows start one end halo in from the west core edge and step east by the
-# macro width and one channel, so GR0 and GR1 stand under FA0 and FA1.
+# macro width and one channel, so GR0 and GR1 stand under FA0 and FA2.
 proc find_macro {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
