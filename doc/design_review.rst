@@ -688,3 +688,62 @@ fix made in the plan.
      - low
      - Corrected.
      - none needed
+
+10 Review of the factor macros by lane pair
+===========================================
+
+The change that puts FA2 west of the solver bay and FA1 east of it, so that
+each lane's own factor macro and its partner's stand on one side
+(specification, sections 9.1 and 9.2), was reviewed in one read that had
+only the requirements and the plan. The review found every lane's factor
+and bank reads on its own side, the factor writes, the pin faces, the route
+crossings and the cycle costs sound. Its findings are listed below with the
+fix made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Lane 1 still took its Gram entry from GR0 at the west end and its
+       partner's factor word from FA3 at the east end, so its sources
+       spanned the strip and its worst read stayed as long as in run r29.
+     - high
+     - GR0 now holds entries 0 and 2 of each group and GR1 entries 1 and
+       3 (section 8.2), so lanes 1 and 3 read GR1 beside the bay. A table
+       word's two entries are written into both macros through their byte
+       masks.
+     - bench, tables and numerics runs; ``place_sram_read.rpt``, run r31
+   * - A2
+     - With the clock-path variation between regions (0.315 ns), the
+       half-cycle margin of section 10.2 is about -0.22 ns at 2.51 mm.
+     - medium
+     - The read is judged in the timing after the clock tree, as section
+       10.2 states, and A1 shortens the longest reads.
+     - setup after the clock tree, run r31
+   * - A3
+     - Section 9.1 still named the read buffers of FA2 and FA3 in the
+       projection fence.
+     - low
+     - Corrected to FA1 and FA3.
+     - none needed
+   * - A4
+     - The miss quoted for run r29 (-0.345 ns at 2.97 mm) is smaller than
+       section 10.2's budget gives for that length (-0.577 ns).
+     - low
+     - The figure is the measured one and is quoted as such. The budget's
+       1.4 ns/mm is a planning figure.
+     - none needed
+   * - A5
+     - Section 11.1 balances the macro clock pins against the registers
+       that capture their read data, but gives no target for the write
+       ports.
+     - low
+     - None in this change. The write ports' setup and hold are timed
+       with every other path.
+     - setup and hold after the clock tree

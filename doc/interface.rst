@@ -479,8 +479,10 @@ Bits     Content
 
 GRAM holds the Gram matrix G[i][j] (i, j = 0 to 39) as Q2.14 two's complement,
 two entries a word. Word w = i * 20 + h, for row i and h = 0 to 19, is at byte
-address 0x2000 + 4w, from 0x2000 to 0x2C7C. Word w is held in GR(h mod 2) at
-macro address i * 10 + floor(h / 2).
+address 0x2000 + 4w, from 0x2000 to 0x2C7C. Word w is held at macro address
+i * 10 + floor(h / 2), its low entry in GR0 and its high entry in GR1, each in
+the low half of the macro word for an even h and in the high half for an odd
+h.
 
 =======  ==============
 Bits     Content

@@ -775,7 +775,10 @@ inputs come from its own factor macro and bank and from one partner. Lane l
 (l = 0 to 3) takes its a operand from factor macro FA l and its own bank, and
 its b and z operands from FA l and bank l or from FA (l XOR 2) and bank
 (l XOR 2), chosen by bit l of ``partner_select`` from the sequencer. Its Gram
-operand is entry l of the four-entry group. The reduction keeps its own 4:1
+operand is entry l of the four-entry group. GR0 holds entries 0 and 2 of each
+group and GR1 entries 1 and 3 (section 8.2), so lanes 0 and 2 read only GR0
+and lanes 1 and 3 only GR1. A table write of one word writes its two entries
+into the two macros at once, each through the byte mask of its half. The reduction keeps its own 4:1
 select of the group for the single Gram term of a forward row and of a new
 diagonal. With five lanes the Gram operand keeps its rotation over the next
 group (section 7.1), and the fifth lane reads no factor or bank source. The
@@ -885,10 +888,10 @@ Each store holds its contents as below.
      - the same layout for p = 10 to 19
    * - GR0
      - i * 10 + q (i = 0 to 39, q = 0 to 9)
-     - G[i][4q], G[i][4q+1]
+     - G[i][4q] in bits 15:0, G[i][4q+2] in bits 31:16
    * - GR1
      - i * 10 + q
-     - G[i][4q+2], G[i][4q+3]
+     - G[i][4q+1] in bits 15:0, G[i][4q+3] in bits 31:16
    * - FA0 to FA3
      - FA(c mod 4) at d * 10 + floor(c / 4)
      - L entry of the row of dye d at column position c, 24 bits of a
@@ -1153,7 +1156,7 @@ bay between its macros, where its logic carried 15% of the window's wire,
 and the move took 14% off the placement's route probe (run r28). The fence
 is an inclusive region for the global placer alone, so other cells may
 stand in it, and it is released before legalization, so the read buffers of
-FA2 and FA3, the clock tree's nodes and the spares are placed in it as
+FA1 and FA3, the clock tree's nodes and the spares are placed in it as
 anywhere else. With five lanes port 1 of GR0 and GR1 is read on the south
 strip, and that read has no budget on this floorplan, so a five-lane build
 needs a floorplan of its own.
@@ -1205,9 +1208,11 @@ pattern and places them by the rules of the table below.
 The solver bay is a full-height column of free rows between GR1 and SP0 and
 between FA2 and FA1, centred near x = 1.80 mm. Lane l reads FA l and its
 partner's FA (l XOR 2) (section 7.10), so FA0 and FA2 stand west of the bay
-for lanes 0 and 2, and FA1 and FA3 east of it for lanes 1 and 3. With FA1
-west of the bay, lane 1's partner read from FA3 ran 2.97 mm and missed its
-half cycle by 0.345 ns (run r29). The lanes sit in it where the
+for lanes 0 and 2, and FA1 and FA3 east of it for lanes 1 and 3. Lanes 1 and
+3 take their Gram entries from GR1 beside the bay, and lanes 0 and 2 from GR0
+at the west end (section 8.2). With FA1 west of the bay and lane 1 on GR0,
+lane 1's partner read from FA3 ran 2.97 mm and missed its half cycle by
+0.345 ns (run r29). The lanes sit in it where the
 bay crosses the centre channel, and the farthest factor read pins, at the
 outer ends of FA0 and FA3, lie about 1.95 mm from its centre. Placed, the
 farthest FA3 bit ran 2.51 mm to its capture register and kept 0.22 ns, and
