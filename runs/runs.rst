@@ -48,6 +48,14 @@ r25    db0542f*  cts       3867 x 1289   -0.069     -0.07        +0.100   100,28
 r27    505044f   placed    3867 x 1289   +0.027     0.000        n/r      68,011    n/r        0.996 mm2
 r27    505044f   cts       3867 x 1289   -0.101     -0.17        +0.100   100,645   n/r        1.102 mm2
 r27    3b91880   cts       3867 x 1289   -0.124     -0.29        +0.100   100,298   n/r        1.103 mm2
+r28    trials    global    3867 x 1289   n/r        n/r          n/r      42,815    n/r        n/r
+r28    1eb5046   placed    3867 x 1289   +0.012     0.000        n/r      71,045    n/r        0.993 mm2
+r29    152622f   placed    3867 x 1289   -0.375     -8.68        n/r      64,624    n/r        0.986 mm2
+r29    152622f   cts       3867 x 1289   -0.729     -21.5        +0.100   91,554    n/r        1.086 mm2
+r30    46cbdae   placed    3867 x 1289   +0.033     0.000        n/r      75,522    n/r        0.984 mm2
+r30    46cbdae   cts       3867 x 1289   -0.449     -11.7        +0.101   104,166   n/r        1.088 mm2
+r31    662ce36   placed    3867 x 1289   -0.035     -0.09        n/r      74,664    n/r        0.983 mm2
+r31    662ce36   cts       3867 x 1289   -0.058     -0.07        +0.100   100,498   n/r        1.087 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -150,6 +158,14 @@ r27 (r27_density_and_trim.rst, layout r27_placed.png) is the flow of
 without a delay chain, built by make through the clock tree and probed
 after it. Its last row is the tree stage run again on the same placement at
 3b91880, which cuts a region at a gap of 150 um between its sinks.
+
+r28 to r31 (r28_paired_operands.rst, layout r31_placed.png) are the paired
+lane operands and the macro orders that follow them, each built by make
+through the clock tree and probed after it, except r28, which was stopped
+after placement. The trials row is trial PE, the paired netlist with the
+lanes mapped for area, SP0 east of the bay and projection in a region east
+of it, placed globally and probed before repair. The tree databases' cell
+area was not reported.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

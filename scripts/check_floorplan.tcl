@@ -45,14 +45,14 @@ judge [expr {abs($ratio - 3.0) < 0.01}] [format "outline %.1f x %.1f um, aspect 
 # Macros: row, order and orientation
 # ------------------------------------------------------------------------------
 set expected {
-    u_projection/u_spectra0   south  MX  0
-    u_solver/u_gram_store/u_gram0 south MX 1
-    u_solver/u_gram_store/u_gram1 south MX 2
+    u_solver/u_gram_store/u_gram0 south MX 0
+    u_solver/u_gram_store/u_gram1 south MX 1
+    u_projection/u_spectra0   south  MX  2
     u_ingress/u_buffer        south  R0  3
     u_projection/u_spectra1   south  R270 4
     u_solver/u_factor_store/u_factor0 north MX 0
-    u_solver/u_factor_store/u_factor1 north MX 1
-    u_solver/u_factor_store/u_factor2 north MX 2
+    u_solver/u_factor_store/u_factor2 north MX 1
+    u_solver/u_factor_store/u_factor1 north MX 2
     u_solver/u_factor_store/u_factor3 north MX 3
 }
 set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
