@@ -8,63 +8,62 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Placement of run r27 on the frozen outline, SP1 turned in the south-east corner and the solver in the widened bay](runs/r27_placed.png)
+![Placement of run r31 on the frozen outline: the Gram macros west of the solver bay, SP0 with IB and SP1 east of it, projection in the channel east of the bay](runs/r31_placed.png)
 
 The design is **not signed off**, and neither revision has a clean route.
-The RTL was frozen at commit 5b063da and last changed at commit 54f0ee9,
-with its reason from run r15's global route and review finding L1: x, the
-work vector and z are held in four banks beside the factor lanes. The flow
-places the full design on the frozen outline (3,867 x 1,289 um) and meets
-the placement stage's timing bar, but global routing still overflows in the
-solver's window, where the bay between the macro rows crosses the centre
-channel. SP1 now stands turned in the south-east corner, which widens the
-bay from 474 to 741 um of rows and took 28% off the overflow after the
-clock tree (run r25), and a placement density of 0.60 took another 10% off
-and brought setup after the tree within 0.13 ns (run r27). Synthesis now maps each module on its own, which took a third of
-the overflow away (run r20), and the clock tree is built from the
-floorplan (run r18). Run r23 found the cause: the frozen outline is too
-small for the solver's wiring. The 391.72 um of rows over the macro
+The RTL was frozen at commit 5b063da. It was changed at commit 54f0ee9
+(x, the work vector and z in four banks beside the factor lanes, run r15
+and review finding L1) and at commits 4e280d4 and 662ce36 (each lane reads
+only its own and one partner's factor macro and bank, and the Gram macros
+are split by lane pair, reviewed in doc/design_review.rst, sections 8 and
+10, runs r28 to r31). The flow places the full design on the frozen outline
+(3,867 x 1,289 um), and after the clock tree setup is within 0.058 ns and
+every SRAM read meets its half cycle (run r31), but global routing still
+overflows in the solver's window, where the bay between the macro rows
+crosses the centre channel. Run r23 found the cause: the frozen outline is
+too small for the solver's wiring. The 391.72 um of rows over the macro
 columns beside the bay carry about 1,010 horizontal tracks, and more nets
-than that cross the bay's west edge. No placement region helped, the turned
-SP1 is the one macro arrangement that added room, and the lanes' operand
-rotations carry at most 6% of the crossing (run r26), so the remedy is a
-solver datapath with fewer bits across the bay's edges, or a larger
-outline. The last routed layout and the only run of the
-sign-off command on it (runs r15 and r16) are of the frozen RTL and the
-earlier flow. Revision B's patches and ECO scripts exist and run, but have
-no signed-off revision A to start from.
+than that cross the bay's west edge. SP1 turned into the south-east corner
+widened the bay and took 28% off the overflow after the tree (run r25),
+density 0.60 took another 10% (run r27), and projection moved out of the
+bay with its three macros took 9% (run r29), but the factor and Gram order
+that the lanes' reads need gave it back (run r31). The remedy is a solver
+with about a quarter less wire in the window, or a larger outline. The last
+routed layout and the only run of the sign-off command on it (runs r15 and
+r16) are of the frozen RTL and the earlier flow. Revision B's patches and
+ECO scripts exist and run, but have no signed-off revision A to start from.
 
 ## Targets and measured results
 
 The table gives each target of the specification with the latest measured
-figure, the run that made it and the commit it was made from. Run r27 is
-the flow with SP1 turned and density 0.60, built by make through the clock
-tree and the route probe, with the tree stage run again at commit 3b91880
-(runs/runs.rst). Every figure before routing is a placement
-estimate at ss_100C_1v60.
+figure, the run that made it and the commit it was made from. Run r31 is
+the flow with the paired lane operands, the Gram macros west of the bay,
+SP0 east of it and the factor macros by lane pair, built by make through
+the clock tree and the route probe (runs/runs.rst). Every figure before
+routing is a placement estimate at ss_100C_1v60.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | `make ci`, test=workload | 5b063da |
 | added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | same | 5b063da |
 | sustained event rate | at least 20,000 events/s | 28,344 | same | 5b063da |
-| bench runs | all pass | 14 of 14 items (revision B's copy: 16 of 16) | `make ci` | 57fbccb |
-| coverage of lines and branches | 90% | 99.2% and 98.8% | `make ci` | 6beaeb0 |
-| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | `make ci` (signoff --only mutants) | 6beaeb0 |
-| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 100,463 in all (115,278 before the synthesis by module) | r20, r21 | 95f83c8 |
-| gate simulation, equivalence and RTL check of the new synthesis | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (431 of 36,256 points by random cycles) on the synthesis and clock-tree netlists | r20 | 95f83c8 |
-| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | +0.027 ns, TNS 0 (-0.092 ns before the turned SP1, r21) | r27 | 505044f |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | r27 | 505044f |
-| setup after the clock tree, propagated clocks | 0 ns | -0.124 ns, TNS -0.29 ns, work index into the reciprocal square root operand (-0.307 ns at density 0.70, r25; -0.707 ns on the upright floorplan, r18d) | r27 | 3b91880 |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 228 hold buffers (177 in run r18d, 764 with the stock tree, r20) | r27 | 3b91880 |
-| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.378 ns, clk insertion 5.123 to 5.501 ns, mean 5.317 ns against 4.35 ns (clock report on placement estimates; 0.332 ns at density 0.70, r25) | r27 | 3b91880 |
-| port registers against the mean clock arrival | within 0.5 ns | within 0.195 ns | r27 | 3b91880 |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.126 to +0.097 ns (clock report) | r27 | 3b91880 |
-| global-route probe after the tree (one round, no pin access) | 0 | 100,298 (110,926 at density 0.70, r25; 155,140 before the turned SP1, r21) | r27 | 3b91880 |
+| bench runs | all pass | 14 of 14 items, same cycle counts as before the paired operands | `make ci` | 662ce36 |
+| coverage of lines and branches | 90% | 99.2% and 98.8% | `make ci` | 662ce36 |
+| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | `make ci` (signoff --only mutants) | 662ce36 |
+| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,062 in all (100,463 before the paired operands, 115,278 before the synthesis by module) | r31 | 662ce36 |
+| gate simulation, equivalence and RTL check of the new synthesis | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (431 of 36,256 points by random cycles) on the synthesis and clock-tree netlists; not run on the netlist of the paired operands, since each needs a final database | r20 | 95f83c8 |
+| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.035 ns, TNS -0.09 ns (+0.027 ns in run r27) | r31 | 662ce36 |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3); -0.345 ns with lane 1 on GR0 and FA3, r29 | r31 | 662ce36 |
+| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns (-0.124 ns in run r27, -0.729 ns in run r29) | r31 | 662ce36 |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers (228 in run r27, 764 with the stock tree, r20) | r31 | 662ce36 |
+| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.297 ns, clk insertion 4.962 to 5.258 ns, mean 5.132 ns against 4.35 ns (clock report on placement estimates; 0.378 ns in run r27) | r31 | 662ce36 |
+| port registers against the mean clock arrival | within 0.5 ns | within 0.156 ns | r31 | 662ce36 |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.112 to +0.092 ns (clock report) | r31 | 662ce36 |
+| global-route probe after the tree (one round, no pin access) | 0 | 100,498 (91,554 in run r29, 100,298 in run r27, 155,140 before the turned SP1, r21) | r31 | 662ce36 |
 | global route of the placement before repair, 30 congestion rounds | 0 | 42,041 (58,275 with one round; 67,594 before the turned SP1, r23) | r25 | db0542f |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um, held by the utilization check | r16 | d5173ee |
-| utilization (a figure) | at most 70% after the tree | 47.6% placed, 51.0% after the tree (1,102,711 um2 of cells) | r27 | 3b91880 |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.39%, every row within 104.1 um (check on the clock-tree database) | r27 | 3b91880 |
+| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% after the tree (1,086,908 um2 of cells) | r31 | 662ce36 |
+| spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.52%, every row within 126.4 um (check on the clock-tree database) | r31 | 662ce36 |
 | scan chains | eight, balanced within 1% | 1,575 to 1,576 registers each with the spare flops, 0.06% | r25 | db0542f |
 | global-route overflow, full route | 0 | 329,339 (79.4% usage) after the tree, frozen RTL | r15 | d0e67b2 |
 | detailed-route violations after round 1 | 0 | 3,460,435 on the overflowing route | r15 | f305ec3 |
@@ -82,7 +81,8 @@ estimate at ss_100C_1v60.
 
 The routed and signed-off figures (runs r15 and r16) come from the frozen
 RTL and the flow of that time; the present netlist has been taken to the
-clock tree and the route probe only. The design is flat, so there is no
+clock tree and the route probe only (run r31, with the floorplan, spare,
+utilization and clock checks on its clock-tree database). The design is flat, so there is no
 timing across a hierarchy to judge. Every SRAM figure rests on the macros'
 typical-only Liberty view with a 10% derate and is an estimate. The misses
 stand in signoff/pending with their figures.
@@ -96,7 +96,11 @@ Closed, at the commit that holds this README:
   tests/cases. The model carries revision B's skip rule and sticky cap
   status as options, off for revision A.
 - Full RTL at SOLVER_LANES = 4 (rtl/), frozen at commit 5b063da and changed
-  since by the vector banks (commit 54f0ee9, specification section 8.3).
+  since by the vector banks (commit 54f0ee9, specification section 8.3),
+  the paired lane operands, with the feedback register only in lanes 0 and
+  1 (commit 4e280d4, section 7.10), and the Gram macros split by lane pair
+  (commit 662ce36, section 8.2), each reviewed before its RTL
+  (doc/design_review.rst, sections 8 and 10).
 - Self-checking testbench (tb/unmix_tb.sv), coverage and mutants, in CI,
   and range assertions on the sequencer's indices (runs/own_checks.rst).
 - Specification, interface, review tables, integration notes and revision
@@ -109,6 +113,10 @@ Closed, at the commit that holds this README:
 - The turned SP1 in the south-east corner, which widens both halves of the
   solver bay to 720.82 um, with its power grid joined through the ring's
   met3 sides and its review (doc/design_review.rst, section 7; run r25).
+- The Gram macros west of the bay, SP0 east of it beside IB and SP1 with
+  projection fenced in the channel there, and the factor macros ordered by
+  lane pair, each reviewed (doc/design_review.rst, sections 9 and 10; runs
+  r29 to r31).
 - Constraints by mode (constraints/), the flow from synthesis to finish
   (flow/, Makefile), `make handoff`, `make signoff` with the project's own
   checks, each seen to fail on a bad input (runs/own_checks.rst), the
@@ -122,47 +130,41 @@ Closed, at the commit that holds this README:
 
 Open, with the figures above; the misses of targets stand in signoff/pending:
 
-- The placement does not route. With SP1 turned and density 0.60 the probe
-  after the tree gives 100,298, 84% of the listed overflow at x = 1.0 to
-  2.5 mm (run r27; 155,140 in run r21 before the turn). Run r23 showed
-  that the frozen outline is too small for the solver's wiring: regions that
-  keep the lanes, banks and reduction on one side of the bay's edges raised
-  the overflow 2.4 to 3.3 times, lower densities raised it, and 30
-  congestion rounds leave 67,594 where a 27% larger strip leaves 3,879
-  before repair and the tree. A solver with about a quarter less wire in
-  the window, or a larger outline, is needed, and neither is built. A lower density
-  and the placer's routability mode did not help (run r20). The planned
-  change that moves the lanes beside their factor macros was reviewed
-  (findings C1 to C15, doc/design_review.rst, section 6) and revised: on
-  the new netlist it no longer removes enough wire as planned (unmix
-  Routing Change 2). Its first step, projection fenced east of the window,
-  moved 0.14 m of wire out of it but raised the placement's congestion
-  estimate by 11% and is kept off (run r22), and a box for projection east
-  of GR1 beside the wider bay raised the overflow again (run r25). The
-  placements with lane boxes that were to come next are the region trials
-  of run r23.
+- The placement does not route. The probe after the tree gives 100,498,
+  70% of the listed overflow at x = 1.0 to 2.5 mm (run r31), and the least
+  on the frozen outline was 91,554 (run r29, with setup at -0.729 ns). Run
+  r23 showed that the frozen outline is too small for the solver's wiring:
+  regions that keep the lanes, banks and reduction on one side of the bay's
+  edges raised the overflow 2.4 to 3.3 times, lower densities raised it,
+  and 30 congestion rounds leave 67,594 where a 27% larger strip leaves
+  3,879 before repair and the tree. Narrower lane inputs (run r28), the
+  placer's routability mode (runs r20 and r28) and the macro orders of runs
+  r29 to r31 moved the overflow by less than a tenth. A solver with about a
+  quarter less wire in the window, or a larger outline, is needed, and
+  neither is built.
 - No clean detailed route, so no sign-off of the present netlist, no
   hand-off views and no release. The detailed route and `make signoff` from
   a clean checkout wait for a route without overflow.
-- Setup after the tree misses by 0.124 ns, from the sequencer's work index
-  into the reciprocal square root operand (run r27; 0.707 ns in run r18d),
-  and no carry-save reduction of the lane products is built.
-- The clk skew of 0.378 ns meets the specification's 0.40 ns on placement
-  estimates only (run r27). The mean insertion is 5.317 ns against 4.35 ns,
-  and 1,042 clock pins exceed 150 ps of slew at tt (worst 339 ps at
-  cts_clk_5n/A) and 2,132 at ss, nearly all inside the trees that the tool
-  builds from the taps (run r27). The lanes' and vectors' clock-gate enable
+- Setup after the tree misses by 0.058 ns (run r31; 0.124 ns in run r27).
+  No carry-save reduction of the lane products is built, since the lane
+  products are no longer the worst paths.
+- The clk skew of 0.297 ns meets the specification's 0.40 ns on placement
+  estimates only (run r31). The mean insertion is 5.132 ns against 4.35 ns,
+  and 2,066 clock pins exceed 150 ps of slew at ss (worst 580 ps at the
+  buffer of SP1's port 1 clock, run r31), and 1,042 at tt in run r27, nearly
+  all inside the trees that the tool builds from the taps. The lanes' and vectors' clock-gate enable
   register stays a leaf.
 - Revision B's sign-off waits for revision A's. Its equivalence is proved
   for both stages on run r27's clock-tree database (run B4), its routing and
   XOR only on run r16's shorted route (run B2).
-- SOLVER_LANES = 3 is not complete: drops that need Givens rotations give
-  wrong results with three lanes.
-- The feedback registers and 24-bit feedback muxes of lanes 1 to 3 have a
-  constant select and serve no function, because the synthesis by module
-  maps one lane for all four (run r26). The lanes' operand rotations carry
-  at most 6% of the nets across the bay's west edge, so removing them is
-  not the remedy for the overflow (run r26).
+- SOLVER_LANES = 3 is not complete: no event solves right with three lanes
+  (0 of 10 bench runs), because each lane reads only its own and its
+  partner's factor macro. Five lanes elaborate, but the floorplan gives no
+  budget for their Gram reads on port 1 (specification, section 9.2), and
+  the bench assumes the costs of four lanes.
+- The projection's second capture stage of the SP0, SP1 and IB reads was
+  needed while SP0 stood at the west end. It now only lengthens the
+  projection's pipeline by one cycle, which the solve hides.
 - The bench ends with `$finish` after a failure, so a simulator's exit
   status does not give its verdict; the project's runners read the
   `BENCH PASS` or `BENCH FAIL` line.
