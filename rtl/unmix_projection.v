@@ -186,9 +186,9 @@ module unmix_projection (
     );
     // verilator lint_on PINCONNECTEMPTY
 
-    // SP0 sits at the far west end, so its data is captured next to the macro
-    // and again at the lanes. SP1 and the ingress buffer take the same two
-    // stages to keep the operands aligned.
+    // SP0's data is captured next to the macro and again at the lanes, a stage
+    // that SP0 needed at the west end of an earlier floorplan. SP1 and the
+    // ingress buffer take the same two stages to keep the operands aligned.
     reg        lower_read;
     reg        upper_read;
     reg        table_select;
