@@ -232,3 +232,19 @@ of their patched RTL::
     PASS  equiv        6 of 6 items passed, 31 s      (revision B)
 
 The spare count and the XOR need a routed database and were not run.
+
+5 Run B5
+========
+
+Run B5 repeated the equivalence on run r31's clock-tree database, with the
+paired lane operands and the new macro order, by ``make revb-equiv
+THREADS=4`` on commit 03e22a5. Both patches apply to the changed RTL.
+Change 1 took a mux2, two NOR2 and two inverters and rewired 13 nets, and
+change 2 took the flop, four NOR2, two NAND2, two mux2 and two inverters
+and rewired 22 nets. Both stages are proved against the synthesis of their
+patched RTL::
+
+    PASS  equiv        6 of 6 items passed, 40 s      (A with change 1)
+    PASS  equiv        6 of 6 items passed, 37 s      (revision B)
+
+The spare count and the XOR need a routed database and were not run.

@@ -60,6 +60,7 @@ B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,33
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
 B4     b05a9e3   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
+B5     03e22a5   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
 =====  ========  ========  ============  =========  ===========  =======  ========  =========  ==========
 
 The flow of r06 and r07 differs from commit 958d856 (marked \*) in global
@@ -140,6 +141,8 @@ its second the 1,450 um strip at density 0.55 (3,879 after 30 rounds).
 
 B4 (revb_eco_trial.rst) did the same on run r27's clock-tree database,
 with SP1 turned, and both stages were proved again.
+B5 did the same on run r31's clock-tree database, with the paired lane
+operands and the new macro order.
 
 r24 (r24_mutant_tests.rst) ran the bench, coverage and two draws of mutants
 on the RTL alone, so it has no row in the table.

@@ -77,7 +77,7 @@ routing is a placement estimate at ss_100C_1v60.
 | own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | r16 | 7542a7d; utilization d5173ee |
 | revision B spare cells | change 1: 20 gates, no flop; change 2: 10 gates, one flop | 5 gates; 10 gates and one flop | B2 | f218230 |
 | revision B XOR through licon | clean | clean on 21 layers (on run r16's database) | B2 | f218230 |
-| revision B equivalence to its patched RTL | proved | A with change 1 and revision B, 6 of 6 items each, on run r27's clock-tree database (SP1 turned) | B4 | b05a9e3 |
+| revision B equivalence to its patched RTL | proved | A with change 1 and revision B, 6 of 6 items each, on run r31's clock-tree database (change 1: 5 gates, 13 nets; change 2: 10 gates and one flop, 22 nets) | B5 | 03e22a5 |
 
 The routed and signed-off figures (runs r15 and r16) come from the frozen
 RTL and the flow of that time; the present netlist has been taken to the
@@ -155,7 +155,7 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   all inside the trees that the tool builds from the taps. The lanes' and vectors' clock-gate enable
   register stays a leaf.
 - Revision B's sign-off waits for revision A's. Its equivalence is proved
-  for both stages on run r27's clock-tree database (run B4), its routing and
+  for both stages on run r31's clock-tree database (run B5), its routing and
   XOR only on run r16's shorted route (run B2).
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
