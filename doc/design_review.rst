@@ -555,3 +555,195 @@ findings are listed below with the fix made in the plan.
      - The reason is given: a turned SP0 leaves 42 um of the west edge
        beside the centre channel for 105 pins that need 143 um.
      - none needed
+
+8 Review of the paired lane operands
+====================================
+
+The change that gives each lane its own factor macro and bank and one
+partner (l XOR 2) on its b and z paths, in place of the 4:1 rotations
+(specification, sections 7.2, 7.10, 8.3 and 10.2), was reviewed in one read
+that had only the requirements and the plan. The review worked every step at
+m = 0 to 3 and found the lane roles, the rotation algebra, the start item,
+the last frame, five lanes and the costs of sections 7.3, 7.5 and 7.6
+(2,478 and 299 cycles) sound. Its findings are listed below with the fix
+made in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The pivot item's sum of squares lies on lanes 0 and 2 at m = 0, a
+       pair that no pair select gives, and the plan gave no rule for it.
+     - medium
+     - The start and pivot items take the four-lane sum, with the idle
+       lanes' products at 0, as the RTL does.
+     - bench, drops and workload runs (the worst drop removes position 0
+       of 13, with frames at every m)
+   * - P2
+     - The half-cycle budget used a 1.8 mm route where the farthest FA3
+       bit ran 2.51 mm, so its 1.142 ns margin does not hold.
+     - medium
+     - The budget is re-based on 2.51 mm: margin 0.099 ns, and -0.40 ns
+       with twice the typical read. The read is judged on the placed
+       design.
+     - ``place_sram_read.rpt``, run r28
+   * - P3
+     - One shared ``partner_select`` bit cannot set lanes m and m + 1 to
+       their own source and the other two to the partner.
+     - low
+     - One bit for each lane, with the bits of each item stated.
+     - bench, drops run
+   * - P4
+     - Lane indices lacked mod 4, and the z row's entries were said to be
+       held by the factor macros.
+     - low
+     - Every index is taken mod 4, and the z row names banks m and m + 1.
+     - none needed
+   * - P5
+     - The Gram term of a forward row or a new diagonal can be any entry
+       of its group, and after the change only one lane gets each entry.
+     - low
+     - The reduction keeps its own 4:1 select of the group for that term.
+     - bench, numerics run
+   * - P6
+     - The feedback multiplexer of lanes 0 and 1 was not placed, and on
+       the read path it would cost 0.5 ns.
+     - low
+     - It sits after the operand registers, at the multiplier's inputs.
+     - half-cycle read report, run r28
+
+9 Review of the Gram macros west of the bay
+===========================================
+
+The change that puts GR0 and GR1 west of the solver bay and SP0 east of it,
+beside IB and SP1, with projection fenced in the centre channel east of the
+bay (specification, sections 9.1 and 9.2), was reviewed in one read that
+had only the requirements and the plan. The review found the row geometry,
+the Gram reads with four lanes, SP0's read path, the APB table loads, the
+macro faces in MX and their tie-offs, GR0's pins beside the west-edge pins,
+the ingress path, the cuts over the macro columns, the macro clock pins, IR
+drop, scan and the pin counts sound. Its findings are listed below with the
+fix made in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - If the fence kept other cells out, FA2's and FA3's read buffers,
+       the clock nodes of the east columns and the spares could not stand
+       in the channel east of the bay (a FA3 bit would detour about
+       350 um).
+     - medium
+     - The plan states that the fence is an inclusive region for the
+       global placer alone and is released before legalization.
+     - spare check and half-cycle read report, run r29
+   * - S2
+     - With five lanes, port 1 of GR0 is read on the south strip, about
+       1.83 mm from the bay, with no budget.
+     - medium
+     - The plan states that a five-lane build needs a floorplan of its
+       own. Five lanes were not placed before the change either.
+     - none; five lanes are not built
+   * - S3
+     - The Gram read from GR0 at the west end has no line in the
+       half-cycle budget.
+     - low
+     - GR0 is named with the factor reads, and its reads are judged on
+       the placed design.
+     - ``place_sram_read.rpt``, run r29
+   * - S4
+     - The sketch put the solver over SP0's column and was one character
+       too long.
+     - low
+     - Redrawn.
+     - none needed
+   * - S5
+     - The plan gave neither projection's area nor the fence's share.
+     - low
+     - The fence stage prints both and stops above a 60% share.
+     - placement log, run r29
+   * - N1
+     - Outside the change: the half-cycle budget leaves out the clock-path
+       variation between regions (0.315 ns), which would take the FA3
+       read's margin to -0.216 ns.
+     - medium
+     - The plan says that the variation is judged in the timing after the
+       clock tree, and the read is timed there.
+     - setup after the clock tree, run r29
+   * - N2
+     - Outside the change: an event of 7 active dyes costs 979 cycles,
+       not 980.
+     - low
+     - Corrected.
+     - none needed
+
+10 Review of the factor macros by lane pair
+===========================================
+
+The change that puts FA2 west of the solver bay and FA1 east of it, so that
+each lane's own factor macro and its partner's stand on one side
+(specification, sections 9.1 and 9.2), was reviewed in one read that had
+only the requirements and the plan. The review found every lane's factor
+and bank reads on its own side, the factor writes, the pin faces, the route
+crossings and the cycle costs sound. Its findings are listed below with the
+fix made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Lane 1 still took its Gram entry from GR0 at the west end and its
+       partner's factor word from FA3 at the east end, so its sources
+       spanned the strip and its worst read stayed as long as in run r29.
+     - high
+     - GR0 now holds entries 0 and 2 of each group and GR1 entries 1 and
+       3 (section 8.2), so lanes 1 and 3 read GR1 beside the bay. A table
+       word's two entries are written into both macros through their byte
+       masks.
+     - bench, tables and numerics runs; ``place_sram_read.rpt``, run r31
+   * - A2
+     - With the clock-path variation between regions (0.315 ns), the
+       half-cycle margin of section 10.2 is about -0.22 ns at 2.51 mm.
+     - medium
+     - The read is judged in the timing after the clock tree, as section
+       10.2 states, and A1 shortens the longest reads.
+     - setup after the clock tree, run r31
+   * - A3
+     - Section 9.1 still named the read buffers of FA2 and FA3 in the
+       projection fence.
+     - low
+     - Corrected to FA1 and FA3.
+     - none needed
+   * - A4
+     - The miss quoted for run r29 (-0.345 ns at 2.97 mm) is smaller than
+       section 10.2's budget gives for that length (-0.577 ns).
+     - low
+     - The figure is the measured one and is quoted as such. The budget's
+       1.4 ns/mm is a planning figure.
+     - none needed
+   * - A5
+     - Section 11.1 balances the macro clock pins against the registers
+       that capture their read data, but gives no target for the write
+       ports.
+     - low
+     - None in this change. The write ports' setup and hold are timed
+       with every other path.
+     - setup and hold after the clock tree

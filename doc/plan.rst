@@ -582,7 +582,7 @@ Cycle  Step
 =====  ========================================================================
 1      factor and Gram addresses registered into the macros
 2      read data buffered within 100 um of each pin and captured at the lane
-       operand registers through the 4:1 rotation mux and the bypass mux
+       operand registers through the 2:1 partner mux and the bypass mux
 3, 4   24x24 multiply, partial products then carry-propagate add
 5      sum across lanes into the row accumulator
 6, 7   scale by the stored reciprocal
@@ -734,7 +734,7 @@ outer loop and channel c in the inner loop. It takes ceil(n/2) * 48 issue
 cycles, 960 for 40 dyes, and six more for its pipeline. It starts when the
 solver takes the previous b, so it is hidden behind any solve of about 970
 cycles or more. A 40-dye event that ends with 7 active dyes and no drop costs
-980 cycles and is the smallest that hides it. Ingress takes an event in 48
+979 cycles and is the smallest that hides it. Ingress takes an event in 48
 cycles.
 
 7.8 Sustained workload
@@ -766,6 +766,58 @@ event with 12 active dyes, no drop      2,900   2,478  x through the lane ports 
 drop at position 0 of 13                  300     299  a move with the z rotation of each of 12 frames
 triangular-solve row turnaround             8       8  ``result0`` written into its bank in cycle 8
 ======================================  =====  ======  ===============================================
+
+7.10 Lane operand sources
+-------------------------
+
+Each lane reads at most two sources of each kind, so that its operand
+inputs come from its own factor macro and bank and from one partner. Lane l
+(l = 0 to 3) takes its a operand from factor macro FA l and its own bank, and
+its b and z operands from FA l and bank l or from FA (l XOR 2) and bank
+(l XOR 2), chosen by bit l of ``partner_select`` from the sequencer. Its Gram
+operand is entry l of the four-entry group. GR0 holds entries 0 and 2 of each
+group and GR1 entries 1 and 3 (section 8.2), so lanes 0 and 2 read only GR0
+and lanes 1 and 3 only GR1. A table write of one word writes its two entries
+into the two macros at once, each through the byte mask of its half. The reduction keeps its own 4:1
+select of the group for the single Gram term of a forward row and of a new
+diagonal. With five lanes the Gram operand keeps its rotation over the next
+group (section 7.1), and the fifth lane reads no factor or bank source. The
+feedback multiplexer of lanes 0 and 1 sits after the operand registers, at
+the multiplier's inputs in cycle 3, so it is not on a macro's read path.
+
+In the steps other than the downdate a group starts at a column that is a
+multiple of 4, so lane l works on the column held by FA l and bank l and
+never selects its partner. In a downdate frame for the column pair
+(c, c + 1), with m = c mod 4, the lanes are given the roles below. u and v
+are entries c and c + 1 of a row, held by FA m and FA (m + 1) mod 4, or of z,
+held by bank m and bank (m + 1) mod 4. The frame's scales are frame_a and
+frame_b. Every lane index is taken mod 4. In a row or z row item bits
+(m + 2) mod 4 and (m + 3) mod 4 of ``partner_select`` are set, and in every
+other item none is.
+
+=============  ============================  ===============
+Lane           Row and z row items           Start
+=============  ============================  ===============
+m              frame_a x u, own source       u x u, own
+(m + 1) mod 4  frame_b x v, own source       v x v, own
+(m + 2) mod 4  frame_b x u, partner source   idle
+(m + 3) mod 4  frame_a x v, partner source   idle
+=============  ============================  ===============
+
+In the pivot item lane (m + 2) mod 4 squares its own entry c + 2 of the next
+pivot row, and the feedback lane squares the rotated pivot entry that the
+reduction returns on ``result1``. The other two lanes are idle.
+
+For row and z row items the reduction forms its pair sum from lanes m and
+m + 1 and its pair difference from lane m + 3 less lane m + 2, selected by
+``pair_rotate`` = m, which the sequencer gives with the item (frame_a u +
+frame_b v and frame_a v - frame_b u). The start and pivot items take the
+four-lane sum of cycle 5 as the operand of the reciprocal square root, with
+the idle lanes' operands and products at 0, so a*a + b*b needs no pair
+select. The feedback lane is lane 0, or lane 1 when m = 2 because lane 0
+then squares the pivot row's entry. Only lanes 0 and 1 therefore carry the
+feedback register and multiplexer. The lane roles change no operand value, product or sum, so
+results and cycle costs stay those of sections 4 and 7.3.
 
 8 Memories and address maps
 ===========================
@@ -836,10 +888,10 @@ Each store holds its contents as below.
      - the same layout for p = 10 to 19
    * - GR0
      - i * 10 + q (i = 0 to 39, q = 0 to 9)
-     - G[i][4q], G[i][4q+1]
+     - G[i][4q] in bits 15:0, G[i][4q+2] in bits 31:16
    * - GR1
      - i * 10 + q
-     - G[i][4q+2], G[i][4q+3]
+     - G[i][4q+1] in bits 15:0, G[i][4q+3] in bits 31:16
    * - FA0 to FA3
      - FA(c mod 4) at d * 10 + floor(c / 4)
      - L entry of the row of dye d at column position c, 24 bits of a
@@ -855,8 +907,8 @@ x, the work vector (s, u and e in turn) and z are held by position in four
 banks, one beside each factor lane. Bank l
 (``u_solver.u_vectors.banks[l].u_bank``, on ``clk_vectors``) holds entries
 4i + l (i = 0 to 9) of all three, 720 flip-flops, and no other lane writes
-them. Lane l reads its own x and work entries, every lane reads z from all
-four banks, and the reduction reads all three. r is held in ``unmix_vectors``, which instantiates the banks, and is
+them. Lane l reads its own x and work entries and z from its own bank and
+from bank l XOR 2 (section 7.10), and the reduction reads all three. r is held in ``unmix_vectors``, which instantiates the banks, and is
 read through a 40:1 multiplexer by ``r_index``.
 
 With five lanes there are still four banks. The fifth lane uses no vector
@@ -1070,8 +1122,8 @@ hold the frozen area at 45.6% rather than 45.0%. The centre channel is
 SP1 stands turned by a quarter (R270) in the south-east corner, where its
 footprint is 416.54 um wide and 683.10 um high, so the south row takes
 3,125.62 um with its channels and end halos (section 9.2). The width that it
-leaves over, 720.82 um, widens the channel between GR0 and GR1, and the one
-between FA1 and FA2, to 760.82 um, with 740.82 um of rows between the halos.
+leaves over, 720.82 um, widens the channel between GR1 and SP0, and the one
+between FA2 and FA1, to 760.82 um, with 740.82 um of rows between the halos.
 The east end beside FA3 is 253.30 um wide and holds the output unit and the
 131 result pins (a pitch of 1.93 um). Over SP1 the centre channel narrows to
 42.10 um between SP1's halo and FA3's. The
@@ -1096,6 +1148,19 @@ channel at the west end and leave 42 um of the west edge beside the channel,
 where the 105 pins of APB, clocks, resets and scan need 143 um at the pins'
 pitch of 1.36 um.
 
+Both Gram macros stand west of the bay and SP0 east of it, beside IB and
+SP1, so that projection and its three macros lie together in the centre
+channel east of the bay, where projection is fenced during global
+placement. With SP0 at the west end the placer drew projection into the
+bay between its macros, where its logic carried 15% of the window's wire,
+and the move took 14% off the placement's route probe (run r28). The fence
+is an inclusive region for the global placer alone, so other cells may
+stand in it, and it is released before legalization, so the read buffers of
+FA1 and FA3, the clock tree's nodes and the spares are placed in it as
+anywhere else. With five lanes port 1 of GR0 and GR1 is read on the south
+strip, and that read has no budget on this floorplan, so a five-lane build
+needs a floorplan of its own.
+
 9.2 Macro placement
 -------------------
 
@@ -1111,16 +1176,16 @@ pattern and places them by the rules of the table below.
      - Position
      - Orientation
      - Faces
-   * - SP0
-     - south row, west end
+   * - GR0
+     - south row, west end, under FA0
      - MX
      - port 0 north to the centre channel, port 1 tied on the south strip
-   * - GR0
-     - south row, second, under FA1, west of the bay
+   * - GR1
+     - south row, second, under FA2, west of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
-   * - GR1
-     - south row, third, under FA2, east of the bay
+   * - SP0
+     - south row, third, under FA1, east of the bay
      - MX
      - port 0 north, port 1 tied on the south strip
    * - IB
@@ -1135,26 +1200,36 @@ pattern and places them by the rules of the table below.
        on the south strip, its two upper address bits on the west face,
        dout1 on the east face left open
    * - FA0 to FA3
-     - north row, west to east, the bay between FA1 and FA2
+     - north row, FA0, FA2, FA1 and FA3 from west to east, the bay
+       between FA2 and FA1
      - MX
      - port 1 south to the lanes, port 0 north to the write channel
 
-The solver bay is a full-height column of free rows between GR0 and GR1 and
-between FA1 and FA2, centred near x = 1.80 mm. The lanes sit in it where the
+The solver bay is a full-height column of free rows between GR1 and SP0 and
+between FA2 and FA1, centred near x = 1.80 mm. Lane l reads FA l and its
+partner's FA (l XOR 2) (section 7.10), so FA0 and FA2 stand west of the bay
+for lanes 0 and 2, and FA1 and FA3 east of it for lanes 1 and 3. Lanes 1 and
+3 take their Gram entries from GR1 beside the bay, and lanes 0 and 2 from GR0
+at the west end (section 8.2). With FA1 west of the bay and lane 1 on GR0,
+lane 1's partner read from FA3 ran 2.97 mm and missed its half cycle by
+0.345 ns (run r29). The lanes sit in it where the
 bay crosses the centre channel, and the farthest factor read pins, at the
 outer ends of FA0 and FA3, lie about 1.95 mm from its centre. Placed, the
 farthest FA3 bit ran 2.51 mm to its capture register and kept 0.22 ns, and
-the worst FA3 bit 0.05 ns (run r25, an estimate on the typical model). Projection has no
-recurrence, and its reads from SP0 at the far west end take an extra register
-stage. The ingress buffer is raised so that the ingress logic fits on the
+the worst FA3 bit 0.05 ns (run r25, an estimate on the typical model).
+Projection has no recurrence. Its reads from SP0, SP1 and the ingress
+buffer keep the two capture stages that SP0 needed at the west end, which
+now only lengthen the projection's pipeline by a cycle that the solve hides
+(section 7.7). The ingress buffer is raised so that the ingress logic fits on the
 channel under it.
 
 In the macro's own view (R0), port 0's address and control pins lie on its
 left edge and port 1's on its right edge, and port 1's two upper address bits
 lie on the face of port 0. A used port therefore needs access on its side edge
 as well as its face, and a tied-off port is tied on three edges. In MX the
-side pins of FA1's port 1 and GR1's port 0 lie on the bay's edges, and those
-of GR0's port 0 and FA2's port 1 on the channels beyond. The factor read
+side pins of FA2's port 1 and SP0's port 0 lie on the bay's edges, those of
+GR1's port 0 and FA1's port 1 on the channels beyond, and those of GR0's
+port 0 in the halo at the west end. The factor read
 port's two upper address bits lie on the north face, in the write channel.
 
 The sketch below shows the plan. It is not to scale.
@@ -1164,11 +1239,11 @@ The sketch below shows the plan. It is not to scale.
     north edge: out_* over the north-east end
     +-----------------------------------------------------------------------+
     | write channel: factor write staging, spares                           |
-    | FA0 (MX)      FA1 (MX)  |       |  FA2 (MX)      FA3 (MX)  | output   |
+    | FA0 (MX)      FA2 (MX)  |       |  FA1 (MX)      FA3 (MX)  | output   |
     +-------------------------+       +---------------------------+         |
-    | APB, regs    sequencer, lanes, reduce, rsqrt, vectors   b, projection |
+    | APB, regs   lanes, vectors, sequencer, reduce, rsqrt    projection, b |
     +-------------------------+       +---------------------------+---------+
-    | SP0 (MX)      GR0 (MX)  |  bay  |  GR1 (MX)   IB (R0)  | SP1 (R270)   |
+    | GR0 (MX)      GR1 (MX)  |  bay  |  SP0 (MX)   IB (R0)  | SP1 (R270)   |
     | tie-off strip           |       |             ingress  |              |
     +-----------------------------------------------------------------------+
     west edge: apb_*, clk, pclk, rst_n, presetn, scan_*   south edge: in_*
@@ -1241,16 +1316,23 @@ clock uncertainty                                             0.400
 skew allowance between macro clock and capture register       0.150
 macro clock to data, 0.529 ns typical at 27.6 fF, x 1.10      0.582
 buffer within 100 um of the pin                               0.350
-repeated route of up to 1.8 mm, FA0 or FA3 to the bay        2.520
-4:1 rotation mux                                              0.800
+repeated route of up to 2.51 mm, FA3 to its lane             3.514
+2:1 partner mux                                               0.500
 bypass mux                                                    0.500
 capture register setup                                        0.300
-5% on-chip variation of the data path                         0.238
-margin                                                        0.827
+5% on-chip variation of the data path                         0.272
+margin                                                        0.099
 ==========================================================  =======
 
-With the macro's read taken at twice its typical delay (1.058 ns) in place
-of the derated figure, the margin is still 0.33 ns. The macro clock pins are
+The route is the farthest bit measured placed (run r25), at 1.4 ns/mm. GR0
+at the west end is as far from the lanes as FA0, and its reads are judged
+with the factor reads. The clock-path variation between regions of section
+11.1 (0.315 ns) is not in the table, and it is in the timing after the
+clock tree, where the read is judged. With
+the macro's read taken at twice its typical delay (1.058 ns) in place of the
+derated figure, the margin would be -0.40 ns. The read therefore holds only
+while the macro's clock to data stays within 1.28 times its typical figure,
+and it is judged on the placed design. The macro clock pins are
 balanced with the registers that capture their data, because a late macro
 clock shortens the read.
 

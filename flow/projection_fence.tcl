@@ -10,8 +10,8 @@ set dbu   [$block getDefUnits]
 # ------------------------------------------------------------------------------
 # Box
 # ------------------------------------------------------------------------------
-# The centre channel east of the halos of GR1 and FA2, up to the core's east
-# edge.
+# The centre channel from the east edge of the solver bay, where the macros
+# after the bay begin, up to the core's east edge.
 proc row_macro {row label} {
     foreach entry $row {
         lassign $entry entry_label master pattern
@@ -33,15 +33,30 @@ proc row_macro {row label} {
 }
 
 set halo [expr {round($macro_halo * $dbu)}]
+# A turned macro rises into the channel, so only the upright ones set its
+# bottom.
 set south_top 0
 foreach entry $south_row {
+    if {[lindex $entry 3] in {R90 R270}} {
+        continue
+    }
     set south_top [expr {max($south_top, [[[row_macro $south_row [lindex $entry 0]] getBBox] yMax])}]
 }
 set north_bottom [[$block getCoreArea] yMax]
 foreach entry $north_row {
     set north_bottom [expr {min($north_bottom, [[[row_macro $north_row [lindex $entry 0]] getBBox] yMin])}]
 }
-set fence_x0 [expr {max([[[row_macro $south_row GR1] getBBox] xMax], [[[row_macro $north_row FA2] getBBox] xMax]) + $halo}]
+set fence_x0 0
+foreach row [list $south_row $north_row] {
+    set labels [lmap entry $row {lindex $entry 0}]
+    foreach label $bay_after {
+        set position [lsearch $labels $label]
+        if {$position >= 0} {
+            set after [row_macro $row [lindex $labels [expr {$position + 1}]]]
+            set fence_x0 [expr {max($fence_x0, [[$after getBBox] xMin])}]
+        }
+    }
+}
 set fence_y0 [expr {$south_top + $halo}]
 set fence_x1 [[$block getCoreArea] xMax]
 set fence_y1 [expr {$north_bottom - $halo}]
@@ -50,7 +65,7 @@ set fence_y1 [expr {$north_bottom - $halo}]
 # Members
 # ------------------------------------------------------------------------------
 # Registers named u_projection.*, less the SP0 capture registers, which stay
-# over SP0's read port at the west end so that its read keeps its half cycle.
+# free beside SP0's read port so that its read keeps its half cycle.
 # Logic joins when every load of its outputs is a member, a fenced register or
 # an input of SP0 or SP1, so logic that other units share is left free.
 set register_masters [dict create]

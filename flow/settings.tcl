@@ -50,8 +50,8 @@ set design_file     [open design.json]
 set rtl_files       [dict get [json::json2dict [read $design_file]] files]
 close $design_file
 set synth_netlist   $build/synth/unmix.v
-set fast_adder_modules {*unmix_reduce* unmix_lane}
-set fast_modules    {*unmix_reduce* unmix_lane *unmix_sequencer* *unmix_rsqrt*}
+set fast_adder_modules {*unmix_reduce* *unmix_lane*}
+set fast_modules    {*unmix_reduce* *unmix_lane* *unmix_sequencer* *unmix_rsqrt*}
 set abc_fast_ps     7000
 # Period of 13,333 ps less 400 ps of setup uncertainty and about 900 ps of
 # clock-to-output and setup at the slow corner.
@@ -79,10 +79,13 @@ set core_margin_y   10.88
 set macro_halo      10.0
 set macro_channel   40.0
 # The width that the south row leaves over on the core stands as the solver
-# bay between GR0 and GR1 and, above it, between FA1 and FA2, so that the
+# bay between GR1 and SP0 and, above it, between FA2 and FA1, so that the
 # lanes have room on both sides of the centre channel beside every factor and
-# Gram read port (unmix Design Review, L2).
-set bay_after       {GR0 FA1}
+# Gram read port (unmix Design Review, L2). Both Gram macros stand west of the
+# bay, so that SP0, IB and SP1 lie together east of it with projection
+# (run r28). FA2 stands west of the bay and FA1 east of it, so that each lane
+# finds its own factor macro and its partner's on one side (run r30).
+set bay_after       {GR1 FA2}
 set south_strip     18.0
 set north_channel   62.0
 
@@ -94,16 +97,16 @@ set macro_top_shift 0.8
 # SP1 stands turned in the south-east corner, where the east edge has no pins,
 # so the south row is 266.56 um shorter and the bay that much wider (run r25).
 set south_row {
-    {SP0 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra0*u_macro            MX}
     {GR0 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram0*u_macro      MX}
     {GR1 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_gram_store*u_gram1*u_macro      MX}
+    {SP0 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra0*u_macro            MX}
     {IB  sky130_sram_1kbyte_1rw1r_32x256_8 u_ingress*u_buffer*u_macro                 R0}
     {SP1 sky130_sram_2kbyte_1rw1r_32x512_8 u_projection*u_spectra1*u_macro            R270}
 }
 set north_row {
     {FA0 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor0*u_macro  MX}
-    {FA1 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor1*u_macro  MX}
     {FA2 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor2*u_macro  MX}
+    {FA1 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor1*u_macro  MX}
     {FA3 sky130_sram_2kbyte_1rw1r_32x512_8 u_solver*u_factor_store*u_factor3*u_macro  MX}
 }
 
@@ -141,10 +144,11 @@ set scan_chains     8
 # setup within 0.13 ns (run r27). On the upright floorplan a lower density had
 # raised the overflow (run r23).
 set place_density   0.60
-# Fence of projection east of the solver's window during global placement.
-# Off: it moved 0.14 m of wire out of the window and raised the placement's
-# congestion estimate by 11% (run r22).
-set projection_fence 0
+# Fence of projection in the centre channel east of the solver bay during
+# global placement. With SP0 east of the bay beside IB and SP1 it took 14% off
+# the placement's route probe (run r28). With SP0 at the west end it had
+# raised the congestion estimate by 11% (run r22).
+set projection_fence 1
 set setup_margin    0.05
 set signal_layers   met1-met4
 set clock_layers    met3-met4
