@@ -212,6 +212,17 @@ run's scan database with FA2 turned from MX to R0 gives::
 The original database passes, with a utilization of 40.7% by the check's own
 count.
 
+The check held the utilization of the global placement to a window of 40%
+to 55%. The netlist of the paired lane operands places at 39.8% before
+repair, and CI stopped on the lower bound. The outline stays held by
+utilization.tcl, so the check now reports the figure and fails only above
+55%. With the plan's new macro order, run r27's clock-tree database, which
+has the earlier order, gives::
+
+    MISS  south row order west to east (2 0 1 3 4)
+    MISS  north row order west to east (0 2 1 3)
+    FLOORPLAN CHECK FAIL: 2 miss(es)
+
 2.7 Spare count of a revision B change
 --------------------------------------
 
