@@ -1,8 +1,8 @@
 ==========================================================
-Runs r28 to r31: paired lane operands and the macro order
+Runs r28 to r32: paired lane operands and the macro order
 ==========================================================
 
-Runs r28 to r31 asked whether a solver with fewer bits into each lane, and a
+Runs r28 to r32 asked whether a solver with fewer bits into each lane, and a
 macro order that keeps each unit beside the macros it reads, takes the
 wiring off the solver bay's edges. Each change was reviewed before it was
 built (unmix Design Review, sections 8 to 10). The runs used the flow of
@@ -82,29 +82,31 @@ and FA1 east of the bay (commit 46cbdae). r31 adds the Gram map that serves
 lanes 1 and 3 from GR1 (commit 662ce36). Each ran on eight threads, except
 r29 and r31 on six.
 
-The figures of run r27 (the landed flow) are given for comparison. The
-probe is the one-round route probe of the clock-tree database, and the
+The figures of run r27 (the flow before these changes) are given for
+comparison. Run r32 is r29's floorplan with r31's Gram map (commit 1b532ee,
+eight threads), which asks whether the Gram map alone closes r29's reads.
+The probe is the one-round route probe of the clock-tree database, and the
 half-cycle read is the least slack of any macro's read at placement, an
-estimate on the typical model.
+estimate on the typical model (FA3 in every run but r28, whose least is
+FA0).
 
-=======================================  ============  ==========  ===========  ===========  ==========
-Figure                                   r27           r28         r29          r30          r31
-=======================================  ============  ==========  ===========  ===========  ==========
-cells after synthesis                    100,463       99,071      99,071       99,071       99,062
-setup, placed, ideal clocks (ns)         +0.027        +0.012      -0.375       +0.033       -0.035
-placement's congestion estimate          68,011        71,045      64,624       75,522       74,664
-least half-cycle read, placed (ns)       +0.054 (FA3)  +0.052      -0.345       +0.057       +0.054
-                                                       (FA0)       (FA3)        (FA3)        (FA3)
-cell area, placed                        0.996 mm2     0.993 mm2   0.986 mm2    0.984 mm2    0.983 mm2
-cell area after the tree                 1.103 mm2     n/r         1.086 mm2    1.088 mm2    1.087 mm2
-setup after the tree (ns, TNS)           -0.124,       n/r         -0.729,      -0.449,      -0.058,
-                                         -0.29                     -21.5        -11.7        -0.07
-hold after the tree (hold buffers)       +0.100 (228)  n/r         +0.100       +0.101       +0.100
-                                                                   (151)        (168)        (203)
-route probe after the tree               100,298       n/r         91,554       104,166      100,498
-probe's signal HPWL, in the window       5.314 m,      n/r         5.353 m,     5.402 m,     5.368 m,
-                                         3.718 m                   3.575 m      3.625 m      3.613 m
-=======================================  ============  ==========  ===========  ===========  ==========
+======================================  ========  ========  ========  ========  ========  ========
+Figure                                       r27       r28       r29       r30       r31       r32
+======================================  ========  ========  ========  ========  ========  ========
+cells after synthesis                    100,463    99,071    99,071    99,071    99,062    99,062
+setup, placed, ideal clocks (ns)          +0.027    +0.012    -0.375    +0.033    -0.035    -0.775
+placement's congestion estimate           68,011    71,045    64,624    75,522    74,664    64,303
+least half-cycle read, placed (ns)        +0.054    +0.052    -0.345    +0.057    +0.054    +0.057
+cell area, placed (mm2)                    0.996     0.993     0.986     0.984     0.983     0.983
+cell area after the tree (mm2)             1.103       n/r     1.086     1.088     1.087     1.085
+setup after the tree (ns)                 -0.124       n/r    -0.729    -0.449    -0.058    -1.067
+TNS after the tree (ns)                    -0.29       n/r     -21.5     -11.7     -0.07     -26.4
+hold after the tree (ns)                  +0.100       n/r    +0.100    +0.101    +0.100    +0.100
+hold buffers                                 228       n/r       151       168       203       188
+route probe after the tree               100,298       n/r    91,554   104,166   100,498    94,521
+probe's signal HPWL (m)                    5.314       n/r     5.353     5.402     5.368     5.389
+probe's HPWL in the window (m)             3.718       n/r     3.575     3.625     3.613     3.583
+======================================  ========  ========  ========  ========  ========  ========
 
 In run r29 the worst setup path after the tree ran from the sequencer's
 work index into the reciprocal square root operand, and at placement lane
@@ -121,6 +123,13 @@ setup after the tree came within 0.058 ns::
     worst slack max -0.058
     tns max -0.071
 
+Run r32 met every read at placement as well, and kept most of r29's lower
+overflow (94,521), but its worst path, the same work index into the
+reciprocal square root operand, lost 1.067 ns after the tree. In r29 and
+r32 the sequencer, the banks and the reduction stand farther apart, and
+that path passes a bank's 10:1 and the reduction's 4:1 work multiplexers
+within one cycle (specification, section 7.9).
+
 4 Diagnosis
 ===========
 
@@ -133,10 +142,12 @@ fell by 8.7% to 91,554 (r29), the lowest of any run on the frozen outline,
 but lane 1's reads then spanned the strip and setup after the tree fell to
 -0.729 ns. Putting each lane pair's factor macros on one side and its Gram
 macro beside the bay closed the reads and brought setup after the tree to
--0.058 ns (r31), and the overflow came back to run r27's level. With FA1
+-0.058 ns (r31), and the overflow came back to run r27's level. The Gram
+map on r29's factor order (r32) kept 94,521 but missed setup by 1.067 ns,
+so r31 is the one that the flow keeps. With FA1
 east of the bay, the reduction and the vectors in the bay take the products
 and results of two lanes from each side, and the probe's window wire is
-0.04 m longer than in r29. None of the four runs comes near a route: the
+0.04 m longer than in r29. None of the runs comes near a route: the
 overflow stays between 91,554 and 104,166, and 70% to 76% of the listed
 overflow lies at x = 1.0 to 2.5 mm. The remedy stated in run r23 stands:
 the solver's wire in the window must fall by about a quarter, or the

@@ -56,6 +56,8 @@ r30    46cbdae   placed    3867 x 1289   +0.033     0.000        n/r      75,522
 r30    46cbdae   cts       3867 x 1289   -0.449     -11.7        +0.101   104,166   n/r        1.088 mm2
 r31    662ce36   placed    3867 x 1289   -0.035     -0.09        n/r      74,664    n/r        0.983 mm2
 r31    662ce36   cts       3867 x 1289   -0.058     -0.07        +0.100   100,498   n/r        1.087 mm2
+r32    1b532ee   placed    3867 x 1289   -0.775     -15.6        n/r      64,303    n/r        0.983 mm2
+r32    1b532ee   cts       3867 x 1289   -1.067     -26.4        +0.100   94,521    n/r        1.085 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -162,10 +164,12 @@ without a delay chain, built by make through the clock tree and probed
 after it. Its last row is the tree stage run again on the same placement at
 3b91880, which cuts a region at a gap of 150 um between its sinks.
 
-r28 to r31 (r28_paired_operands.rst, layout r31_placed.png) are the paired
+r28 to r32 (r28_paired_operands.rst, layout r31_placed.png) are the paired
 lane operands and the macro orders that follow them, each built by make
 through the clock tree and probed after it, except r28, which was stopped
-after placement. The trials row is trial PE, the paired netlist with the
+after placement. r32 is a side branch that the flow does not keep, merged
+into main's history without its change so that its commit stays
+reachable. The trials row is trial PE, the paired netlist with the
 lanes mapped for area, SP0 east of the bay and projection in a region east
 of it, placed globally and probed before repair. The tree databases' cell
 area was not reported.

@@ -139,7 +139,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   and 30 congestion rounds leave 67,594 where a 27% larger strip leaves
   3,879 before repair and the tree. Narrower lane inputs (run r28), the
   placer's routability mode (runs r20 and r28) and the macro orders of runs
-  r29 to r31 moved the overflow by less than a tenth. A solver with about a
+  r29 to r32 moved the overflow by less than a tenth, and the orders with
+  less overflow missed setup after the tree by 0.7 to 1.1 ns (runs r29 and
+  r32). A solver with about a
   quarter less wire in the window, or a larger outline, is needed, and
   neither is built.
 - No clean detailed route, so no sign-off of the present netlist, no
