@@ -47,7 +47,7 @@ routing is a placement estimate at ss_100C_1v60.
 | event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | `make ci`, test=workload | 5b063da |
 | added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | same | 5b063da |
 | sustained event rate | at least 20,000 events/s | 28,344 | same | 5b063da |
-| bench runs | all pass | 14 of 14 items, same cycle counts as before the paired operands | `make ci` | 662ce36 |
+| bench runs | all pass | 14 of 14 items, same cycle counts as before the paired operands (revision B's copy: 16 of 16) | `make ci` | a17367e |
 | coverage of lines and branches | 90% | 99.2% and 98.8% | `make ci` | 662ce36 |
 | mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | `make ci` (signoff --only mutants) | 662ce36 |
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,062 in all (100,463 before the paired operands, 115,278 before the synthesis by module) | r31 | 662ce36 |
@@ -205,7 +205,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 17.6 minutes on three threads with an empty HOME from a clean checkout (commit 85314c2). Builds go to
+`make ci` took 14.7 minutes on four threads with an empty HOME from a clean checkout (commit a17367e). Builds go to
 build/unmix (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
