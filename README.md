@@ -16,7 +16,8 @@ The RTL was frozen at commit 5b063da. It was changed at commit 54f0ee9
 and review finding L1) and at commits 4e280d4 and 662ce36 (each lane reads
 only its own and one partner's factor macro and bank, and the Gram macros
 are split by lane pair, reviewed in doc/design_review.rst, sections 8 and
-10, runs r28 to r31). The flow places the full design on the frozen outline
+10, runs r28 to r31). The last change of the RTL, at commit d442f2d, is a
+comment of the projection unit that follows SP0's move. The flow places the full design on the frozen outline
 (3,867 x 1,289 um), and after the clock tree setup is within 0.058 ns and
 every SRAM read meets its half cycle (run r31), but global routing still
 overflows in the solver's window, where the bay between the macro rows
