@@ -164,10 +164,11 @@ set max_cap_margin  10
 # One round of congestion repair: on the overflowing route five rounds raised
 # the overflow from 329,339 to 394,993 and the wire length by 19% (run r15).
 set grt_iterations  1
-# The detailed route is held to rounds 0 and 1 (the router counts from 0)
-# while the route overflows, so that its violations are listed rather than
-# worked on for a day. Round 0 of run r15 took 1 h 53 min on twelve threads.
-set drt_iterations  1
+# The detailed route is held to round 0 while the route overflows, so that
+# its violations are listed rather than worked on for a day. Round 0 of run
+# r15 took 1 h 53 min on twelve threads, and round 1 raised its violations
+# from 2,859,880 to 3,460,435.
+set drt_iterations  0
 # Global routing overflows on this outline after three attempts at a placement
 # that routes (runs r10, r12 and r15), so the stages go on to a detailed route
 # of the best placement with its overflow, which stays listed in
