@@ -58,6 +58,7 @@ r31    662ce36   placed    3867 x 1289   -0.035     -0.09        n/r      74,664
 r31    662ce36   cts       3867 x 1289   -0.058     -0.07        +0.100   100,498   n/r        1.087 mm2
 r32    1b532ee   placed    3867 x 1289   -0.775     -15.6        n/r      64,303    n/r        0.983 mm2
 r32    1b532ee   cts       3867 x 1289   -1.067     -26.4        +0.100   94,521    n/r        1.085 mm2
+r34    trials    global    3867 x 1289   n/r        n/r          n/r      49,479    n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -173,6 +174,12 @@ reachable. The trials row is trial PE, the paired netlist with the
 lanes mapped for area, SP0 east of the bay and projection in a region east
 of it, placed globally and probed before repair. The tree databases' cell
 area was not reported.
+
+r34 (r34_column_pairs.rst) placed run r31's netlist globally on a
+floorplan that stacks each lane pair's factor macros in one column, and on
+the landed floorplan at densities 0.50 and 0.45, each probed before repair.
+Its row is trial CP2, the column pairs with projection in a region east of
+the bay, against 57,483 for the landed floorplan with the same region.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it
