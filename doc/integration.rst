@@ -145,10 +145,12 @@ shift. The spare flops are on the chains.
 8 Hand-off views
 ================
 
-The views are built by ``make handoff`` from the finished layout into
-``build/unmix/handoff``. Both revisions are handed over with these views and
-the revision B ECO scripts, and revision B differs from revision A in no layer
-up to licon. The files are listed below.
+The views of revision A are built by ``make handoff`` from the finished
+layout into ``build/unmix/handoff``, and those of revision B by ``make
+handoff-revb`` from its ECO database into ``build/unmix/revb/handoff``, which
+also holds the ECO scripts and the RTL and bench patches in ``eco/``.
+Revision B differs from revision A in no layer up to licon. The files of each
+revision are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +167,8 @@ up to licon. The files are listed below.
    * - ``unmix.v``
      - scan-inserted, routed netlist with the spare cells, without fill and
        tap cells
+   * - ``unmix_supplies.v``
+     - the same netlist with ``VPWR`` and ``VGND`` on every cell
    * - ``unmix_ss_100C_1v60.lib``, ``unmix_tt_025C_1v80.lib``,
        ``unmix_ff_n40C_1v95.lib``
      - timing model of the block at each corner

@@ -139,3 +139,14 @@ if {$typical} {
     file copy -force $sdc_func  $out/${design}_func.sdc
     file copy -force $sdc_shift $out/${design}_shift.sdc
 }
+
+# ------------------------------------------------------------------------------
+# Netlist with supplies
+# ------------------------------------------------------------------------------
+# The plain netlist comes from the finish stage. This one keeps VPWR and VGND
+# on every cell, taps and fill aside, for the chip's LVS and power checks.
+if {$typical} {
+    set skipped [list $tap_cell sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
+        sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1]
+    write_verilog -include_pwr_gnd -remove_cells $skipped $out/${design}_supplies.v
+}
