@@ -1698,13 +1698,12 @@ The workload run prints the three figures below, which the sign-off goals
 ==========
 
 The measured column below comes from the bench's workload run through
-``signoff`` at commit e705959 (with the vector banks), from placement and
-clock-tree runs r14 (frozen RTL, commit 6649e3e) and r17 (vector banks,
-commit 56f36be), from routing run r15 and the sign-off run r16 of the frozen
-RTL (commits f305ec3 and 7542a7d). Timing at placement uses ideal clocks,
-after the tree propagated clocks on placement parasitics, after global
-routing its parasitics, and at sign-off extracted parasitics. The SRAM figures rest
-on a typical-only view and are estimates.
+``signoff``, from the clock-tree run r31 (commit 662ce36) and from run r33,
+which routed the same netlist with its global-route overflow and ran the
+sign-off command on it (commit 3efe831). Timing at placement uses ideal
+clocks, after the tree propagated clocks on placement parasitics, and at
+sign-off the command's extracted parasitics of the shorted route. The SRAM
+figures rest on a typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1729,37 +1728,36 @@ on a typical-only view and are estimates.
    * - setup WNS, func, ss_100C_1v60
      - 0 ns
      -
-     - frozen RTL: -0.377 ns placed, -1.104 ns after the tree, -4.612 ns
-       on the overflowing global route, -5.936 ns at sign-off (r16);
-       banks: -0.585 ns placed, -0.899 ns after the tree (r17)
+     - -0.035 ns placed and -0.058 ns after the tree (r31), -3.248 ns at
+       sign-off on the shorted route (r33)
    * - half-cycle read slack of the farthest bit (estimate)
      - 0 ns
      -
-     - +0.051 ns placed (FA3, r14), +0.044 ns (FA3, r17)
-   * - hold WNS, ss and ff after the tree
+     - +0.054 ns placed (FA3, r31)
+   * - hold WNS after the tree and at sign-off
      - 0 ns
      -
-     - +0.081 ns (r14), +0.100 ns (r17) after the tree, +0.028 ns on
-       the global route (r15), +0.000181 ns at ff at sign-off (r16)
-   * - utilization of the frozen netlist with spares and taps
-     - 45%
+     - +0.100 ns after the tree (r31), -0.001152 ns at ff at sign-off on
+       one scan hop between two spare flops (r33)
+   * - utilization with spares and taps
+     - 70% after the tree
      -
-     - 43.4%, then 52.8% after the tree
-   * - global-route overflow after the tree
+     - 47.0% placed, 50.3% after the tree (r31)
+   * - global-route overflow
      - 0
      -
-     - 329,339 (r15); one-round probe 328,101 for the frozen RTL and
-       237,621 with the banks (r17)
+     - 100,498 at the probe after the tree (r31), 101,060 in the global
+       route (r33)
    * - detailed-route violations
      - 0
      -
-     - 2,859,880 after the first round, 3,460,435 after the second (r15);
-       361,614 violations of the kit's rules at sign-off (r16)
+     - 534,951 after round 0 (r33), 63,484 violations of the kit's rules
+       at sign-off (r33)
    * - static IR drop, each rail
      - 3%
      -
-     - 0.834%, fed from the west edge (r16, estimate)
-   * - spare area after the tree
+     - 0.861%, fed from the west edge (r33, estimate)
+   * - spare area after routing
      - 3%
      -
-     - 3.46%, every row within 126.4 um of a group
+     - 3.38%, every row within 104.1 um of a group (r33)

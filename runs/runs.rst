@@ -58,6 +58,9 @@ r31    662ce36   placed    3867 x 1289   -0.035     -0.09        n/r      74,664
 r31    662ce36   cts       3867 x 1289   -0.058     -0.07        +0.100   100,498   n/r        1.087 mm2
 r32    1b532ee   placed    3867 x 1289   -0.775     -15.6        n/r      64,303    n/r        0.983 mm2
 r32    1b532ee   cts       3867 x 1289   -1.067     -26.4        +0.100   94,521    n/r        1.085 mm2
+r33    3efe831   grt       3867 x 1289   -3.088     -1,686.6     +0.042   101,060   n/r        n/r
+r33    3efe831   route     3867 x 1289   n/r        n/r          n/r      101,060   534,951    n/r
+r33    3efe831   signoff   3867 x 1289   -3.248     -1,533       -0.001   101,060   63,484     1.069 mm2
 r34    trials    global    3867 x 1289   n/r        n/r          n/r      49,479    n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
@@ -174,6 +177,12 @@ reachable. The trials row is trial PE, the paired netlist with the
 lanes mapped for area, SP0 east of the bay and projection in a region east
 of it, placed globally and probed before repair. The tree databases' cell
 area was not reported.
+
+r33 (r33_routed.rst, layout r33_routed.png) routed run r31's netlist
+with its overflow by make at commit 3efe831 and ran the sign-off command,
+the project's own checks, revision B's changes and the hand-off on it. Its
+hold figure is at ff, and the DRC count of the route row is the router's
+own after round 0.
 
 r34 (r34_column_pairs.rst) placed run r31's netlist globally on a
 floorplan that stacks each lane pair's factor macros in one column, and on
