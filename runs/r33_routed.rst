@@ -131,10 +131,14 @@ revision B's GDS equals revision A's on every layer through licon::
     count_eco_spares: PASS, 10 gates and 1 flops
     xor_base: PASS, 21 layers through licon compared, none differs
 
-``make handoff`` wrote the GDS, LEF, netlist, SDC of each mode, and SPEF and
-Liberty at ss, tt and ff, one OpenROAD session a corner. Each session
-reported 5,077 unannotated drivers after reading its own SPEF, so the
-Liberty views time those nets without wire load.
+``make handoff`` wrote the GDS, LEF, netlists with and without supplies, the
+SDC of each mode, and SPEF and Liberty at ss, tt and ff, one OpenROAD
+session a corner, and ``make handoff-revb`` the same views of revision B
+with its ECO scripts and patches (both at commit d2f749f). Each session
+reported 5,077 unannotated drivers after reading its own SPEF. They are
+outputs that drive no wire (the outputs of the free spare gates and their
+ties, unused read pins of the macros and unused inverted flop outputs), so
+no net of the timing model lacks its parasitics.
 
 5 Not done
 ==========

@@ -1,6 +1,6 @@
-=====================================================
-Run r34: factor macros stacked by lane pair, density
-=====================================================
+=============================================================
+Runs r34 and r35: factor macros stacked by lane pair, density
+=============================================================
 
 Run r34 asked whether a floorplan that stacks each lane pair's two factor
 macros in one column, with the pair's Gram macro beside it, takes the
@@ -84,13 +84,39 @@ and SP1.
 
 On the landed floorplan the probe after the tree (run r31, 100,498) stands
 1.75 times above trial BP. At that ratio CP2 would reach about 87,000,
-short of a route. The column pairs are not taken. They stay a candidate
-for a floorplan that comes with a solver of less wire.
+short of a route.
 
-4 Not checked
-=============
+4 Flow run r35
+==============
+
+The column-pair floorplan was then taken by make through placement, the
+clock tree and the route probe on six threads, from the same scratch
+settings, with the projection fence's west edge held at x = 2,500 um as in
+trial CP2. Its figures against run r31 are below.
+
+=====================================  ==========  ==========
+Figure                                 r31         r35
+=====================================  ==========  ==========
+setup, placed, ideal clocks (ns)       -0.035      -0.207
+TNS, placed (ns)                       -0.09       -1.78
+least half-cycle read, placed (ns)     +0.054      +0.082
+setup after the tree (ns)              -0.058      -0.484
+TNS after the tree (ns)                -0.07       -8.46
+hold after the tree (ns)               +0.100      +0.100
+route probe after the tree             100,498     119,639
+probe's signal HPWL (m)                5.368       5.590
+=====================================  ==========  ==========
+
+The trial's gain did not survive repair and the tree: the probe rose by
+19%, with met2 and met4 carrying 13,272 and 4,678 more overflow, and GR0's
+reads into lane 0 and the reduction ran 2.19 mm. The column pairs are not
+taken.
+
+5 Not checked
+==============
 
 The trials were not repaired, clock-tree built or timed beyond the
-placement estimate of the SRAM reads. Pin access of the south write ports
+placement estimate of the SRAM reads; run r35 was not routed beyond the
+probe. Pin access of the south write ports
 was not tried. The column-pair floorplan had no design review, because it
 was not taken.

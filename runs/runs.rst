@@ -62,6 +62,8 @@ r33    3efe831   grt       3867 x 1289   -3.088     -1,686.6     +0.042   101,06
 r33    3efe831   route     3867 x 1289   n/r        n/r          n/r      101,060   534,951    n/r
 r33    3efe831   signoff   3867 x 1289   -3.248     -1,533       -0.001   101,060   63,484     1.069 mm2
 r34    trials    global    3867 x 1289   n/r        n/r          n/r      49,479    n/r        n/r
+r35    3efe831*  placed    3867 x 1289   -0.207     -1.78        n/r      n/r       n/r        n/r
+r35    3efe831*  cts       3867 x 1289   -0.484     -8.46        +0.100   119,639   n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -188,7 +190,10 @@ r34 (r34_column_pairs.rst) placed run r31's netlist globally on a
 floorplan that stacks each lane pair's factor macros in one column, and on
 the landed floorplan at densities 0.50 and 0.45, each probed before repair.
 Its row is trial CP2, the column pairs with projection in a region east of
-the bay, against 57,483 for the landed floorplan with the same region.
+the bay, against 57,483 for the landed floorplan with the same region. r35
+took the column pairs through the tree by make from a scratch copy of the
+settings at 3efe831 (marked \*), and the probe after the tree rose to
+119,639.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

@@ -8,85 +8,86 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Placement of run r31 on the frozen outline: the Gram macros west of the solver bay, SP0 with IB and SP1 east of it, projection in the channel east of the bay](runs/r31_placed.png)
+![Routed layout of run r33 on the frozen outline: the Gram and factor macros in two rows, the solver bay between GR1 and SP0 and between FA2 and FA1, SP1 turned in the south-east corner](runs/r33_routed.png)
 
-The design is **not signed off**, and neither revision has a clean route.
+The design is **not signed off**, and no release is made. Run r33 routed
+the present netlist with its global-route overflow on the flow of commit
+3efe831 and ran the sign-off command on it, which gave SIGNOFF FAIL. Every
+check of the function and the logic passed on the routed netlist, and the
+misses are those of a route with 101,060 global-route overflow and 534,951
+detailed-route violations, mostly shorts. The overflow lies in the
+solver's window, where the bay between the macro rows crosses the centre
+channel, and no arrangement of the frozen outline has removed it: the
+probe after the tree stayed between 91,554 and 104,166 over runs r25 to
+r32, and the best floorplan trial since took 14% off at global placement
+(run r34) but rose to 119,639 after the tree (run r35). The remedy
+is a solver with about a quarter less wire in the window, or a larger
+outline, which the specification fixes. Revision B's changes ran on run
+r33's database within their spare budgets, and its GDS equals revision A's
+through licon.
+
 The RTL was frozen at commit 5b063da. It was changed at commit 54f0ee9
 (x, the work vector and z in four banks beside the factor lanes, run r15
 and review finding L1) and at commits 4e280d4 and 662ce36 (each lane reads
 only its own and one partner's factor macro and bank, and the Gram macros
 are split by lane pair, reviewed in doc/design_review.rst, sections 8 and
 10, runs r28 to r31). The last change of the RTL, at commit d442f2d, is a
-comment of the projection unit that follows SP0's move. The flow places the full design on the frozen outline
-(3,867 x 1,289 um), and after the clock tree setup is within 0.058 ns and
-every SRAM read meets its half cycle (run r31), but global routing still
-overflows in the solver's window, where the bay between the macro rows
-crosses the centre channel. Run r23 found the cause: the frozen outline is
-too small for the solver's wiring. The 391.72 um of rows over the macro
-columns beside the bay carry about 1,010 horizontal tracks, and more nets
-than that cross the bay's west edge. SP1 turned into the south-east corner
-widened the bay and took 28% off the overflow after the tree (run r25),
-density 0.60 took another 10% (run r27), and projection moved out of the
-bay with its three macros took 9% (run r29), but the factor and Gram order
-that the lanes' reads need gave it back (run r31). The remedy is a solver
-with about a quarter less wire in the window, or a larger outline. The last
-routed layout and the only run of the sign-off command on it (runs r15 and
-r16) are of the frozen RTL and the earlier flow. Revision B's patches and
-ECO scripts exist and run, but have no signed-off revision A to start from.
+comment of the projection unit. The figures below come from the commits
+named in the table. The routed figures are run r33's, on the netlist of
+commit 662ce36 and the flow of commit 3efe831.
 
 ## Targets and measured results
 
 The table gives each target of the specification with the latest measured
-figure, the run that made it and the commit it was made from. Run r31 is
-the flow with the paired lane operands, the Gram macros west of the bay,
-SP0 east of it and the factor macros by lane pair, built by make through
-the clock tree and the route probe (runs/runs.rst). Every figure before
-routing is a placement estimate at ss_100C_1v60.
+figure, the run that made it and the commit it was made from. Placement and
+clock-tree figures are from run r31 (placement estimates at ss_100C_1v60),
+and routed figures from run r33 (the sign-off command's extraction of the
+shorted route).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | `make ci`, test=workload | 5b063da |
-| added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | same | 5b063da |
-| sustained event rate | at least 20,000 events/s | 28,344 | same | 5b063da |
-| bench runs | all pass | 14 of 14 items, same cycle counts as before the paired operands (revision B's copy: 16 of 16) | `make ci` | a17367e |
-| coverage of lines and branches | 90% | 99.2% and 98.8% | `make ci` | 662ce36 |
-| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | `make ci` (signoff --only mutants) | 662ce36 |
-| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,062 in all (100,463 before the paired operands, 115,278 before the synthesis by module) | r31 | 662ce36 |
-| gate simulation, equivalence and RTL check of the new synthesis | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 (431 of 36,256 points by random cycles) on the synthesis and clock-tree netlists; not run on the netlist of the paired operands, since each needs a final database | r20 | 95f83c8 |
-| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage, 0 at sign-off | -0.035 ns, TNS -0.09 ns (+0.027 ns in run r27) | r31 | 662ce36 |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3); -0.345 ns with lane 1 on GR0 and FA3, r29 | r31 | 662ce36 |
-| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns (-0.124 ns in run r27, -0.729 ns in run r29) | r31 | 662ce36 |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers (228 in run r27, 764 with the stock tree, r20) | r31 | 662ce36 |
-| clock skew at ss, placed | 0.40 ns (specification, section 11.1) | 0.297 ns, clk insertion 4.962 to 5.258 ns, mean 5.132 ns against 4.35 ns (clock report on placement estimates; 0.378 ns in run r27) | r31 | 662ce36 |
-| port registers against the mean clock arrival | within 0.5 ns | within 0.156 ns | r31 | 662ce36 |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.112 to +0.092 ns (clock report) | r31 | 662ce36 |
-| global-route probe after the tree (one round, no pin access) | 0 | 100,498 (91,554 in run r29, 100,298 in run r27, 155,140 before the turned SP1, r21) | r31 | 662ce36 |
-| global route of the placement before repair, 30 congestion rounds | 0 | 42,041 (58,275 with one round; 67,594 before the turned SP1, r23) | r25 | db0542f |
-| outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um, held by the utilization check | r16 | d5173ee |
-| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% after the tree (1,086,908 um2 of cells) | r31 | 662ce36 |
-| spare cells | 3% plus revision B's use, every row within 150 um | 411 groups, 3.52%, every row within 126.4 um (check on the clock-tree database) | r31 | 662ce36 |
-| scan chains | eight, balanced within 1% | 1,575 to 1,576 registers each with the spare flops, 0.06% | r25 | db0542f |
-| global-route overflow, full route | 0 | 329,339 (79.4% usage) after the tree, frozen RTL | r15 | d0e67b2 |
-| detailed-route violations after round 1 | 0 | 3,460,435 on the overflowing route | r15 | f305ec3 |
-| setup after routing, extracted, func | 0 ns | ss -5.936 ns (TNS -2,108 ns), tt +1.663 ns, ff +3.196 ns | r16 | 7542a7d |
-| setup after routing, extracted, shift | 0 ns | ss +0.809 ns, tt +7.264 ns, ff +9.768 ns | r16 | 7542a7d |
-| hold after routing, extracted, 50 ps | 0 ns | registers +0.106 (ss), +0.031 (tt), +0.000181 ns (ff); scan_out[0] in shift -2.939 (ss), -1.682 (tt), -1.091 ns (ff) | r16 | 7542a7d |
-| static IR drop per rail, fed from the west edge | 3% | 0.834% (15.0 mV), estimate (SRAMs at 5 mW) | r16 | 7542a7d |
-| DRC (kit deck) | 0 | 361,614 | r16 | 7542a7d |
-| LVS | clean | 2,231 shorts, 205,274 wires touching the SRAMs' inner met1 | r16 | 7542a7d |
-| antennas | 0 | 367 nets (worst ratio 477.54 against 400) | r16 | 7542a7d |
-| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | r16 | 7542a7d; utilization d5173ee |
-| revision B spare cells | change 1: 20 gates, no flop; change 2: 10 gates, one flop | 5 gates; 10 gates and one flop | B2 | f218230 |
-| revision B XOR through licon | clean | clean on 21 layers (on run r16's database) | B2 | f218230 |
-| revision B equivalence to its patched RTL | proved | A with change 1 and revision B, 6 of 6 items each, on run r31's clock-tree database (change 1: 5 gates, 13 nets; change 2: 10 gates and one flop, 22 nets) | B5 | 03e22a5 |
+| event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | r33 sign-off (bench) | 3efe831 |
+| added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | same | 3efe831 |
+| sustained event rate | at least 20,000 events/s | 28,344 | same | 3efe831 |
+| bench runs | all pass | 14 of 14 (revision B's copy in CI: 16 of 16) | r33 | 3efe831 |
+| coverage of lines and branches | 90% | 99.2% and 98.8% | r33 | 3efe831 |
+| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | r33 | 3efe831 |
+| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 as the sign-off command counts them (99,062 in the flow's report) | r33 | 3efe831 |
+| gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | r33 | 3efe831 |
+| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.035 ns, TNS -0.09 ns | r31 | 662ce36 |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | r31 | 662ce36 |
+| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | r31 | 662ce36 |
+| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | r31 | 662ce36 |
+| global-route overflow | 0 | 101,060 in the global route (100,498 at the probe after the tree, r31) | r33 | 3efe831 |
+| detailed-route violations | 0 | 534,951 after round 0, 431,331 after three more rounds | r33 | 3efe831 |
+| setup after routing, func | 0 ns | ss -3.248 ns (TNS -1,533 ns, 1,128 endpoints), tt +1.872 ns, ff +3.257 ns | r33 | 3efe831 |
+| setup after routing, shift | 0 ns | ss +4.445 ns, tt +9.114 ns, ff +10.820 ns | r33 | 3efe831 |
+| hold after routing, both modes, 50 ps | 0 ns | ss +0.173 ns, tt +0.049 ns, ff -0.001152 ns on one scan hop between two spare flops | r33 | 3efe831 |
+| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.444 ns and 0.024 ns at ss | r33 | 3efe831 |
+| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.872 ns extracted on the shorted route (0.297 ns placed, r31) | r33 | 3efe831 |
+| clk insertion at ss | 4.35 ns | mean 5.512 ns extracted (5.132 ns placed, r31) | r33 | 3efe831 |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.102 ns extracted (-0.112 to +0.092 ns placed, r31) | r33 | 3efe831 |
+| clock slew at tt | 150 ps | 248 ps at 148 of 12,598 clock pins | r33 | 3efe831 |
+| electrical slew and capacitance | Liberty and SDC limits | 15,437 pins over the slew limit and 119 over capacitance at ss | r33 | 3efe831 |
+| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | r33 | 3efe831 |
+| power of the sustained workload | a figure | 154.9 mW, estimate | r33 | 3efe831 |
+| DRC (kit deck) | 0 | 63,484 (m1.2 25,113, m2.2 18,621, m3.2 8,813 and 23 more rules) | r33 | 3efe831 |
+| LVS | clean | 2,996 shorts, 101,714 wires touching the SRAMs' inner metal | r33 | 3efe831 |
+| antennas | 0 | 215 nets | r33 | 3efe831 |
+| outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | r33 | 3efe831 |
+| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% after the tree | r31 | 662ce36 |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | r33 | 3efe831 |
+| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | r33 | 3efe831 |
+| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | r33 | 3efe831 |
+| revision B spare cells | change 1: 20 gates, no flop; change 2: 10 gates, one flop | 5 gates; 10 gates and one flop | r33 | 3efe831 |
+| revision B XOR through licon | clean | clean on 21 layers | r33 | 3efe831 |
+| revision B equivalence to its patched RTL | proved | A with change 1 and revision B, 6 of 6 items each, on run r31's clock-tree database | B5 | 03e22a5 |
+| revision B sign-off | SIGNOFF PASS | SIGNOFF FAIL for A with change 1 (setup -18.886 ns at ss, from the rerouted nets of change 1), and for revision B | r33 | d2f749f |
 
-The routed and signed-off figures (runs r15 and r16) come from the frozen
-RTL and the flow of that time; the present netlist has been taken to the
-clock tree and the route probe only (run r31, with the floorplan, spare,
-utilization and clock checks on its clock-tree database). The design is flat, so there is no
-timing across a hierarchy to judge. Every SRAM figure rests on the macros'
-typical-only Liberty view with a 10% derate and is an estimate. The misses
-stand in signoff/pending with their figures.
+Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
+derate and is an estimate. The design is flat, so there is no timing across
+a hierarchy to judge. The misses stand in signoff/pending with their
+figures and causes.
 
 ## Closed and open
 
@@ -111,55 +112,46 @@ Closed, at the commit that holds this README:
   stage's timing bar, the clock tree designed from the floorplan with
   region trees and cloned gates (runs r18 and r18d), spares and scan
   stitching.
-- The turned SP1 in the south-east corner, which widens both halves of the
-  solver bay to 720.82 um, with its power grid joined through the ring's
-  met3 sides and its review (doc/design_review.rst, section 7; run r25).
-- The Gram macros west of the bay, SP0 east of it beside IB and SP1 with
-  projection fenced in the channel there, and the factor macros ordered by
-  lane pair, each reviewed (doc/design_review.rst, sections 9 and 10; runs
-  r29 to r31).
+- The turned SP1 in the south-east corner, the Gram macros west of the
+  bay, SP0 east of it beside IB and SP1 with projection fenced in the
+  channel there, and the factor macros ordered by lane pair, each reviewed
+  (doc/design_review.rst, sections 7, 9 and 10; runs r25 and r29 to r31).
 - Constraints by mode (constraints/), the flow from synthesis to finish
-  (flow/, Makefile), `make handoff`, `make signoff` with the project's own
-  checks, each seen to fail on a bad input (runs/own_checks.rst), the
-  floorplan check and CI.
+  (flow/, Makefile), `make signoff` with the project's own checks, each
+  seen to fail on a bad input (runs/own_checks.rst), the floorplan check
+  and CI.
+- The whole flow to a routed GDS of the present netlist, the sign-off
+  command on it, the project's own checks and the hand-off views of both
+  revisions (`make handoff` and `make handoff-revb`), all built in run r33.
 - Revision B: RTL and testbench patches in eco/, applied to copies by
   `make revb-source`, whose bench passes in CI (`make ci-revb`); one ECO
   script for each change (flow/eco_change1.tcl, flow/eco_change2.tcl) that
   finds its spares and nets by query and routes only its nets; the spare
-  count and the XOR through licon, each seen to fail on a bad input; the
-  frozen check passes on both stages (run B2, runs/revb_eco_trial.rst).
+  count and the XOR through licon, each seen to fail on a bad input, pass
+  on run r33's database.
 
 Open, with the figures above; the misses of targets stand in signoff/pending:
 
-- The placement does not route. The probe after the tree gives 100,498,
-  70% of the listed overflow at x = 1.0 to 2.5 mm (run r31), and the least
-  on the frozen outline was 91,554 (run r29, with setup at -0.729 ns). Run
-  r23 showed that the frozen outline is too small for the solver's wiring:
-  regions that keep the lanes, banks and reduction on one side of the bay's
-  edges raised the overflow 2.4 to 3.3 times, lower densities raised it,
-  and 30 congestion rounds leave 67,594 where a 27% larger strip leaves
-  3,879 before repair and the tree. Narrower lane inputs (run r28), the
-  placer's routability mode (runs r20 and r28) and the macro orders of runs
-  r29 to r32 moved the overflow by less than a tenth, and the orders with
-  less overflow missed setup after the tree by 0.7 to 1.1 ns (runs r29 and
-  r32). A solver with about a
-  quarter less wire in the window, or a larger outline, is needed, and
-  neither is built.
-- No clean detailed route, so no sign-off of the present netlist, no
-  hand-off views and no release. The detailed route and `make signoff` from
-  a clean checkout wait for a route without overflow.
-- Setup after the tree misses by 0.058 ns (run r31; 0.124 ns in run r27).
-  No carry-save reduction of the lane products is built, since the lane
-  products are no longer the worst paths.
-- The clk skew of 0.297 ns meets the specification's 0.40 ns on placement
-  estimates only (run r31). The mean insertion is 5.132 ns against 4.35 ns,
-  and 2,066 clock pins exceed 150 ps of slew at ss (worst 580 ps at the
-  buffer of SP1's port 1 clock, run r31), and 1,042 at tt in run r27, nearly
-  all inside the trees that the tool builds from the taps. The lanes' and vectors' clock-gate enable
-  register stays a leaf.
-- Revision B's sign-off waits for revision A's. Its equivalence is proved
-  for both stages on run r31's clock-tree database (run B5), its routing and
-  XOR only on run r16's shorted route (run B2).
+- The placement does not route, so no figure after routing describes the
+  design as it would be built. The global route overflows by 101,060 and
+  the detailed route leaves 534,951 violations, which three more rounds of
+  the router took only to 431,331 (run r33). Run r23 showed that the frozen
+  outline is too small for the solver's wiring, and every later change of
+  the netlist, the floorplan and the placement moved the overflow by less
+  than a sixth (runs r25 to r34). A solver with about a quarter less wire
+  in the window, or a larger outline, is needed, and neither is built.
+- Setup misses by 3.248 ns on the shorted route at ss (run r33), and by
+  0.058 ns after the tree on placement parasitics (run r31). No ECO stage
+  repairs the routed database, because the shorts would hide any repair.
+- Hold misses by 1.2 ps at ff on the scan hop between the two flops of
+  spare group g196, which stand side by side with no cell between them.
+- The clock misses its skew, insertion, SRAM pin and slew targets on the
+  routed layout (0.872 ns, 5.512 ns, -0.651 ns and 248 ps). The share of
+  the clock nets' detours round the overflow was not separated.
+- Release 1.0 is not made: `make signoff` has not been run from a clean
+  checkout, and run r33 reused run r31's stage databases up to placement
+  by their content stamps. Revision B's equivalence was proved on run r31's
+  clock-tree database (run B5) and not again on the routed database.
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
@@ -176,10 +168,6 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   the line search's winner select now fails test=drops, and the other seven
   are shown by no input at the specified clocks, which is argued but not
   proved (run r24).
-- In func mode the path from chain 0's lockup latch into the clk registers
-  is timed as a pclk to clk path without an exception; sign-off has not
-  judged it on a routed layout, nor the port buffers of the placement stage.
-
 ## Tools
 
 The project needs, installed on the machine: `signoff` (the project's sign-off
@@ -203,7 +191,8 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make route-probe      # one-round global route of the clock tree, wire in the solver's window
     make finish           # global and detailed route, fill, final database, netlist and GDS
     make signoff          # the full sign-off command, then the project's own checks
-    make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
+    make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlists and SDC
+    make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
 `make ci` took 14.7 minutes on four threads with an empty HOME from a clean checkout (commit a17367e). Builds go to
