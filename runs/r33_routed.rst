@@ -131,6 +131,22 @@ revision B's GDS equals revision A's on every layer through licon::
     count_eco_spares: PASS, 10 gates and 1 flops
     xor_base: PASS, 21 layers through licon compared, none differs
 
+``make revb-signoff`` (eight threads) then judged A with change 1 and
+revision B. Both gave SIGNOFF FAIL. Equivalence, the frozen check, bench,
+coverage and the rest of the logic passed, and the misses are those of
+revision A plus the timing of change 1::
+
+    SIGNOFF FAIL unmix_revb (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: lock, rebuilt, levels, faults
+    fail setup/func/ss_100C_1v60: -18.886 ns (at least 0), u_solver.u_sequencer.step[0]$_DFF_PN0_/Q to u_solver.u_sequencer.drop_index[5]$_DFFE_PN0P_/D
+
+The nets that change 1 routed again detour through the overflowing route.
+Net ``_063075_`` has 0.6 fF in revision A and 378.6 fF after the change,
+and ``eco1_mask_clear`` 565.2 fF over about 400 um between its pins, so
+the spare mux that drives it reaches 12.23 ns of slew at ss. On a route
+without overflow the same nets would be a few hundred microns long. The
+runs were made without ``--record``, so runs/signoff.csv holds no figures
+of revision B. REVB_FINAL
+
 ``make handoff`` wrote the GDS, LEF, netlists with and without supplies, the
 SDC of each mode, and SPEF and Liberty at ss, tt and ff, one OpenROAD
 session a corner, and ``make handoff-revb`` the same views of revision B

@@ -64,6 +64,7 @@ r33    3efe831   signoff   3867 x 1289   -3.248     -1,533       -0.001   101,06
 r34    trials    global    3867 x 1289   n/r        n/r          n/r      49,479    n/r        n/r
 r35    3efe831*  placed    3867 x 1289   -0.207     -1.78        n/r      n/r       n/r        n/r
 r35    3efe831*  cts       3867 x 1289   -0.484     -8.46        +0.100   119,639   n/r        n/r
+r36    study     global    3867 x 1289   n/r        n/r          n/r      41,540    n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -194,6 +195,10 @@ the bay, against 57,483 for the landed floorplan with the same region. r35
 took the column pairs through the tree by make from a scratch copy of the
 settings at 3efe831 (marked \*), and the probe after the tree rose to
 119,639.
+
+r36 (r36_wire_bound.rst) deleted random nets from run r31's clock-tree
+database until a share of the window's wire was gone and probed the rest.
+Its row is the deletion of a quarter of that wire.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

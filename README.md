@@ -20,9 +20,12 @@ solver's window, where the bay between the macro rows crosses the centre
 channel, and no arrangement of the frozen outline has removed it: the
 probe after the tree stayed between 91,554 and 104,166 over runs r25 to
 r32, and the best floorplan trial since took 14% off at global placement
-(run r34) but rose to 119,639 after the tree (run r35). The remedy
-is a solver with about a quarter less wire in the window, or a larger
-outline, which the specification fixes. Revision B's changes ran on run
+(run r34) but rose to 119,639 after the tree (run r35). A probe with a
+quarter of the window's wire deleted still overflows by 41,540, and with
+70% deleted by 17,886, in the channel west of the bay and at the macros'
+pin edges (run r36). The remedy is a solver with much less wire in the
+window together with room west of the bay and at the macro pins, or a
+larger outline, which the specification fixes. Revision B's changes ran on run
 r33's database within their spare budgets, and its GDS equals revision A's
 through licon.
 
@@ -138,8 +141,10 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   the router took only to 431,331 (run r33). Run r23 showed that the frozen
   outline is too small for the solver's wiring, and every later change of
   the netlist, the floorplan and the placement moved the overflow by less
-  than a sixth (runs r25 to r34). A solver with about a quarter less wire
-  in the window, or a larger outline, is needed, and neither is built.
+  than a sixth (runs r25 to r35). Deleting a quarter of the window's
+  wire leaves 41,540 (run r36), so a solver with much less wire, room west
+  of the bay and pin access at the macro edges, or a larger outline, is
+  needed, and none is built.
 - Setup misses by 3.248 ns on the shorted route at ss (run r33), and by
   0.058 ns after the tree on placement parasitics (run r31). No ECO stage
   repairs the routed database, because the shorts would hide any repair.
