@@ -18,7 +18,7 @@ misses are those of a route with 101,060 global-route overflow and 534,951
 detailed-route violations, mostly shorts. The overflow lies in the
 solver's window, where the bay between the macro rows crosses the centre
 channel, and no arrangement of the frozen outline has removed it: the
-probe after the tree stayed between 91,554 and 104,166 over runs r25 to
+probe after the tree stayed between 91,554 and 104,166 over runs r27 to
 r32, and the best floorplan trial since took 14% off at global placement
 (run r34) but rose to 119,639 after the tree (run r35). A probe with a
 quarter of the window's wire deleted still overflows by 41,540, and with
@@ -139,9 +139,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   design as it would be built. The global route overflows by 101,060 and
   the detailed route leaves 534,951 violations, which three more rounds of
   the router took only to 431,331 (run r33). Run r23 showed that the frozen
-  outline is too small for the solver's wiring, and every later change of
-  the netlist, the floorplan and the placement moved the overflow by less
-  than a sixth (runs r25 to r35). Deleting a quarter of the window's
+  outline is too small for the solver's wiring, and every change of the
+  netlist, the floorplan and the placement since run r27 left the probe
+  after the tree between 91,554 and 119,639 (runs r27 to r35). Deleting a quarter of the window's
   wire leaves 41,540 (run r36), so a solver with much less wire, room west
   of the bay and pin access at the macro edges, or a larger outline, is
   needed, and none is built.
