@@ -131,6 +131,8 @@ revision B's GDS equals revision A's on every layer through licon::
     count_eco_spares: PASS, 10 gates and 1 flops
     xor_base: PASS, 21 layers through licon compared, none differs
 
+The checkout was then moved to commit d2f749f, which adds revision B's
+hand-off and the netlist with supplies and changes no stage before them.
 ``make revb-signoff`` (eight threads) then judged A with change 1 and
 revision B. Both gave SIGNOFF FAIL. Equivalence, the frozen check, bench,
 coverage and the rest of the logic passed, and the misses are those of
@@ -145,7 +147,23 @@ and ``eco1_mask_clear`` 565.2 fF over about 400 um between its pins, so
 the spare mux that drives it reaches 12.23 ns of slew at ss. On a route
 without overflow the same nets would be a few hundred microns long. The
 runs were made without ``--record``, so runs/signoff.csv holds no figures
-of revision B. REVB_FINAL
+of revision B.
+The figures of both runs are below.
+
+=========================================  ====================  ====================
+Figure                                     A with change 1       revision B
+=========================================  ====================  ====================
+bench on the patched RTL                   15 of 15              16 of 16
+gate simulation of the routed netlist      22 of 22              24 of 24
+equivalence to the patched RTL             6 of 6                6 of 6
+frozen placement, base layers and pins     6 of 6                6 of 6
+setup, func, ss / tt (ns)                  -18.886 / -3.755      -18.886 / -3.755
+hold, ff (ns)                              -0.00181              -0.00181
+DRC (kit deck)                             63,498                63,507
+router's checker markers                   56,985                57,008
+LVS shorts between nets                    2,994                 3,000
+antennas                                   217 nets              218 nets
+=========================================  ====================  ====================
 
 ``make handoff`` wrote the GDS, LEF, netlists with and without supplies, the
 SDC of each mode, and SPEF and Liberty at ss, tt and ff, one OpenROAD

@@ -26,8 +26,10 @@ quarter of the window's wire deleted still overflows by 41,540, and with
 pin edges (run r36). The remedy is a solver with much less wire in the
 window together with room west of the bay and at the macro pins, or a
 larger outline, which the specification fixes. Revision B's changes ran on run
-r33's database within their spare budgets, and its GDS equals revision A's
-through licon.
+r33's database within their spare budgets, its GDS equals revision A's
+through licon, and its routed netlist is proved equivalent to the patched
+RTL, but its sign-off also fails, with revision A's misses and the timing
+of the nets that change 1 routed again through the overflow.
 
 The RTL was frozen at commit 5b063da. It was changed at commit 54f0ee9
 (x, the work vector and z in four banks beside the factor lanes, run r15
@@ -84,8 +86,8 @@ shorted route).
 | own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | r33 | 3efe831 |
 | revision B spare cells | change 1: 20 gates, no flop; change 2: 10 gates, one flop | 5 gates; 10 gates and one flop | r33 | 3efe831 |
 | revision B XOR through licon | clean | clean on 21 layers | r33 | 3efe831 |
-| revision B equivalence to its patched RTL | proved | A with change 1 and revision B, 6 of 6 items each, on run r31's clock-tree database | B5 | 03e22a5 |
-| revision B sign-off | SIGNOFF PASS | SIGNOFF FAIL for A with change 1 (setup -18.886 ns at ss, from the rerouted nets of change 1), and for revision B | r33 | d2f749f |
+| revision B equivalence to its patched RTL | proved | A with change 1 and revision B, 6 of 6 items each, on run r33's routed databases (and on run r31's clock-tree database, B5) | r33 | d2f749f |
+| revision B sign-off | SIGNOFF PASS | SIGNOFF FAIL for A with change 1 and for revision B: revision A's misses, and setup -18.886 ns at ss on nets that change 1 routed again through the overflow; bench 16 of 16, gatesim 24 of 24, equiv and frozen 6 of 6 | r33 | d2f749f |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
 derate and is an estimate. The design is flat, so there is no timing across
@@ -155,8 +157,13 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   the clock nets' detours round the overflow was not separated.
 - Release 1.0 is not made: `make signoff` has not been run from a clean
   checkout, and run r33 reused run r31's stage databases up to placement
-  by their content stamps. Revision B's equivalence was proved on run r31's
-  clock-tree database (run B5) and not again on the routed database.
+  by their content stamps. `signoff run --release` was not run, since both
+  verdicts are already SIGNOFF FAIL.
+- Change 1 of revision B misses setup by 18.886 ns at ss on the routed
+  database, because its rerouted nets detour through the overflow
+  (`_063075_` has 0.6 fF in revision A and 378.6 fF after the change).
+  Revision B's sign-off runs were made without `--record`, so
+  runs/signoff.csv holds no figures of revision B.
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
