@@ -207,7 +207,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 14.7 minutes on four threads with an empty HOME from a clean checkout (commit a17367e). Builds go to
+`make ci` took 15.0 minutes on four threads with an empty HOME from a clean checkout (commit 74547be). Builds go to
 build/unmix (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
