@@ -146,8 +146,10 @@ Net ``_063075_`` has 0.6 fF in revision A and 378.6 fF after the change,
 and ``eco1_mask_clear`` 565.2 fF over about 400 um between its pins, so
 the spare mux that drives it reaches 12.23 ns of slew at ss. On a route
 without overflow the same nets would be a few hundred microns long. The
-runs were made without ``--record``, so runs/signoff.csv holds no figures
-of revision B.
+runs were made without ``--record``. One more run of revision B's stage
+with ``--record`` (in its patched tree, eight threads, 45 minutes) gave the
+same verdict, and its figures were added to runs/signoff.csv under
+``unmix_revb``.
 The figures of both runs are below.
 
 =========================================  ====================  ====================

@@ -162,8 +162,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 - Change 1 of revision B misses setup by 18.886 ns at ss on the routed
   database, because its rerouted nets detour through the overflow
   (`_063075_` has 0.6 fF in revision A and 378.6 fF after the change).
-  Revision B's sign-off runs were made without `--record`, so
-  runs/signoff.csv holds no figures of revision B.
+  Revision B's sign-off runs in patched trees without a runs/ folder, so
+  its record check finds no rows there; revision B's figures of run r33
+  stand in runs/signoff.csv under `unmix_revb`.
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
