@@ -12,10 +12,12 @@ REVA_PLACED ?= $(BUILD)/cts.odb
 ECO_COMMON  := flow/eco.tcl $(BACKEND_COMMON)
 KIT_LYP     := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
 
+REVB_SIGNOFF_THREADS ?= $(THREADS)
+
 # Every revision B sign-off run starts in the tree of its stage, and reads
 # the databases of the checkout through the absolute paths given here.
 REVB_SIGNOFF = (cd $(REVB_SOURCE)/$(1) && $(REVB_TIMEOUT) signoff run signoff/unmix_revb.toml -D top=$(CURDIR) -D stage=$(1) \
-               -D reva=$(REVA_FINAL) -D build=$(BUILD) -j $(THREADS) --out $(CURDIR)/build/signoff/$(2) $(3)) \
+               -D reva=$(REVA_FINAL) -D build=$(BUILD) -j $(REVB_SIGNOFF_THREADS) --out $(CURDIR)/build/signoff/$(2) $(3)) \
                > $(abspath $(LOGS))/$(2).log 2>&1
 
 # ------------------------------------------------------------------------------
@@ -117,15 +119,16 @@ xor-revb: $(REVB)/eco/revb/unmix.odb
 # ------------------------------------------------------------------------------
 # Sign-off of revision B
 # ------------------------------------------------------------------------------
-# Revision A with change 1 is judged first, then revision B with both.
+# Revision A with change 1 and revision B with both are judged at once.
 # REVB_SIGNOFF_FLAGS="--only frozen" narrows both runs while working.
 REVB_SIGNOFF_FLAGS ?=
 revb-signoff: $(REVB)/eco/revb/unmix.odb revb-synth
 	@mkdir -p $(LOGS)
-	$(call REVB_SIGNOFF,change1,unmix_revb_change1,$(REVB_SIGNOFF_FLAGS)); \
-	first=$$?; \
-	tail -n 1 $(LOGS)/unmix_revb_change1.log; \
+	$(call REVB_SIGNOFF,change1,unmix_revb_change1,$(REVB_SIGNOFF_FLAGS)) & \
+	first=$$!; \
 	$(call REVB_SIGNOFF,revb,unmix_revb,$(REVB_SIGNOFF_FLAGS)); \
 	second=$$?; \
-	tail -n 1 $(LOGS)/unmix_revb.log; \
+	wait $$first; \
+	first=$$?; \
+	tail -n 1 $(LOGS)/unmix_revb_change1.log $(LOGS)/unmix_revb.log; \
 	[ $$first -eq 0 ] && [ $$second -eq 0 ]

@@ -24,8 +24,9 @@ $(STAMPS)/revb_source_$(1): FORCE
 
 $(REVB_SOURCE)/$(1)/.done: $(STAMPS)/revb_source_$(1)
 	rm -rf $(REVB_SOURCE)/$(1)
-	mkdir -p $(REVB_SOURCE)/$(1)/signoff
+	mkdir -p $(REVB_SOURCE)/$(1)/signoff $(REVB_SOURCE)/$(1)/runs
 	cp -r $(REVB_FILES) $(REVB_SOURCE)/$(1)/
+	cp runs/signoff.csv $(REVB_SOURCE)/$(1)/runs/
 	cp signoff/unmix.limits.toml signoff/unmix_revb.limits.toml signoff/unmix_revb.toml $(REVB_SOURCE)/$(1)/signoff/
 	for change in $(2); do \
 	    patch -d $(REVB_SOURCE)/$(1) -p1 --forward --no-backup-if-mismatch -s < $$$$change || exit 1; \

@@ -9,8 +9,8 @@
 SIGNOFF_OUT    := build/signoff/unmix
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS  ?=
-SIGNOFF_CHECKS := signoff-run scan-shift check-spares clock-report xstate utilization \
-                  revb-signoff eco-count xor-revb
+OWN_CHECKS     := scan-shift check-spares clock-report xstate utilization
+REVB_CHECKS    := revb-signoff eco-count xor-revb
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -29,11 +29,33 @@ utilization: $(BUILD)/final/unmix.odb
 # ------------------------------------------------------------------------------
 # Every check runs even when one before it fails, so that a single run gives
 # every figure. The target fails at the end if any of them failed.
+# Revision A's run, the own checks and revision B's chain go side by side,
+# the three sign-off runs on a third of the threads each, because the
+# command's longest checks take about 40 minutes whatever its thread count.
+# The final database is taken as built, so that no two makes rewrite the
+# same content stamp.
+SIGNOFF_SHARE = $(shell echo $$(( ($(THREADS) + 1) / 3 > 0 ? ($(THREADS) + 1) / 3 : 1 )))
+SIGNOFF_MAKE  = $(MAKE) --no-print-directory -o $(BUILD)/final/unmix.odb
+
 signoff: $(BUILD)/final/unmix.odb
-	@failed=""; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	@mkdir -p $(LOGS)
+	@echo " own-checks" > $(LOGS)/own_checks.failed
+	@$(SIGNOFF_MAKE) THREADS=$(SIGNOFF_SHARE) signoff-run > $(LOGS)/signoff_run.make.log 2>&1 & \
+	reva=$$!; \
+	( failed=""; \
+	  for check in $(OWN_CHECKS); do \
+	      $(SIGNOFF_MAKE) THREADS=1 $$check || failed="$$failed $$check"; \
+	  done; \
+	  echo "$$failed" > $(LOGS)/own_checks.failed ) > $(LOGS)/own_checks.make.log 2>&1 & \
+	own=$$!; \
+	failed=""; \
+	for check in $(REVB_CHECKS); do \
+	    $(SIGNOFF_MAKE) REVB_SIGNOFF_THREADS=$(SIGNOFF_SHARE) $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$reva || failed=" signoff-run$$failed"; \
+	wait $$own; \
+	failed="$$failed$$(cat $(LOGS)/own_checks.failed)"; \
+	tail -n 1 $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then \
 	    echo "signoff: FAIL in$$failed"; \
 	    exit 1; \
