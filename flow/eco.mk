@@ -119,16 +119,18 @@ xor-revb: $(REVB)/eco/revb/unmix.odb
 # ------------------------------------------------------------------------------
 # Sign-off of revision B
 # ------------------------------------------------------------------------------
-# Revision A with change 1 and revision B with both are judged at once.
+# Revision A with change 1 is judged first, then revision B with both. A run
+# of the command holds up to 11 GB with its tools beside it, so one at a
+# time goes here while revision A's run goes on beside this chain: three at
+# once ran out of the machine's 47 GB (run r37).
 # REVB_SIGNOFF_FLAGS="--only frozen" narrows both runs while working.
 REVB_SIGNOFF_FLAGS ?=
 revb-signoff: $(REVB)/eco/revb/unmix.odb revb-synth
 	@mkdir -p $(LOGS)
-	$(call REVB_SIGNOFF,change1,unmix_revb_change1,$(REVB_SIGNOFF_FLAGS)) & \
-	first=$$!; \
+	$(call REVB_SIGNOFF,change1,unmix_revb_change1,$(REVB_SIGNOFF_FLAGS)); \
+	first=$$?; \
+	tail -n 1 $(LOGS)/unmix_revb_change1.log; \
 	$(call REVB_SIGNOFF,revb,unmix_revb,$(REVB_SIGNOFF_FLAGS)); \
 	second=$$?; \
-	wait $$first; \
-	first=$$?; \
-	tail -n 1 $(LOGS)/unmix_revb_change1.log $(LOGS)/unmix_revb.log; \
+	tail -n 1 $(LOGS)/unmix_revb.log; \
 	[ $$first -eq 0 ] && [ $$second -eq 0 ]

@@ -30,11 +30,12 @@ utilization: $(BUILD)/final/unmix.odb
 # Every check runs even when one before it fails, so that a single run gives
 # every figure. The target fails at the end if any of them failed.
 # Revision A's run, the own checks and revision B's chain go side by side,
-# the three sign-off runs on a third of the threads each, because the
-# command's longest checks take about 40 minutes whatever its thread count.
+# each sign-off run on half of the threads, because the command's longest
+# checks take about 40 minutes whatever its thread count. Revision B's chain
+# runs its two sign-off runs one after the other, for memory.
 # The final database is taken as built, so that no two makes rewrite the
 # same content stamp.
-SIGNOFF_SHARE = $(shell echo $$(( ($(THREADS) + 1) / 3 > 0 ? ($(THREADS) + 1) / 3 : 1 )))
+SIGNOFF_SHARE = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 SIGNOFF_MAKE  = $(MAKE) --no-print-directory -o $(BUILD)/final/unmix.odb
 
 signoff: $(BUILD)/final/unmix.odb
