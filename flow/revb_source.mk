@@ -9,7 +9,7 @@ REVB_FILES   := rtl tb model tests design.json doc constraints flow
 REVB_CHANGE1 := eco/change1_skip/rtl.patch eco/change1_skip/bench.patch
 REVB_CHANGE2 := eco/change2_cap_status/rtl.patch eco/change2_cap_status/bench.patch
 REVB_INPUTS   = $(shell find $(REVB_FILES) -type f | sort) \
-                signoff/unmix.limits.toml signoff/unmix_revb.limits.toml signoff/unmix_revb.toml
+                signoff/unmix.limits.toml signoff/unmix_revb.limits.toml signoff/unmix_revb.toml signoff/pending
 
 .PHONY: revb-source revb-source-change1 revb-source-revb ci-revb
 
@@ -27,7 +27,7 @@ $(REVB_SOURCE)/$(1)/.done: $(STAMPS)/revb_source_$(1)
 	mkdir -p $(REVB_SOURCE)/$(1)/signoff $(REVB_SOURCE)/$(1)/runs
 	cp -r $(REVB_FILES) $(REVB_SOURCE)/$(1)/
 	cp runs/signoff.csv $(REVB_SOURCE)/$(1)/runs/
-	cp signoff/unmix.limits.toml signoff/unmix_revb.limits.toml signoff/unmix_revb.toml $(REVB_SOURCE)/$(1)/signoff/
+	cp signoff/unmix.limits.toml signoff/unmix_revb.limits.toml signoff/unmix_revb.toml signoff/pending $(REVB_SOURCE)/$(1)/signoff/
 	for change in $(2); do \
 	    patch -d $(REVB_SOURCE)/$(1) -p1 --forward --no-backup-if-mismatch -s < $$$$change || exit 1; \
 	done
