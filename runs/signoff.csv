@@ -3,33 +3,33 @@ unmix,bench_cycles,80528
 unmix,bench_drop_cycles,299
 unmix,bench_event_cycles,2478
 unmix,bench_events_per_s,28344
-unmix,cell_area_um2,1.06872e+06
+unmix,cell_area_um2,1.06874e+06
 unmix,core_area_um2,4.86508e+06
 unmix,die_area_um2,4.98456e+06
 unmix,excepted_endpoints,646
 unmix,exceptions,30
-unmix,hold_slack_ns,-0.001152
+unmix,hold_slack_ns,-0.004427
 unmix,max_delays_ns,13.333
 unmix,period_ns,13.333
-unmix,power_mw,154.916
-unmix,setup_slack_ns,-3.24819
+unmix,power_mw,154.896
+unmix,setup_slack_ns,-3.54405
 unmix,synth_cells,99053
 unmix,timed_endpoints,52309
-unmix,wire_length_um,6.72232e+06
+unmix,wire_length_um,6.71709e+06
 unmix_revb,bench_cycles,80528
 unmix_revb,bench_drop_cycles,299
 unmix_revb,bench_event_cycles,2478
 unmix_revb,bench_events_per_s,28344
-unmix_revb,cell_area_um2,1.06872e+06
+unmix_revb,cell_area_um2,1.06874e+06
 unmix_revb,core_area_um2,4.86508e+06
 unmix_revb,die_area_um2,4.98456e+06
 unmix_revb,excepted_endpoints,650
 unmix_revb,exceptions,30
-unmix_revb,hold_slack_ns,-0.00181
+unmix_revb,hold_slack_ns,-0.004074
 unmix_revb,max_delays_ns,13.333
 unmix_revb,period_ns,13.333
-unmix_revb,power_mw,154.927
-unmix_revb,setup_slack_ns,-18.886
+unmix_revb,power_mw,154.903
+unmix_revb,setup_slack_ns,-10.0573
 unmix_revb,synth_cells,99112
 unmix_revb,timed_endpoints,52311
-unmix_revb,wire_length_um,6.73457e+06
+unmix_revb,wire_length_um,6.72721e+06
