@@ -14,3 +14,4 @@ unmix is the nonnegative spectral unmixing engine of the acquisition ASIC.
    revision_b
    routing_change
    routing_change_2
+   release

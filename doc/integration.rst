@@ -207,8 +207,9 @@ margin on paths that meet the block's ports through those arcs.
 10 Figures
 ==========
 
-No hand-off run has been made yet. The rows below are filled from the runs
-that measure them.
+The figures below come from the release build, run r37, on each
+revision's routed database. Insertion is the mean clock arrival at the
+port registers as the sign-off command reads it.
 
 .. list-table::
    :header-rows: 1
@@ -218,20 +219,38 @@ that measure them.
      - Revision A
      - Revision B
    * - outline (um)
-     - to be measured
+     - 3,867 x 1,289
      - same as revision A
    * - ``clk`` insertion delay at the port registers, ss and ff
-     - to be measured
-     - to be measured
+     - 5.220 ns and 1.915 ns
+     - 5.221 ns at ss
    * - ``pclk`` insertion delay at the port registers, ss and ff
-     - to be measured
-     - to be measured
-   * - power on the sustained workload (estimate)
-     - to be measured
-     - to be measured
-   * - static IR drop, each rail (estimate)
-     - to be measured
-     - to be measured
-   * - scan chain lengths
-     - to be measured
+     - 0.999 ns and 0.386 ns
      - same as revision A
+   * - power on the sustained workload (estimate)
+     - 154.9 mW
+     - 154.9 mW
+   * - static IR drop, each rail (estimate)
+     - 0.861% of VPWR, 0.784% of VGND
+     - 0.861% of VPWR
+   * - scan chain lengths
+     - 1,574 to 1,575 registers on eight chains
+     - same as revision A
+
+Neither revision is signed off. The route overflows, so the timing and
+parasitics in the views describe a shorted route, and the release notes
+list every open item.
+
+11 Rebuilding
+=============
+
+Each revision is rebuilt from a clean checkout with the installed tools.
+``make finish`` builds revision A to its GDS in ``build/unmix/final``, and
+``make revb`` applies both changes of revision B to that database into
+``build/unmix/revb/eco``, first change 1 and then change 2. ``make
+signoff`` does both and runs the sign-off command on each revision and
+every check of the project's own, and ``make handoff handoff-revb`` writes
+the views of section 8. The thread count is given with ``THREADS``, and a
+run repeats exactly only at the same count. On fourteen threads revision
+A took 85 minutes to its GDS in run r37, and each sign-off run about 50
+minutes on six.

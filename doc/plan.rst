@@ -1697,13 +1697,13 @@ The workload run prints the three figures below, which the sign-off goals
 14 Results
 ==========
 
-The measured column below comes from the bench's workload run through
-``signoff``, from the clock-tree run r31 (commit 662ce36) and from run r33,
-which routed the same netlist with its global-route overflow and ran the
-sign-off command on it (commit 3efe831). Timing at placement uses ideal
-clocks, after the tree propagated clocks on placement parasitics, and at
-sign-off the command's extracted parasitics of the shorted route. The SRAM
-figures rest on a typical-only view and are estimates.
+The measured column below comes from the release build, run r37, which
+built the block from a clean checkout of commit 7c37ac7 with ``make
+signoff``. It routed the netlist with its global-route overflow and ran the
+sign-off command on it. Timing at placement uses ideal clocks, after the
+tree propagated clocks on placement parasitics, and at sign-off the
+command's extracted parasitics of the shorted route. The SRAM figures rest
+on a typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1728,36 +1728,35 @@ figures rest on a typical-only view and are estimates.
    * - setup WNS, func, ss_100C_1v60
      - 0 ns
      -
-     - -0.035 ns placed and -0.058 ns after the tree (r31), -3.248 ns at
-       sign-off on the shorted route (r33)
+     - -0.035 ns placed and -0.058 ns after the tree, -3.544 ns at
+       sign-off on the shorted route
    * - half-cycle read slack of the farthest bit (estimate)
      - 0 ns
      -
-     - +0.054 ns placed (FA3, r31)
+     - +0.054 ns placed (FA3)
    * - hold WNS after the tree and at sign-off
      - 0 ns
      -
-     - +0.100 ns after the tree (r31), -0.001152 ns at ff at sign-off on
-       one scan hop between two spare flops (r33)
+     - +0.100 ns after the tree, -0.004427 ns at ff at sign-off on one
+       scan hop between two spare flops
    * - utilization with spares and taps
      - 70% after the tree
      -
-     - 47.0% placed, 50.3% after the tree (r31)
+     - 47.0% placed, 50.3% after the tree
    * - global-route overflow
      - 0
      -
-     - 100,498 at the probe after the tree (r31), 101,060 in the global
-       route (r33)
+     - 100,837
    * - detailed-route violations
      - 0
      -
-     - 534,951 after round 0 (r33), 63,484 violations of the kit's rules
-       at sign-off (r33)
+     - 527,206 after round 0, 66,551 violations of the kit's rules at
+       sign-off
    * - static IR drop, each rail
      - 3%
      -
-     - 0.861%, fed from the west edge (r33, estimate)
+     - 0.861%, fed from the west edge (estimate)
    * - spare area after routing
      - 3%
      -
-     - 3.38%, every row within 104.1 um of a group (r33)
+     - 3.38%, every row within 104.1 um of a group

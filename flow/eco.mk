@@ -119,10 +119,10 @@ xor-revb: $(REVB)/eco/revb/unmix.odb
 # ------------------------------------------------------------------------------
 # Sign-off of revision B
 # ------------------------------------------------------------------------------
-# Revision A with change 1 is judged first, then revision B with both. A run
-# of the command holds up to 11 GB with its tools beside it, so one at a
-# time goes here while revision A's run goes on beside this chain: three at
-# once ran out of the machine's 47 GB (run r37).
+# Revision A with change 1 is judged first, then revision B with both. The
+# command holds 10 to 14 GB in a run besides its tools, so one at a time
+# goes here while revision A's run goes on beside this chain: three at once
+# ran out of the machine's 47 GB (run r37).
 # REVB_SIGNOFF_FLAGS="--only frozen" narrows both runs while working.
 REVB_SIGNOFF_FLAGS ?=
 revb-signoff: $(REVB)/eco/revb/unmix.odb revb-synth

@@ -65,6 +65,11 @@ r34    trials    global    3867 x 1289   n/r        n/r          n/r      49,479
 r35    3efe831*  placed    3867 x 1289   -0.207     -1.78        n/r      n/r       n/r        n/r
 r35    3efe831*  cts       3867 x 1289   -0.484     -8.46        +0.100   119,639   n/r        n/r
 r36    study     global    3867 x 1289   n/r        n/r          n/r      41,540    n/r        n/r
+r37    7c37ac7   placed    3867 x 1289   -0.035     -0.092       n/r      n/r       n/r        0.983 mm2
+r37    7c37ac7   cts       3867 x 1289   -0.058     -0.071       +0.100   n/r       n/r        n/r
+r37    7c37ac7   route     3867 x 1289   n/r        n/r          n/r      100,837   527,206    n/r
+r37    7c37ac7   signoff   3867 x 1289   -3.544     -1,509       -0.004   100,837   66,551     1.069 mm2
+r38    study     global    3867 x 1289   n/r        n/r          n/r      10        n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -199,6 +204,16 @@ settings at 3efe831 (marked \*), and the probe after the tree rose to
 r36 (r36_wire_bound.rst) deleted random nets from run r31's clock-tree
 database until a share of the window's wire was gone and probed the rest.
 Its row is the deletion of a quarter of that wire.
+
+r37 (r37_release.rst, layout r37_routed.png) is the release build: one
+``make signoff`` from a clean checkout of commit 7c37ac7, then the hand-off
+views. Its signoff row is revision A's; revision B's setup was -10.057 ns
+and its DRC count 66,576. The DRC count of the route row is the router's
+own after round 0.
+
+r38 (r38_macro_nets.rst) kept only the nets that reach a macro pin on run
+r31's clock-tree database and routed them globally. Its row is the route
+with 30 congestion rounds; one round gave 1,187.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

@@ -8,28 +8,28 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Routed layout of run r33 on the frozen outline: the Gram and factor macros in two rows, the solver bay between GR1 and SP0 and between FA2 and FA1, SP1 turned in the south-east corner](runs/r33_routed.png)
+![Routed layout of run r37, the release build, on the frozen outline: the Gram and factor macros in two rows, the solver bay between GR1 and SP0 and between FA2 and FA1, SP1 turned in the south-east corner](runs/r37_routed.png)
 
-The design is **not signed off**, and no release is made. Run r33 routed
-the present netlist with its global-route overflow on the flow of commit
-3efe831 and ran the sign-off command on it, which gave SIGNOFF FAIL. Every
-check of the function and the logic passed on the routed netlist, and the
-misses are those of a route with 101,060 global-route overflow and 534,951
-detailed-route violations, mostly shorts. The overflow lies in the
-solver's window, where the bay between the macro rows crosses the centre
-channel, and no arrangement of the frozen outline has removed it: the
-probe after the tree stayed between 91,554 and 104,166 over runs r27 to
-r32, and the best floorplan trial since took 14% off at global placement
-(run r34) but rose to 119,639 after the tree (run r35). A probe with a
-quarter of the window's wire deleted still overflows by 41,540, and with
-70% deleted by 17,886, in the channel west of the bay and at the macros'
-pin edges (run r36). The remedy is a solver with much less wire in the
-window together with room west of the bay and at the macro pins, or a
-larger outline, which the specification fixes. Revision B's changes ran on run
-r33's database within their spare budgets, its GDS equals revision A's
-through licon, and its routed netlist is proved equivalent to the patched
-RTL, but its sign-off also fails, with revision A's misses and the timing
-of the nets that change 1 routed again through the overflow.
+Release 1.0 is commit 7c37ac7, built by run r37 with one `make signoff`
+from a clean checkout, and **neither revision is signed off**. Revision A
+gave SIGNOFF OPEN: every check of the function and the logic passed, and
+every check that fails stands in signoff/pending. Revision B gave SIGNOFF
+FAIL with revision A's misses and the setup of the nets that change 1
+routed again, all listed in signoff/pending, because its patched trees did
+not yet read that file (fixed at commit 059a704). `signoff run --release` gave
+SIGNOFF FAIL for both, since the release bars fail every open item. The misses are those of a route with 100,837 global-route
+overflow and 527,206 detailed-route violations, mostly shorts. The overflow
+lies in the solver's window, where the bay between the macro rows crosses
+the centre channel, and no arrangement of the frozen outline has removed
+it over runs r21 to r35. A probe with a quarter of the window's wire
+deleted still overflows by 41,540, and with 70% deleted by 17,886, in the
+channel west of the bay (run r36), while the macro nets alone route with
+10 overflow after 30 rounds (run r38). The remedy is a solver with much
+less wire in the window together with room west of the bay, or a larger
+outline, which the specification fixes. Revision B's changes ran on
+revision A's routed database within their spare budgets, its GDS equals
+revision A's through licon, and its routed netlists are proved equivalent
+to the patched RTL.
 
 The RTL was frozen at commit 5b063da. It was changed at commit 54f0ee9
 (x, the work vector and z in four banks beside the factor lanes, run r15
@@ -37,62 +37,61 @@ and review finding L1) and at commits 4e280d4 and 662ce36 (each lane reads
 only its own and one partner's factor macro and bank, and the Gram macros
 are split by lane pair, reviewed in doc/design_review.rst, sections 8 and
 10, runs r28 to r31). The last change of the RTL, at commit d442f2d, is a
-comment of the projection unit. The figures below come from the commits
-named in the table. The routed figures are run r33's, on the netlist of
-commit 662ce36 and the flow of commit 3efe831.
+comment of the projection unit. Every figure below comes from run r37 at
+commit 7c37ac7. The commits after it change the flow's sign-off targets,
+the copies of revision B's trees, the documents and the run records, and
+no stage that builds the layout.
 
 ## Targets and measured results
 
-The table gives each target of the specification with the latest measured
-figure, the run that made it and the commit it was made from. Placement and
-clock-tree figures are from run r31 (placement estimates at ss_100C_1v60),
-and routed figures from run r33 (the sign-off command's extraction of the
-shorted route).
+The table gives each target of the specification with its figure from run
+r37. Placement and clock-tree figures are placement estimates at
+ss_100C_1v60, and routed figures the sign-off command's extraction of the
+shorted route.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | r33 sign-off (bench) | 3efe831 |
-| added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | same | 3efe831 |
-| sustained event rate | at least 20,000 events/s | 28,344 | same | 3efe831 |
-| bench runs | all pass | 14 of 14 (revision B's copy in CI: 16 of 16) | r33 | 3efe831 |
-| coverage of lines and branches | 90% | 99.2% and 98.8% | r33 | 3efe831 |
-| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | r33 | 3efe831 |
-| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 as the sign-off command counts them (99,062 in the flow's report) | r33 | 3efe831 |
-| gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | r33 | 3efe831 |
-| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.035 ns, TNS -0.09 ns | r31 | 662ce36 |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | r31 | 662ce36 |
-| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | r31 | 662ce36 |
-| hold at ss and ff after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | r31 | 662ce36 |
-| global-route overflow | 0 | 101,060 in the global route (100,498 at the probe after the tree, r31) | r33 | 3efe831 |
-| detailed-route violations | 0 | 534,951 after round 0, 431,331 after three more rounds | r33 | 3efe831 |
-| setup after routing, func | 0 ns | ss -3.248 ns (TNS -1,533 ns, 1,128 endpoints), tt +1.872 ns, ff +3.257 ns | r33 | 3efe831 |
-| setup after routing, shift | 0 ns | ss +4.445 ns, tt +9.114 ns, ff +10.820 ns | r33 | 3efe831 |
-| hold after routing, both modes, 50 ps | 0 ns | ss +0.173 ns, tt +0.049 ns, ff -0.001152 ns on one scan hop between two spare flops | r33 | 3efe831 |
-| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.444 ns and 0.024 ns at ss | r33 | 3efe831 |
-| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.872 ns extracted on the shorted route (0.297 ns placed, r31) | r33 | 3efe831 |
-| clk insertion at ss | 4.35 ns | mean 5.512 ns extracted (5.132 ns placed, r31) | r33 | 3efe831 |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.102 ns extracted (-0.112 to +0.092 ns placed, r31) | r33 | 3efe831 |
-| clock slew at tt | 150 ps | 248 ps at 148 of 12,598 clock pins | r33 | 3efe831 |
-| electrical slew and capacitance | Liberty and SDC limits | 15,437 pins over the slew limit and 119 over capacitance at ss | r33 | 3efe831 |
-| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | r33 | 3efe831 |
-| power of the sustained workload | a figure | 154.9 mW, estimate | r33 | 3efe831 |
-| DRC (kit deck) | 0 | 63,484 (m1.2 25,113, m2.2 18,621, m3.2 8,813 and 23 more rules) | r33 | 3efe831 |
-| LVS | clean | 2,996 shorts, 101,714 wires touching the SRAMs' inner metal | r33 | 3efe831 |
-| antennas | 0 | 215 nets | r33 | 3efe831 |
-| outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | r33 | 3efe831 |
-| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% after the tree | r31 | 662ce36 |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | r33 | 3efe831 |
-| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | r33 | 3efe831 |
-| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | r33 | 3efe831 |
-| revision B spare cells | change 1: 20 gates, no flop; change 2: 10 gates, one flop | 5 gates; 10 gates and one flop | r33 | 3efe831 |
-| revision B XOR through licon | clean | clean on 21 layers | r33 | 3efe831 |
-| revision B equivalence to its patched RTL | proved | A with change 1 and revision B, 6 of 6 items each, on run r33's routed databases (and on run r31's clock-tree database, B5) | r33 | d2f749f |
-| revision B sign-off | SIGNOFF PASS | SIGNOFF FAIL for A with change 1 and for revision B: revision A's misses, and setup -18.886 ns at ss on nets that change 1 routed again through the overflow; bench 16 of 16, gatesim 24 of 24, equiv and frozen 6 of 6 | r33 | d2f749f |
+| target | limit | revision A | revision B |
+|---|---|---|---|
+| event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | 2,478 |
+| added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | 299 |
+| sustained event rate | at least 20,000 events/s | 28,344 | 28,344 |
+| bench runs (items) | all pass | 14 of 14 | 16 of 16 |
+| coverage of lines and branches | 90% | 99.2% and 98.8% | 99.2% and 98.8% |
+| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% |
+| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 | 99,112 |
+| gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 |
+| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.035 ns, TNS -0.09 ns | same database |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | same database |
+| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | same database |
+| hold after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | same database |
+| global-route overflow | 0 | 100,837 | revision A's route |
+| detailed-route violations | 0 | 527,206 after round 0 | revision A's route |
+| setup after routing, func | 0 ns | ss -3.544 ns (TNS -1,509 ns, 1,095 endpoints), tt +1.871 ns, ff +3.229 ns | ss -10.057 ns (1,135 endpoints), tt +0.841 ns, ff +3.229 ns |
+| setup after routing, shift | 0 ns | ss +4.911 ns, tt +9.301 ns, ff +10.921 ns | ss +4.350 ns, tt +9.025 ns, ff +10.759 ns |
+| hold after routing, both modes, 50 ps | 0 ns | ss +0.169 ns, tt +0.052 ns, ff -0.004427 ns on one scan hop between two spare flops | ss +0.169 ns, tt +0.053 ns, ff -0.004074 ns, the same hop |
+| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.385 ns and 0.024 ns at ss | 0.385 ns and 0.024 ns |
+| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.834 ns extracted (0.297 ns placed, run r31) | 0.794 ns as the command reads it |
+| clk insertion at ss | 4.35 ns | mean 5.481 ns extracted (5.132 ns placed) | mean 5.221 ns at the port registers |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.084 ns extracted | not measured |
+| clock slew at tt | 150 ps | 281.5 ps at 157 of 12,598 clock pins | 281.6 ps at 157 pins |
+| electrical slew and capacitance | Liberty and SDC limits | 15,429 pins over the slew limit and 127 over capacitance at ss | 15,489 and 133 |
+| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | 0.861% |
+| power of the sustained workload | a figure | 154.9 mW, estimate | 154.9 mW |
+| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 |
+| LVS | clean | 3,054 shorts, 104,319 wires touching the SRAMs' inner metal | 3,051 shorts, the same wires |
+| antennas | 0 | 212 nets | 213 nets |
+| outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) |
+| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% final | unchanged |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop |
+| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place |
+| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes |
+| XOR of revision B against A through licon | clean | | clean on 21 layers |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL |
+| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
 derate and is an estimate. The design is flat, so there is no timing across
 a hierarchy to judge. The misses stand in signoff/pending with their
-figures and causes.
+figures and causes, and runs/r37_release.rst gives the run.
 
 ## Closed and open
 
@@ -110,9 +109,10 @@ Closed, at the commit that holds this README:
   (doc/design_review.rst, sections 8 and 10).
 - Self-checking testbench (tb/unmix_tb.sv), coverage and mutants, in CI,
   and range assertions on the sequencer's indices (runs/own_checks.rst).
-- Specification, interface, review tables, integration notes and revision
-  B's engineering change (doc/), with the skip rule of revision B settled
-  (skip the dropped dye until the next add, specification section 3.7).
+- Specification, interface, review tables, integration notes, revision
+  B's engineering change and the release notes (doc/), with the skip rule
+  of revision B settled (skip the dropped dye until the next add,
+  specification section 3.7).
 - Synthesis by module (run r20), placement on the frozen outline within the
   stage's timing bar, the clock tree designed from the floorplan with
   region trees and cloned gates (runs r18 and r18d), spares and scan
@@ -125,46 +125,47 @@ Closed, at the commit that holds this README:
   (flow/, Makefile), `make signoff` with the project's own checks, each
   seen to fail on a bad input (runs/own_checks.rst), the floorplan check
   and CI.
-- The whole flow to a routed GDS of the present netlist, the sign-off
-  command on it, the project's own checks and the hand-off views of both
-  revisions (`make handoff` and `make handoff-revb`), all built in run r33.
+- Release 1.0: one `make signoff` from a clean checkout built both
+  revisions to GDS, ran the sign-off command on both and every own check,
+  and `make handoff handoff-revb` built the views of both revisions (run
+  r37). The flow repeats from a clean checkout: placement and the clock
+  tree gave the figures of run r31 exactly.
 - Revision B: RTL and testbench patches in eco/, applied to copies by
   `make revb-source`, whose bench passes in CI (`make ci-revb`); one ECO
   script for each change (flow/eco_change1.tcl, flow/eco_change2.tcl) that
   finds its spares and nets by query and routes only its nets; the spare
   count and the XOR through licon, each seen to fail on a bad input, pass
-  on run r33's database.
+  on run r37's databases.
 
 Open, with the figures above; the misses of targets stand in signoff/pending:
 
 - The placement does not route, so no figure after routing describes the
-  design as it would be built. The global route overflows by 101,060 and
-  the detailed route leaves 534,951 violations, which three more rounds of
-  the router took only to 431,331 (run r33). Run r23 showed that the frozen
-  outline is too small for the solver's wiring, and every change of the
-  netlist, the floorplan and the placement since run r27 left the probe
-  after the tree between 91,554 and 119,639 (runs r27 to r35). Deleting a quarter of the window's
-  wire leaves 41,540 (run r36), so a solver with much less wire, room west
-  of the bay and pin access at the macro edges, or a larger outline, is
-  needed, and none is built.
-- Setup misses by 3.248 ns on the shorted route at ss (run r33), and by
-  0.058 ns after the tree on placement parasitics (run r31). No ECO stage
-  repairs the routed database, because the shorts would hide any repair.
-- Hold misses by 1.2 ps at ff on the scan hop between the two flops of
+  design as it would be built. The global route overflows by 100,837 and
+  the detailed route leaves 527,206 violations (run r37); three more rounds
+  of the router took run r33's 534,951 only to 431,331. Run r23 showed that
+  the frozen outline is too small for the solver's wiring, and every change
+  of the netlist, the floorplan and the placement since run r27 left the
+  probe after the tree between 91,554 and 119,639 (runs r27 to r35).
+  Deleting a quarter of the window's wire leaves 41,540 (run r36), so a
+  solver with much less wire and room west of the bay, or a larger outline,
+  is needed, and none is built.
+- The flow routes globally with one congestion round, which leaves nets
+  across the macros; their wires touch the SRAMs' inner met1 at 104,319
+  places in the layout (run r38). More rounds remain to be tried on the
+  next route.
+- Setup misses by 3.544 ns on the shorted route at ss, and by 0.058 ns after
+  the tree on placement parasitics. No ECO stage repairs the routed
+  database, because the shorts would hide any repair.
+- Hold misses by 4.4 ps at ff on the scan hop between the two flops of
   spare group g196, which stand side by side with no cell between them.
 - The clock misses its skew, insertion, SRAM pin and slew targets on the
-  routed layout (0.872 ns, 5.512 ns, -0.651 ns and 248 ps). The share of
+  routed layout (0.834 ns, 5.481 ns, -0.651 ns and 281.5 ps). The share of
   the clock nets' detours round the overflow was not separated.
-- Release 1.0 is not made: `make signoff` has not been run from a clean
-  checkout, and run r33 reused run r31's stage databases up to placement
-  by their content stamps. `signoff run --release` was not run, since both
-  verdicts are already SIGNOFF FAIL.
-- Change 1 of revision B misses setup by 18.886 ns at ss on the routed
+- Change 1 of revision B misses setup by 10.057 ns at ss on the routed
   database, because its rerouted nets detour through the overflow
-  (`_063075_` has 0.6 fF in revision A and 378.6 fF after the change).
-  Revision B's sign-off runs in patched trees without a runs/ folder, so
-  its record check finds no rows there; revision B's figures of run r33
-  stand in runs/signoff.csv under `unmix_revb`.
+  (`spare_g215_mux2/X` drives 496.4 fF). Its own sign-off run in run r37
+  was stopped for memory, so change 1 alone was judged on equivalence and
+  the frozen layers only, and its full figures are those of run r33.
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
@@ -203,12 +204,12 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make cts              # spares, scan stitching by location, clock tree
     make route-probe      # one-round global route of the clock tree, wire in the solver's window
     make finish           # global and detailed route, fill, final database, netlist and GDS
-    make signoff          # the full sign-off command, then the project's own checks
+    make signoff          # revision A to GDS, both changes, the sign-off command on both and every own check
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlists and SDC
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 15.0 minutes on four threads with an empty HOME from a clean checkout (commit 74547be). Builds go to
+`make ci` took 17.6 minutes on four threads with an empty HOME from a clean checkout of commit 93fdd3c, beside two sign-off runs. Builds go to
 build/unmix (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
