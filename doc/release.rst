@@ -129,7 +129,9 @@ and shift clean.
 ==============
 
 The macros have a typical view only, so every SRAM figure is an estimate.
-In run r37, revision A's sign-off run was made again after the machine ran
-out of memory with three runs at once, and change 1's own run was judged on
-equivalence and the frozen layers only. The flow now runs revision B's two
-runs one after the other.
+In run r37, revision A's sign-off run and the run of change 1 alone were
+made again by hand on the same databases after the machine ran out of
+memory with three runs at once. Change 1 alone gave SIGNOFF FAIL with
+revision B's misses, and passed its bench, gate simulation, equivalence
+and frozen checks. The flow now runs revision B's two runs one after the
+other.

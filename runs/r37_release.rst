@@ -45,7 +45,8 @@ run was stopped by hand, and the kernel then ended revision A's run
 (``Out of memory: Killed process 2643 (python3)``). Revision A's run was
 made again, beside revision B's, with ``make signoff-run THREADS=6 SIGNOFF_FLAGS=--record``
 on the same final database (49 minutes), and change 1 was judged on its
-equivalence and frozen checks (``--only equiv,frozen``). The flow now runs
+equivalence and frozen checks (``--only equiv,frozen``), then by a whole
+run after the build (section 5). The flow now runs
 revision B's two runs one after the other, beside revision A's, on half of
 the threads each (commit e867aa4).
 
@@ -145,8 +146,18 @@ both pass the record check::
 The lock check reads not applicable in the clone, which has no copy of the
 locked limits beside it; ``signoff lock`` passes in the working checkout.
 
-5 Not run
-=========
+5 Change 1 again
+================
 
-Change 1's full sign-off run was stopped for memory and not repeated, so
-its figures beyond equivalence and the frozen layers are those of run r33.
+Change 1's own run was made again after the build, alone on eight threads
+in its patched tree, with ``--record`` (39.8 minutes)::
+
+    SIGNOFF FAIL unmix_revb (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+It passed bench 15 of 15, gatesim 22 of 22, equiv 6 of 6, frozen 6 of 6,
+coverage, mutants and rtl 7 of 7, and missed as revision B does: setup
+-10.057 ns at ss (+0.841 ns at tt), hold -0.004074 ns at ff on the spare
+hop, DRC 66,572, 3,053 LVS shorts and 213 antenna nets. Its tree, built
+from commit 7c37ac7, had no copy of signoff/pending either. Its record
+went to the tree's own copy and was not merged, since both stages record
+under the name ``unmix_revb`` and the committed rows are revision B's.

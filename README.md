@@ -163,9 +163,10 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   the clock nets' detours round the overflow was not separated.
 - Change 1 of revision B misses setup by 10.057 ns at ss on the routed
   database, because its rerouted nets detour through the overflow
-  (`spare_g215_mux2/X` drives 496.4 fF). Its own sign-off run in run r37
-  was stopped for memory, so change 1 alone was judged on equivalence and
-  the frozen layers only, and its full figures are those of run r33.
+  (`spare_g215_mux2/X` drives 496.4 fF). Its own sign-off run in
+  `make signoff` was stopped for memory and made again by hand on the same
+  databases after the build (SIGNOFF FAIL with revision B's misses; bench
+  15 of 15, gatesim 22 of 22, equiv and frozen 6 of 6, DRC 66,572).
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
