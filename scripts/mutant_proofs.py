@@ -1,5 +1,5 @@
 # ==============================================================================
-# mutant_proofs.py : formal proofs on the sequencer for surviving mutants
+# mutant_proofs.py : formal proofs for surviving mutants
 # ==============================================================================
 # python3 scripts/mutant_proofs.py WORK [CHECK...]   (from the project's root)
 
@@ -10,7 +10,11 @@ import sys
 
 work = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else "build/unmix/mutant_proofs")
 SOURCE = "rtl/unmix_sequencer.v"
+ROOT_SOURCE = "rtl/unmix_rsqrt.v"
+REGISTER_SOURCE = "rtl/unmix_regs.v"
+BANK_SOURCE = "rtl/unmix_vector_bank.v"
 TIME_LIMIT = 600
+LONG_TIME_LIMIT = 1500
 
 # ------------------------------------------------------------------------------
 # Reset until the first clk edge
@@ -152,49 +156,424 @@ def vectors_gate(text):
 """
 
 
+# ------------------------------------------------------------------------------
+# Factor reads
+# ------------------------------------------------------------------------------
+# The read enables as the factor store decodes them, and the macros that the
+# last edge read. A macro's output changes only after a read of it.
+MACRO_GENVAR = """
+    genvar formal_macro;
+"""
+
+FACTOR_READS = """
+    reg  [3:0] formal_read_last;
+    wire [3:0] formal_read;
+    wire [3:0] formal_taken;
+
+    generate
+        for (formal_macro = 0; formal_macro < 4; formal_macro = formal_macro + 1) begin : formal_reads
+            wire [1:0] offset = formal_macro - factor_read_column[1:0];
+
+            assign formal_read[formal_macro] = factor_read && ({1'b0, offset} < factor_read_count);
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            formal_read_last <= 4'd0;
+        else
+            formal_read_last <= %s;
+    end
+"""
+
+# A pivot without a next frame, at the stage of the operand selects
+IDLE_PIVOT = """
+    wire formal_idle_pivot = pipe_kind[4 +: 4] == KIND_PIVOT && !pipe_next[1];
+"""
+
+
+def factor_reads_text(read_last):
+    return MACRO_GENVAR + FACTOR_READS % read_last + IDLE_PIVOT + """
+    // Takers of each macro's data at the next edge. An operand times a zero
+    // operand adds nothing, a feedback lane ignores both operands, and the
+    // products of a pivot without a next frame are read by nothing.
+    generate
+        for (formal_macro = 0; formal_macro < 4; formal_macro = formal_macro + 1) begin : formal_takers
+            localparam [1:0] MACRO    = formal_macro;
+            localparam       PARTNER  = formal_macro ^ 2;
+            localparam       FEEDBACK = formal_macro < 2;
+
+            wire own_ignored     = (FEEDBACK && lane_feedback_next[formal_macro % 2]) || formal_idle_pivot;
+            wire partner_ignored = (PARTNER < 2 && lane_feedback_next[PARTNER % 2]) || formal_idle_pivot;
+
+            wire own_a     = lane_a_select[3*formal_macro +: 3] == A_FACTOR
+                          && lane_b_select[3*formal_macro +: 3] != B_ZERO
+                          && !own_ignored;
+            wire own_b     = lane_b_select[3*formal_macro +: 3] == B_FACTOR
+                          && lane_a_select[3*formal_macro +: 3] != A_ZERO
+                          && !lane_partner_select[formal_macro]
+                          && !own_ignored;
+            wire partner_b = lane_b_select[3*PARTNER +: 3] == B_FACTOR
+                          && lane_a_select[3*PARTNER +: 3] != A_ZERO
+                          && lane_partner_select[PARTNER]
+                          && !partner_ignored;
+            wire frame     = (frame_load == 2'd1 && (frame_rotate_a == MACRO || frame_rotate_b == MACRO))
+                          || (frame_load == 2'd2 && frame_rotate_b == MACRO);
+
+            assign formal_taken[formal_macro] = own_a || own_b || partner_b || frame;
+        end
+    endgenerate
+
+    always @(*)
+        if (rst_n)
+            assert ((formal_taken & ~formal_read_last) == 4'd0);
+"""
+
+
+# The macros that an issued micro-op will take, and those that its read
+# enables will read. A forward row takes the lanes that multiply a work
+# entry, a back row all four, a Givens row or a start the pair from its
+# column, and a pivot with a next frame the macro at column + 2.
+ISSUE_READS = """
+    wire [3:0] formal_issue_needed;
+    wire [3:0] formal_issue_read;
+
+    generate
+        for (formal_macro = 0; formal_macro < 4; formal_macro = formal_macro + 1) begin : formal_issue
+            wire [1:0] offset = formal_macro - issue_factor_column[1:0];
+            wire [1:0] from   = formal_macro - issue_column[1:0];
+
+            assign formal_issue_read[formal_macro] = issue_factor && ({1'b0, offset} < issue_factor_count);
+            assign formal_issue_needed[formal_macro] =
+                  (issue_kind == KIND_DOT && issue_lanes[formal_macro])
+                || issue_kind == KIND_BACK
+                || ((issue_kind == KIND_ROW || issue_kind == KIND_START) && from < 2'd2)
+                || (issue_kind == KIND_PIVOT && issue_next && from == 2'd2);
+        end
+    endgenerate
+"""
+
+
+# The registers hold the panel at 1 to 40 dyes.
+PANEL = """
+    always @(*)
+        assume (panel_dyes != 6'd0 && panel_dyes <= 6'd40);
+"""
+
+
+# The vector banks flag only positions below k.
+VECTOR_FLAGS = """
+    always @(*)
+        if (k == 6'd0)
+            assume (nonpositive == {FL{1'b0}});
+"""
+
+
+def active_entry(text):
+    """Mutants 12 and 104: an add sets a mask bit below 40 that was clear."""
+    return PANEL + """
+    // From the gradient scan to the add
+    wire [5:0] formal_dye0 = column6;
+    wire [5:0] formal_dye1 = column6 + 6'd1;
+    wire [5:0] formal_dye2 = column6 + 6'd2;
+    wire [5:0] formal_dye3 = column6 + 6'd3;
+
+    always @(*) begin
+        if (mask_clear)
+            assert (!do_add && !do_drop);
+        if (do_add || phase == PHASE_FORWARD || phase == PHASE_DIAGONAL || phase == PHASE_Z)
+            assert (entering < 6'd40 && !mask_wide[entering]);
+        if (phase == PHASE_GRADIENT && best_valid)
+            assert (best_dye < 6'd40 && !mask_wide[best_dye]);
+        if (group_pending && group_valid)
+            assert (group_dye < 6'd40 && !mask_wide[group_dye]);
+        if (kind6 == KIND_GRADIENT) begin
+            if (scan_eligible[0])
+                assert (formal_dye0 < 6'd40 && !mask_wide[formal_dye0]);
+            if (scan_eligible[1])
+                assert (formal_dye1 < 6'd40 && !mask_wide[formal_dye1]);
+            if (scan_eligible[2])
+                assert (formal_dye2 < 6'd40 && !mask_wide[formal_dye2]);
+            if (scan_eligible[3])
+                assert (formal_dye3 < 6'd40 && !mask_wide[formal_dye3]);
+        end
+    end
+"""
+
+
+def active_drop(text):
+    """Mutants 12 and 104: a drop finds k at 1 or more."""
+    return VECTOR_FLAGS + """
+    // Flags of the moves lie below k, and k holds while moves are in the pipe.
+    genvar formal_stage;
+
+    generate
+        for (formal_stage = 0; formal_stage < 6; formal_stage = formal_stage + 1) begin : formal_moves
+            wire [3:0]    kind    = pipe_kind[4*formal_stage +: 4];
+            wire [FL-1:0] flagged = pipe_lanes[FL*formal_stage +: FL];
+            wire [5:0]    column  = pipe_column[6*formal_stage +: 6];
+
+            wire [6:0] first = {1'b0, k} + 7'd13 + formal_stage;
+            wire [5:0] place0 = column;
+            wire [5:0] place1 = column + 6'd1;
+            wire [5:0] place2 = column + 6'd2;
+            wire [5:0] place3 = column + 6'd3;
+
+            always @(*)
+                if (kind == KIND_UPDATE) begin
+                    assert ((!flagged[0] || place0 < k) && (!flagged[1] || place1 < k)
+                            && (!flagged[2] || place2 < k) && (!flagged[3] || place3 < k));
+                    assert ((phase == PHASE_SEARCH && step >= first && step < first + {1'b0, k_chunks})
+                            || (formal_stage == 5 && phase == PHASE_DROP && drop_part == DROP_HEAD && step == 7'd0));
+                end
+        end
+    endgenerate
+
+    always @(*) begin
+        assert (({24'd0, drop_mask} >> k) == 64'd0);
+        if (phase != PHASE_SEARCH && phase != PHASE_DROP)
+            assert (drop_mask == 40'd0);
+        if (do_drop)
+            assert (k != 6'd0);
+        if (phase == PHASE_SEARCH || (phase == PHASE_FEASIBLE && any_nonpositive))
+            assert (k != 6'd0);
+        if (phase == PHASE_DROP && drop_part == DROP_HEAD && step <= 7'd1)
+            assert (k != 6'd0);
+        if (phase == PHASE_DROP && drop_part == DROP_HEAD)
+            assert (step <= 7'd8);
+        if (phase == PHASE_SEARCH)
+            assert (step <= {1'b0, k} + {1'b0, k_chunks} + 7'd16);
+    end
+"""
+
+
+def active_count(text):
+    """Mutants 12 and 104: at most 40 dyes are active, as factor_issue assumes."""
+    return """
+    // Every add sets a clear mask bit below 40 and every drop comes at k >= 1,
+    // so k never exceeds the mask bits that are set.
+    reg     [6:0] formal_set;
+    integer       formal_bit;
+
+    always @(*) begin
+        formal_set = 7'd0;
+        for (formal_bit = 0; formal_bit < 40; formal_bit = formal_bit + 1)
+            formal_set = formal_set + {6'd0, mask[formal_bit]};
+    end
+
+    // Conclusions of active_entry and active_drop
+    always @(*) begin
+        if (mask_clear)
+            assume (!do_add && !do_drop);
+        if (do_add)
+            assume (entering < 6'd40 && !mask_wide[entering]);
+        if (do_drop)
+            assume (k != 6'd0);
+    end
+
+    always @(*) begin
+        assert (k <= 6'd40);
+        assert ({1'b0, k} <= formal_set);
+        if (mask_clear)
+            assert ({1'b0, k} + 7'd1 <= formal_set);
+    end
+"""
+
+
+def panel_range(text):
+    """Mutants 12 and 104: the panel size that PANEL assumes."""
+    return """
+    always @(*)
+        if (rst_n)
+            assert (panel_dyes != 6'd0 && panel_dyes <= 6'd40);
+"""
+
+
+def bank_flags(text):
+    """Mutants 12 and 104: a vector bank flags no position while k is 0."""
+    return """
+    always @(*)
+        if (active_count == 6'd0)
+            assert (!nonpositive);
+"""
+
+
+def factor_issue(text):
+    """Mutants 12 and 104: every issue reads the macros that it will take."""
+    return MACRO_GENVAR + ISSUE_READS + PANEL + """
+    always @(*)
+        assume (k <= 6'd40);
+
+    always @(*)
+        assert ((formal_issue_needed & ~formal_issue_read) == 4'd0);
+"""
+
+
+def factor_stage_text(read_last):
+    return factor_reads_text(read_last) + ISSUE_READS + """
+    always @(*)
+        assume ((formal_issue_needed & ~formal_issue_read) == 4'd0);
+"""
+
+
+def factor_stage(text):
+    """Mutants 12 and 104: no data is taken from a macro that the last edge did not read."""
+    return factor_stage_text("formal_read")
+
+
+def factor_stage_wrong(text):
+    """Control that must fail: the reads credited to the next macro up."""
+    return factor_stage_text("{formal_read[2:0], formal_read[3]}")
+
+
+def idle_pivot(text):
+    """Mutants 12 and 104: the products of a pivot without a next frame reach no reader."""
+    return IDLE_PIVOT + """
+    // Operands at stage 1, products and their readers' controls at stage 4
+    reg [2:0] formal_idle_products;
+
+    always @(posedge clk)
+        formal_idle_products <= {formal_idle_products[1:0], formal_idle_pivot};
+
+    always @(*)
+        if (formal_idle_products[2])
+            assert (accumulate_mode == 2'd0 && !root_sum && !root_diagonal
+                    && operand_mode != 3'd1 && operand_mode != 3'd3
+                    && lane_update_mode == UPDATE_NONE);
+"""
+
+
+def diagonal_operand(text):
+    """Mutant 5: a diagonal check finds the operand that the root takes with its valid."""
+    return """
+    always @(*)
+        if (diagonal_check)
+            assert (!stream && !root_sum && !root_diagonal);
+"""
+
+
+# ------------------------------------------------------------------------------
+# Root scaling
+# ------------------------------------------------------------------------------
+# The operands as the reduction issues them: a diagonal above the floor, a
+# rotation's a*a + b*b at or above the given bound and a nonzero line-search
+# denominator. scripts/rotation_floor.py shows that every rotation operand
+# lies at or above 65,552^2, which is more than 2^32.
+ROOT_OPERANDS = """
+    always @(*)
+        if (in_valid) begin
+            assume (in_mode != 2'd3);
+            if (in_mode == 2'd0)
+                assume (!in_value[47] && in_value > 48'd1024);
+            if (in_mode == 2'd1)
+                assume (in_value >= 48'd%d);
+            if (in_mode == 2'd2)
+                assume (in_value != 48'd0);
+        end
+"""
+
+
+SEED_FILES = ["rtl/unmix_rsqrt_seed.v"]
+
+
+def rotation_scale_text(floor):
+    return ROOT_OPERANDS % floor + """
+    reg [23:0] mutant_out_value;
+
+    always @(posedge clk)
+        mutant_out_value <= use_reciprocal ? stage7_reciprocal : (scale_rounded[23] ? 24'h7fffff : scale_rounded);
+
+    always @(*)
+        if (out_valid)
+            assert (mutant_out_value == out_value);
+"""
+
+
+def rotation_scale(text):
+    """Mutant 5: without scale_right[5] the scaling of every issued operand is unchanged."""
+    return rotation_scale_text(1 << 32)
+
+
+def rotation_scale_wrong(text):
+    """Control that must fail: rotation operands down to 2^31."""
+    return rotation_scale_text(1 << 31)
+
+
 CHECKS = {
     "rhs_index": (rhs_index, "PASS", []),
     "work_write": (work_write, "PASS", GATE_FILES),
     "vectors_gate": (vectors_gate, "PASS", GATE_FILES),
     "rhs_index_wrong": (rhs_index_wrong, "FAIL", []),
+    "idle_pivot": (idle_pivot, "PASS", []),
+    "panel_range": (panel_range, "PASS", []),
+    "bank_flags": (bank_flags, "PASS", []),
+    "active_entry": (active_entry, "PASS", []),
+    "active_drop": (active_drop, "PASS", []),
+    "active_count": (active_count, "PASS", []),
+    "factor_issue": (factor_issue, "PASS", []),
+    "factor_stage": (factor_stage, "PASS", []),
+    "factor_stage_wrong": (factor_stage_wrong, "FAIL", []),
+    "diagonal_operand": (diagonal_operand, "PASS", []),
+    "rotation_scale": (rotation_scale, "PASS", SEED_FILES),
+    "rotation_scale_wrong": (rotation_scale_wrong, "FAIL", SEED_FILES),
 }
+
+# Checks on other modules than the sequencer
+SOURCES = {
+    "panel_range": REGISTER_SOURCE,
+    "bank_flags": BANK_SOURCE,
+    "rotation_scale": ROOT_SOURCE,
+    "rotation_scale_wrong": ROOT_SOURCE,
+}
+
+# The count is inductive in one step, which k-induction finds at once and
+# the bit-level prover does not.
+ENGINES = {"active_count": ("smtbmc yices", 3), "active_drop": ("smtbmc yices", 4)}
+
+# The sequencer's count and read checks can take longer than the default.
+LONG_CHECKS = ["factor_issue", "active_entry", "active_drop", "active_count"]
 
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
 def run(name):
     build, expected, gate_files = CHECKS[name]
+    source = SOURCES.get(name, SOURCE)
+    top = os.path.splitext(os.path.basename(source))[0]
+    copy = top.replace("unmix_", "") + ".v"
     folder = os.path.join(work, name)
     os.makedirs(folder, exist_ok=True)
-    with open(SOURCE) as handle:
+    with open(source) as handle:
         text = handle.read()
     end = text.rindex("endmodule")
-    with open(os.path.join(folder, "sequencer.v"), "w") as handle:
-        handle.write(text[:end] + RESET + build(text) + "\n" + text[end:])
-    sources = ["sequencer.v"] + [os.path.abspath(path) for path in gate_files]
+    with open(os.path.join(folder, copy), "w") as handle:
+        handle.write(text[:end] + (RESET if "rst_n" in text else "") + build(text) + "\n" + text[end:])
+    sources = [copy] + [os.path.abspath(path) for path in gate_files]
 
     # Out-of-range part selects give x, which the aiger writer refuses, so
     # every x becomes a free value. That only widens what the proof covers.
     with open(os.path.join(folder, "check.sby"), "w") as handle:
+        engine, depth = ENGINES.get(name, ("abc pdr", None))
         handle.write("""[options]
 mode prove
 multiclock %s
 timeout %d
-
+%s
 [engines]
-abc pdr
+%s
 
 [script]
-read_slang %s --top unmix_sequencer
-prep -top unmix_sequencer
+read_slang %s --top %s
+prep -top %s
 techmap
 opt -fast
 setundef -anyseq
 
 [files]
 %s
-""" % ("on" if gate_files else "off", TIME_LIMIT,
-       " ".join(os.path.basename(path) for path in sources), "\n".join(sources)))
+""" % ("on" if set(gate_files) & set(GATE_FILES) else "off", LONG_TIME_LIMIT if name in LONG_CHECKS else TIME_LIMIT,
+       "depth %d\n" % depth if depth else "", engine,
+       " ".join(os.path.basename(path) for path in sources), top, top, "\n".join(sources)))
 
     result = subprocess.run(["sby", "-f", "check.sby"], cwd=folder, capture_output=True, text=True)
     with open(os.path.join(folder, "sby.log"), "w") as log:
@@ -207,11 +586,13 @@ setundef -anyseq
 
 
 names = sys.argv[2:] or list(CHECKS)
+unknown = [name for name in names if name not in CHECKS]
+if unknown:
+    print("MUTANT PROOFS FAIL: no check named %s" % ", ".join(unknown))
+    sys.exit(1)
+
 failures = []
 for name in names:
-    if name not in CHECKS:
-        print("MUTANT PROOFS FAIL: no check named %s" % name)
-        sys.exit(1)
     status, expected, lines = run(name)
     good = status == expected
     verdict = {"PASS": "proved", "FAIL": "refuted"}.get(status, "undecided (%s)" % status)
