@@ -175,6 +175,12 @@ status 1 in Verilator and vvp, saw ``make ci`` fail on a corrupted case, and
 proved three of run r24's seven surviving mutants to change nothing, on the
 RTL alone, so it has no row in the table.
 
+r43 (r43_mutant_proofs.rst) proved mutants 5, 12 and 104 to change
+nothing, with the rotation operand's floor from the reference model and the
+factor read property split into eight checks, and found that mutant 10
+changes the design where no test at the specified clocks can show it. It
+ran on the RTL alone, so it has no row in the table.
+
 r25 (r25_turned_sp1.rst, layout r25_placed.png) turned SP1 into the
 south-east corner, which widens both halves of the solver bay to
 720.82 um. Its first row is trial SE, placed globally from run r21's
