@@ -219,11 +219,15 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
 - The factor store has no read-after-write bypass that switches. Of the
   eight mutants that survive the default draw and a second one (seed 2),
   the line search's winner select now fails test=drops. Of the other
-  seven, mutants 91, 18 and 101 are proved by `make mutant-proofs` to
-  change nothing (run r39). The extra factor reads of mutants 12 and 104
-  and the rotation-mode saturation of mutant 5 are undecided. Mutant 10,
-  the APB start guard, acts only with pclk fast against clk and then
-  shortens a wait within the interface's allowance, so no test can fail it.
+  seven, mutants 91, 18 and 101 (run r39) and 5, 12 and 104 (run r43) are
+  proved by `make mutant-proofs` to change no output. Mutant 5's proof rests
+  on a floor of the rotation operand that `scripts/rotation_floor.py`
+  computes on the reference model's arithmetic, not on the RTL's datapath.
+  Mutant 10, the APB start guard, is not equivalent. The bench's pclk
+  jitter makes its guard act, and the mutant then ends a transfer one pclk
+  cycle sooner within the wait states that the interface allows, so no test
+  at the specified clocks can fail it (run r43). The sign-off command's
+  mutant check still lists the survivors, since it takes no outside proof.
 
 ## Tools
 
@@ -240,7 +244,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
                           # then unmix_wide to global placement with signoff --early and the
                           # floorplan check, beside signoff --early on unmix's netlist,
                           # then the bench of revision B's patched copy (make ci-revb)
-    make mutant-proofs    # formal proofs that three surviving mutants change nothing
+    make mutant-proofs    # formal proofs that six surviving mutants change nothing
     LEVEL=unmix_wide make place   # any target for the derivative, in build/unmix_wide
     make revb-source      # revision A with change 1, and with both changes, as patched copies
     make revb             # both spare-cell changes on revision A's final database (REVA_FINAL=...)
