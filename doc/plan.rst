@@ -1995,6 +1995,44 @@ router's congestion report gives them, and at most to the locked 8.8 mm2. An
 overflow left at that outline is listed as a miss with its figure, and the
 best route is taken on to the detailed route.
 
+Trial C's route ended with 10,008 overflow after 240 rounds (run r44). The
+horizontal overflow lies at the east edge of the FA2 and GR1 column, where
+the lanes' operand buses cross from lane 0 to the vectors, and fills the
+centre channel's height there. Over the overflowing cells the horizontal
+demand is 1.138 times the capacity, counting the demand on cells over the
+macros. The centre channel therefore grows by 1.138 and is rounded up to
+whole rows, and the width keeps 3:1, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Section 15.1
+     - Grown, trial G
+   * - rows x sites
+     - 584 x 10,458
+     - 617 x 11,043
+   * - core, um
+     - 4,810.68 x 1,588.48
+     - 5,079.78 x 1,678.24
+   * - die, um
+     - 4,830.92 x 1,610.24
+     - 5,100.02 x 1,700.00
+   * - die area
+     - 7.779 mm2
+     - 8.670 mm2
+   * - centre channel, halo to halo
+     - 632.96 um
+     - 722.66 um
+   * - free height over a macro column
+     - 755.40 um
+     - 845.10 um
+
+The macros keep their x positions and the north row rises with the core's
+top edge. With the same cells the macro-counted utilization falls from
+44.9% to 40.2%.
+
 15.9 Trials
 -----------
 

@@ -79,6 +79,7 @@ r42    bd093c8   placed    3867 x 1289   -0.035     -0.092       n/r      n/r   
 r42    bd093c8   cts       3867 x 1289   -0.039     -0.053       +0.100   n/r       n/r        n/r
 r41A   f31bca8   cts       4823 x 1608   +0.017     0.000        +0.100   n/r       n/r        1.139 mm2
 r41C   adcd3ba   cts       4831 x 1610   +0.023     0.000        +0.100   n/r       n/r        1.147 mm2
+r44C   adcd3ba   global    4831 x 1610   n/r        n/r          n/r      10,008    n/r        1.147 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -255,6 +256,11 @@ placement parasitics after the tree. Trial C's route did not reach zero
 overflow in 150 rounds, nor trial A's in 100, and the
 router gives no count between its sets of rounds, so the overflow column is
 empty.
+
+r44 (r44_wide_outline_growth.rst) counted trial C's global route with
+``-allow_congestion``: 10,008 overflow after 240 rounds. Its row is that
+count, with the tree's cell area. It then grew the outline by the measured
+ratio of 1.138 (trial G).
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it
