@@ -2033,46 +2033,74 @@ The macros keep their x positions and the north row rises with the core's
 top edge. With the same cells the macro-counted utilization falls from
 44.9% to 40.2%.
 
+The grown outline routed worse: after 30 rounds on each clock-tree database
+trial G kept 58,088 overflow against trial C's 19,917, with 18% more wire
+(run r44). Its timing-driven placement split the reduction between the bay
+and the output unit 2 mm east and drew lanes 1 and 3 west, so setup after
+the tree fell to -1.039 ns. Three outlines (A, C and G) therefore keep
+overflow, and the outline of section 15.1 stays, as the best of them. Its
+overflow is listed as a miss. A region that holds the reduction and the
+lanes at the bay is the next attempt on the grown outline.
+
 15.9 Trials
 -----------
 
 The trials so far are listed below. Run r40 placed the outline of section
-15.1 three ways, and run r41 took two of them through the clock tree to the
-global route. Timing is at ss_100C_1v60 on placement parasitics, and the
+15.1 three ways, run r41 took two of them through the clock tree to the
+global route, and run r44 counted trial C's route and grew the outline
+(trials G and H). Timing is at ss_100C_1v60 on placement parasitics, and the
 probe is the placement stage's three congestion rounds, which rank the
 trials only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 25 15 15 15 15 15
 
    * - Figure
      - A, rule's first outline
      - B, density 0.45
      - C, rounded up, timing-driven
+     - G, grown by 1.138
+     - H, G with padding
    * - setup WNS placed
      - +0.051 ns
      - -0.983 ns
      - +0.045 ns
+     - -0.976 ns
+     - -1.050 ns
    * - least half-cycle read slack (estimate)
      - +0.059 ns
      - +0.020 ns
      - +0.062 ns
+     - -0.735 ns
+     - -0.236 ns
    * - probe wirelength and overflow
      - 8.27 m, 30,301
      - 13.27 m, 87,178
      - 7.74 m, 14,834
+     - 8.88 m, 49,469
+     - 8.99 m, 50,830
    * - setup WNS after the tree
      - +0.017 ns
      - not taken on
      - +0.023 ns
-   * - global route with the router's rounds
+     - -1.039 ns
+     - not taken on
+   * - global route, 30 rounds without clock rules
+     - not run
+     - not taken on
+     - 19,917
+     - 58,088
+     - not taken on
+   * - global route with the router's own sets
      - overflow left after 100
      - not taken on
-     - overflow left after 150
+     - 10,008 after 240
+     - stopped, no count
+     - not taken on
 
 A lower global density spreads the logic over the empty core and lengthens
 the wire, so it is not the fix here. Timing-driven placement keeps the lanes
 at the factor faces, which answers review finding W1, and halves the
-probe's overflow. Neither route reached zero overflow, so the outline is
-not yet settled (run r41).
+probe's overflow. No route reached zero overflow, so trial C's outline is
+kept as the best attempt (run r44).

@@ -106,3 +106,99 @@ delay buffers ahead of the taps             233         475
 setup WNS after the tree stage              +0.023 ns   -0.662 ns
 worst clock slew (flow's 1.0 ns check)      under 1.0   1.12 ns
 ==========================================  ==========  ==========
+
+5 Trial G
+=========
+
+Trial G was built from commit 371bb9b's settings (the grown outline,
+otherwise trial C's) on eight threads, from trial C's synthesized netlist.
+Its figures are listed below against trial C, at ss on placement
+parasitics.
+
+=========================================  ====================  ====================
+Figure                                     Trial C               Trial G
+=========================================  ====================  ====================
+setup WNS placed, TNS                      +0.045 ns, 0          -0.976 ns, -110.0 ns
+least half-cycle read slack (estimate)     +0.062 ns (FA3)       -0.735 ns (FA3)
+probe wirelength and overflow              7.74 m, 14,834        8.88 m, 49,469
+cell area placed                           1.032 mm2             1.087 mm2
+setup WNS after the tree, TNS              +0.023 ns, 0          -1.039 ns, -31.3 ns
+hold WNS after the tree, hold buffers      +0.100 ns, 188        +0.097 ns, 164
+cell area after the tree                   1.147 mm2             1.225 mm2
+clk insertion mean, skew at the registers  6.092 ns, 0.390 ns    6.209 ns, 0.480 ns
+SRAM clock pins against capture            -0.111 to +0.165 ns   -0.095 to +0.118 ns
+clock pins over 150 ps at ss               2,556                 2,484
+=========================================  ====================  ====================
+
+The grown outline placed worse. Timing-driven placement split the
+reduction: 94 of its registers (``scale0_high``, ``alpha_shift``) stand at
+x = 4.1 to 4.4 mm beside the output unit in the write channel, while the
+rest stay at the bay (median x = 1,977 um), so its own paths from
+``select_pending`` to ``scale1_low`` cross 2 mm and miss by 0.98 ns. In
+trial C the reduction's registers lay within x = 1,144 to 2,487 um (10th
+to 90th percentile). Lanes 1 and 3 moved west (median x 1,455 and 1,611 um
+against 1,644 and 1,738 um), so FA3's read lengthened to 2,566 um. Of the
+probe's overflow 19,710 lies on cells without capacity over the macros,
+most over FA1 and FA3. In trial C's route the later rounds left 2,395 of
+that kind, so the probe does not rank G against C.
+
+6 Trial H
+=========
+
+Trial H added one site of placement padding east of each of the 68,386
+cells of the vectors, lanes, sequencer and reduction on trial G's outline
+(``solver_padding`` 1, scratch worktree). The global placer does not read
+that padding: its first repairs came out exactly as trial G's, so only the
+legalizer spread the cells. The registers of the lanes, whose names hold
+escaped brackets, were not found by name and stayed unpadded (804
+warnings). It placed with setup -1.050 ns (TNS -33.8 ns), FA3's read at
+-0.236 ns, a probe of 8.99 m and 50,830 overflow, and 1.090 mm2 of cells,
+no better than trial G, so it was not taken on.
+
+7 Route counts at equal rounds
+==============================
+
+Trial G's route was first counted as trial C's was, but its sets of ten
+rounds ran at about eight minutes a set on eight threads, so that count was
+stopped after five sets, and the route stage itself (no
+``-allow_congestion``, six threads) was stopped in round 36 of its first 50.
+Neither printed a count. Both trees were then routed with the clock nets'
+non-default rules taken off first (``NDR=none`` in
+``scripts/route_probe.tcl``, which releases 169 and 159 nets), so that the
+router ends after exactly 30 rounds, on four threads each::
+
+    trial C  probe: overflow 19917, usage 34.50%, 1629 s on 4 threads
+             [INFO GRT-0018] Total wirelength: 10203996 um
+    trial G  probe: overflow 58088, usage 35.14%, 3025 s on 4 threads
+             [INFO GRT-0018] Total wirelength: 11993214 um
+
+The counts are listed below by layer.
+
+=========  ===========  ===========
+Layer      Trial C      Trial G
+=========  ===========  ===========
+met1       4,325        14,557
+met2       9,378        22,776
+met3       3,256        12,028
+met4       2,958        8,727
+total      19,917       58,088
+=========  ===========  ===========
+
+At equal rounds the grown outline overflows 2.9 times as much as trial C,
+with 18% more routed wire and 15% more signal wire by half-perimeter (5.65
+against 4.93 m). The growth gave the channel its tracks, but the placement
+that it received lost more than it gained.
+
+8 Reading
+=========
+
+Three outlines have now been routed with the router's own rounds, and each
+keeps overflow: A, C and G. Trial C is the best, with 10,008 after 240
+rounds and setup met after the tree, so the level's settings return to its
+outline, and the miss stands in signoff/pending with these figures. The
+grown outline failed on its placement, not on its tracks: the timing-driven
+placer split the reduction between the bay and the output unit and drew
+lanes 1 and 3 west, so its wire grew. A region that holds the reduction and
+the lanes at the bay, on trial G's outline, is the attempt that the data
+points to next. Not run here: any detailed route, and the count of trial G
+after the full sets of rounds.

@@ -80,6 +80,11 @@ r42    bd093c8   cts       3867 x 1289   -0.039     -0.053       +0.100   n/r   
 r41A   f31bca8   cts       4823 x 1608   +0.017     0.000        +0.100   n/r       n/r        1.139 mm2
 r41C   adcd3ba   cts       4831 x 1610   +0.023     0.000        +0.100   n/r       n/r        1.147 mm2
 r44C   adcd3ba   global    4831 x 1610   n/r        n/r          n/r      10,008    n/r        1.147 mm2
+r44G   371bb9b   placed    5100 x 1700   -0.976     -110.0       n/r      49,469    n/r        1.087 mm2
+r44G   371bb9b   cts       5100 x 1700   -1.039     -31.33       +0.097   n/r       n/r        1.225 mm2
+r44H   371bb9b*  placed    5100 x 1700   -1.050     -33.78       n/r      50,830    n/r        1.090 mm2
+r44C   adcd3ba   global    4831 x 1610   n/r        n/r          n/r      19,917    n/r        1.147 mm2
+r44G   371bb9b   global    5100 x 1700   n/r        n/r          n/r      58,088    n/r        1.225 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -260,7 +265,10 @@ empty.
 r44 (r44_wide_outline_growth.rst) counted trial C's global route with
 ``-allow_congestion``: 10,008 overflow after 240 rounds. Its row is that
 count, with the tree's cell area. It then grew the outline by the measured
-ratio of 1.138 (trial G).
+ratio of 1.138 (trial G), placed and built the tree of trial G, and placed
+trial H (marked \*), trial G with padding on the solver's cells in a
+scratch worktree. Its last two global rows are both trees routed for
+exactly 30 rounds with the clock nets' non-default rules taken off.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

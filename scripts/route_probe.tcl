@@ -67,6 +67,19 @@ foreach net [$block getNets] {
 # One congestion round without pin access, as the probes of run r15, unless
 # ROUNDS asks for more.
 set rounds [expr {[info exists ::env(ROUNDS)] ? $::env(ROUNDS) : 1}]
+# While a net keeps a non-default rule the router begins a new set of rounds
+# after each set that ends with overflow, releasing a few clock nets each time.
+# With NDR=none the rules are taken off first, so the route ends after ROUNDS.
+if {[info exists ::env(NDR)] && $::env(NDR) eq "none"} {
+    set released 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr released
+        }
+    }
+    puts "probe: non-default rule taken off $released nets"
+}
 foreach {layer adjustment} $layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }

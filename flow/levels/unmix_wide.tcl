@@ -8,14 +8,16 @@
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The rule's core (macros and scan-inserted cells with spares and taps at 45%)
-# gave 584 rows by 10,458 sites, a die of 4,830.92 x 1,610.24 um. Its route
-# still overflowed after 240 rounds, where the centre channel's horizontal
-# demand was 1.138 times its capacity at the cut beside the bay. The channel
-# grows by that ratio (33 rows), and the width keeps 3:1: 617 rows of 2.72 um
-# by 11,043 sites of 0.46 um, a die of 5,100.02 x 1,700.00 um, 8.670 mm2.
-set die_height      1700.00
-set die_width       5100.02
+# The core holds the macros and the scan-inserted cells with spares and taps
+# at 45% with the macros counted: (2,467,025 + 961,100) um2 / 0.45 gives
+# 7.618 mm2. At 3:1 with the frozen outline's margins, and rounded up, that
+# is 584 rows of 2.72 um (1,588.48 um) by 10,458 sites of 0.46 um
+# (4,810.68 um): a die of 4,830.92 x 1,610.24 um, 7.779 mm2. Its route kept
+# 10,008 overflow after 240 rounds. Grown by the measured ratio of 1.138 to
+# 5,100.02 x 1,700.00 um, it placed and routed worse (58,088 after 30 rounds
+# against 19,917), so the rule's outline stays as the best attempt.
+set die_height      1610.24
+set die_width       4830.92
 
 # The solver's macros keep their places round the bay as on the frozen
 # outline, so that no lane's read is longer than there: the new height goes

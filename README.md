@@ -42,20 +42,22 @@ from run r37 at commit 7c37ac7.
 
 The derivative `unmix_wide` (specification, section 15) is the same RTL and
 netlist on a 4,830.92 x 1,610.24 um outline, sized by the rule of 45% with
-the macros counted. It is not signed off and has no route yet. Its column
-below comes from trial C of runs r40 and r41 (commits 319d91b and adcd3ba),
-which placed it timing-driven and built its clock tree with setup met on
-placement parasitics. Its global route, with the router's own congestion
-rounds and no overflow allowed, still overflowed after 150 rounds,
-so the outline is not settled and no detailed route was started. The flow
-commits after 7c37ac7 change no stage of the frozen level's layout up to
-the route, and add the derivative's settings, the timing ECO stage (on for
-the derivative only), the checks by level and the run records.
+the macros counted. It is not signed off and has no detailed route. Its
+column below comes from trial C of runs r40, r41 and r44 (commits 319d91b
+and adcd3ba), which placed it timing-driven and built its clock tree with
+setup met on placement parasitics. Its global route kept 10,008 overflow
+after 240 of the router's rounds. The outline grown by the measured ratio
+of 1.138 (trial G, 5,100.02 x 1,700.00 um, commit 371bb9b) placed and
+routed worse, so the settings hold trial C's outline as the best of three
+and the overflow stands as a miss in signoff/pending. The flow commits
+after 7c37ac7 change no stage of the frozen level's layout up to the route,
+and add the derivative's settings, the timing ECO stage (on for the
+derivative only), the checks by level and the run records.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its figure from run
-r37, and the derivative's from runs r40 and r41. Placement and clock-tree
+r37, and the derivative's from runs r40, r41 and r44. Placement and clock-tree
 figures are placement estimates at ss_100C_1v60, and routed figures the
 sign-off command's extraction of the shorted route.
 
@@ -73,7 +75,7 @@ sign-off command's extraction of the shorted route.
 | half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | same database | every macro met, least +0.062 ns (FA3) |
 | setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | same database | +0.023 ns, TNS 0 (run r41) |
 | hold after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | same database | +0.100 ns with 188 hold buffers |
-| global-route overflow | 0 | 100,837 | revision A's route | overflow left after 150 rounds (run r41), no count printed |
+| global-route overflow | 0 | 100,837 | revision A's route | 10,008 after 240 rounds, 19,917 after 30 (run r44) |
 | detailed-route violations | 0 | 527,206 after round 0 | revision A's route | not reached |
 | setup after routing, func | 0 ns | ss -3.544 ns (TNS -1,509 ns, 1,095 endpoints), tt +1.871 ns, ff +3.229 ns | ss -10.057 ns (1,135 endpoints), tt +0.841 ns, ff +3.229 ns | not reached |
 | setup after routing, shift | 0 ns | ss +4.911 ns, tt +9.301 ns, ff +10.921 ns | ss +4.350 ns, tt +9.025 ns, ff +10.759 ns | not reached |
@@ -185,19 +187,26 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   `make signoff` was stopped for memory and made again by hand on the same
   databases after the build (SIGNOFF FAIL with revision B's misses; bench
   15 of 15, gatesim 22 of 22, equiv and frozen 6 of 6, DRC 66,572).
-- The derivative `unmix_wide` is not routed. Its global route with the
-  router's own rounds still overflowed after 150 rounds on trial C and 100
-  on trial A (run r41), so its outline is not settled. The router printed
-  no overflow count between its sets of rounds. A lower global
-  density (trial B), routability-driven placement (trial D) and padding
-  on the solver's cells (trial F) each made the placement worse (run r40),
-  so growing the outline by the measured ratio is the next step
-  (specification, section 15.8), once a route gives its overflow count.
+- The derivative `unmix_wide` is not routed. Trial C's global route kept
+  10,008 overflow after 240 of the router's rounds, at the east edge of the
+  FA2 and GR1 column, where the centre channel's horizontal demand is 1.138
+  times its capacity (run r44). The outline grown by that ratio (trial G)
+  kept 58,088 after 30 rounds against trial C's 19,917, because its
+  timing-driven placement split the reduction 2 mm apart and drew lanes 1
+  and 3 west (setup -1.039 ns after the tree). A lower global density,
+  routability-driven placement, padding on the solver's cells (run r40) and
+  legalizer padding on the grown outline (trial H) each placed worse. Three
+  outlines keep overflow, so the miss is listed; the best route (trial C)
+  has not been taken to a detailed route, and a region for the reduction
+  and the lanes on the grown outline is the next attempt.
 - The derivative's clock tree misses its targets on placement parasitics:
   insertion 6.092 ns against 5.40 ns, skew 0.390 ns against 0.36 ns, one
   SRAM clock pin at +0.165 ns, and 2,556 clock-tree pins over 150 ps at ss
   (1,376 at tt), at the inputs of leaf buffers that the tree builder
-  drives to its buffer's own slew limit (run r41).
+  drives to its buffer's own slew limit (run r41). Giving the builder
+  buffers every 100 um and a cluster diameter of 50 um made the tree worse
+  (setup -0.662 ns, 475 delay buffers ahead of the taps against 233, run
+  r44), so the clock slew has no fix yet.
 - A rebuild of `unmix` from a clean checkout of commit bd093c8 on fourteen
   threads gave run r37's placement exactly (-0.035 ns, TNS -0.092 ns) and
   the same spares and chains, but the clock-tree stage gave -0.039 ns (TNS
