@@ -786,7 +786,9 @@ delay, the port budgets, the IR-drop estimate and the spare count sound.
      - The rule's outline is a start. Overflow is read by place and unit
        and fixed by placement first, the outline grows at most once by the
        measured ratio, within 8.8 mm2, and is then fixed.
-     - the converged global route of each trial, in runs/
+     - the global routes of trials A, C and G (runs r41 and r44): the
+       outline grew once by 1.138 and routed worse, so trial C's outline
+       is kept and its overflow is listed
    * - D3
      - A window of die areas fixes neither the outline nor its 3:1 shape,
        and revision B's die could differ from revision A's inside it.
@@ -818,7 +820,8 @@ delay, the port budgets, the IR-drop estimate and the spare count sound.
        because its tracks reach the centre channel's nets only through the
        40 um channels between the factor macros.
      - ``place_sram_read.rpt``: +0.062 ns at FA3 placed and +0.023 ns
-       setup after the tree (runs r40 and r41)
+       setup after the tree (runs r40 and r41); on the grown outline of
+       trial G the read missed by 0.735 ns (run r44)
    * - W2
      - The first clock branch spans 1,203 um and takes a repeater by the
        plan's own rule, which the insertion table left out.
@@ -850,7 +853,9 @@ delay, the port budgets, the IR-drop estimate and the spare count sound.
      - Growth is triggered by a converged route's overflow, by the ratio
        of routed demand to capacity in the overflowing window, capped at
        8.8 mm2, and an overflow left there is a listed miss.
-     - the converged global routes, in runs/
+     - run r44: trial C's route kept 10,008 after 240 rounds, the ratio
+       1.138 grew the outline to 8.670 mm2 (trial G), and the miss is
+       listed in signoff/pending
    * - W6
      - 131 result pins at the frozen outline's 1.93 um pitch need 253 um,
        more than the 223.30 um span.

@@ -134,7 +134,14 @@ The grown outline placed worse. Timing-driven placement split the
 reduction: 94 of its registers (``scale0_high``, ``alpha_shift``) stand at
 x = 4.1 to 4.4 mm beside the output unit in the write channel, while the
 rest stay at the bay (median x = 1,977 um), so its own paths from
-``select_pending`` to ``scale1_low`` cross 2 mm and miss by 0.98 ns. In
+``select_pending`` to ``scale1_low`` cross 2 mm and miss by 0.98 ns. The
+far group holds the scaling registers (``scale0_high``, ``scale_half``,
+``scale_shift``, ``alpha_shift``), whose logic is wired mostly among
+themselves, with a few nets back to the bay, so the placer moved it out of
+the crowded bay into the empty rows at the output unit. The picture of trial
+G's placement (``runs/r44_placed.png``, made by the placement stage) shows
+the solver packed in the bay and the centre channel west of it, and that
+group as a small block in the write channel east of FA3. In
 trial C the reduction's registers lay within x = 1,144 to 2,487 um (10th
 to 90th percentile). Lanes 1 and 3 moved west (median x 1,455 and 1,611 um
 against 1,644 and 1,738 um), so FA3's read lengthened to 2,566 um. Of the
