@@ -269,7 +269,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 24.3 minutes on four threads with an empty HOME from a clean checkout of commit bd093c8, beside two global routes and two placements of the derivative. Builds go to
+`make ci` took 25.4 minutes on four threads with an empty HOME from a clean checkout of commit d19a611, with no other run on the machine, against the aim of about 20 minutes. Builds go to
 build/LEVEL (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
