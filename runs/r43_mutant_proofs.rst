@@ -113,7 +113,7 @@ The assumptions run in one direction. ``active_entry`` and
 ``factor_issue`` assume the panel range, ``active_drop`` the bank flags,
 ``active_count`` the conclusions of ``active_entry`` and ``active_drop``,
 ``factor_issue`` k at 40 or below, and ``factor_stage`` the conclusion of
-``factor_issue``. The helper assertions of ``active_entry`` and
+``factor_issue``. The auxiliary assertions of ``active_entry`` and
 ``active_drop`` (the chain from the gradient scan to the entering dye, and
 the moves in the pipe against the search steps) strengthen the property so
 that the engines decide it. ``active_drop`` and ``active_count`` are
