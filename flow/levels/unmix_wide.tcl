@@ -50,9 +50,16 @@ set place_options   {-timing_driven}
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# The global route runs the router's own congestion rounds and fails on any
-# overflow that is left; no detailed route starts on an overflowing route.
-set grt_iterations  50
-set route_with_overflow 0
-set drt_iterations  64
+# Three outlines (trials A, C and G) kept overflow after the router's own
+# congestion rounds, so the best one, trial C's, goes on to a detailed route
+# with its overflow, which stays listed in signoff/pending (unmix
+# Specification, section 15.9). The router runs its rounds in sets of ten and
+# starts a new set while clock nets keep their non-default rules: on this
+# outline it ended after 240 rounds at 10,008 (run r44). The detailed route is
+# held to eleven rounds (0 to 10): a round on an overflowing route can take
+# half an hour, and on the frozen outline rounds 1 to 3 took the violations
+# only from 534,951 to 431,331 (run r33).
+set grt_iterations  10
+set route_with_overflow 1
+set drt_iterations  10
 set timing_eco      1
