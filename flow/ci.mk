@@ -14,7 +14,17 @@ CI_MAKE     = $(MAKE) --no-print-directory
 
 .PHONY: ci ci-function ci-index ci-global ci-early ci-floorplan ci-levels ci-early-netlist
 
-ci: ci-function ci-index ci-levels ci-revb
+# The levels' flow runs beside the function checks, which need none of its
+# files, so that CI takes about as long as the longer of the two.
+ci:
+	@mkdir -p build/logs
+	@$(CI_MAKE) ci-levels > build/logs/ci_levels.log 2>&1 & \
+	levels=$$!; \
+	status=0; \
+	$(CI_MAKE) -k ci-function ci-index ci-revb || status=1; \
+	wait $$levels || status=1; \
+	cat build/logs/ci_levels.log; \
+	exit $$status
 
 # The two levels run side by side, each in its own build folder.
 ci-levels:
