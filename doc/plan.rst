@@ -1952,6 +1952,22 @@ port registers against the mean                    0.45 ns     as on the frozen 
 clock-pin slew, every corner                       150 ps      the specification's limit
 =================================================  ==========  ====================================
 
+Trial C's tree came out at 6.092 ns of mean insertion and 0.390 ns of skew
+on placement parasitics, with 2,556 clk pins over 150 ps at ss (run r41).
+Every net of the tree is driven by clkbuf_16, which meets 150 ps at ss up
+to about 0.067 pF, some 250 um of clock wire and a few pins. The builder
+sizes its nets to the buffer's own limit of 1.5 ns, and its level nets
+carry up to 1,049 um of wire, so the slow pins are the inputs of leaf
+buffers and registers on those nets (run r46). The spare flops' leaves are
+slow because the spare groups stand in rows where no other register is,
+and the builder drives them from a level buffer at its node. Splitting the
+slow nets of the region trees into buffered groups of 0.065 pF left 423
+pins over the limit and raised the skew to 0.974 ns, because a region's
+branches got different numbers of new stages. Buffering the trunk and feeds
+as well would cost about 4 ns of insertion. The clock-pin slew therefore
+needs a tree planned for it (inverter repeaters on the trunk and feeds, and
+regions small enough for one level of 150 ps nets), which is not yet built.
+
 15.6 Power grid and IR drop
 ---------------------------
 
@@ -2047,14 +2063,15 @@ lanes at the bay is the next attempt on the grown outline.
 
 The trials so far are listed below. Run r40 placed the outline of section
 15.1 three ways, run r41 took two of them through the clock tree to the
-global route, and run r44 counted trial C's route and grew the outline
-(trials G and H). Timing is at ss_100C_1v60 on placement parasitics, and the
+global route, run r44 counted trial C's route and grew the outline
+(trials G and H), and run r47 held the solver in a region on the grown
+outline (trial I). Timing is at ss_100C_1v60 on placement parasitics, and the
 probe is the placement stage's three congestion rounds, which rank the
 trials only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 15 15 15 15
+   :widths: 22 13 13 13 13 13 13
 
    * - Figure
      - A, rule's first outline
@@ -2062,45 +2079,55 @@ trials only.
      - C, rounded up, timing-driven
      - G, grown by 1.138
      - H, G with padding
+     - I, G with a solver region
    * - setup WNS placed
      - +0.051 ns
      - -0.983 ns
      - +0.045 ns
      - -0.976 ns
      - -1.050 ns
+     - -8.484 ns
    * - least half-cycle read slack (estimate)
      - +0.059 ns
      - +0.020 ns
      - +0.062 ns
      - -0.735 ns
      - -0.236 ns
+     - -0.665 ns
    * - probe wirelength and overflow
      - 8.27 m, 30,301
      - 13.27 m, 87,178
      - 7.74 m, 14,834
      - 8.88 m, 49,469
      - 8.99 m, 50,830
+     - 11.33 m, 208,415
    * - setup WNS after the tree
      - +0.017 ns
      - not taken on
      - +0.023 ns
      - -1.039 ns
      - not taken on
+     - not run
    * - global route, 30 rounds without clock rules
      - not run
      - not taken on
      - 19,917
      - 58,088
      - not taken on
+     - not run
    * - global route with the router's own sets
      - overflow left after 100
      - not taken on
      - 10,008 after 240
      - stopped, no count
      - not taken on
+     - not run
 
 A lower global density spreads the logic over the empty core and lengthens
 the wire, so it is not the fix here. Timing-driven placement keeps the lanes
 at the factor faces, which answers review finding W1, and halves the
 probe's overflow. No route reached zero overflow, so trial C's outline is
-kept as the best attempt (run r44).
+kept as the best attempt (run r44). A region holding the lanes, the
+reduction, the vectors and the sequencer over the bay on the grown outline
+(trial I) placed far worse, because the timing-driven placer's trial buffers
+join no group and were kept out of the bay, west of the cut (run r47).

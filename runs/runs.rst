@@ -85,6 +85,8 @@ r44G   371bb9b   cts       5100 x 1700   -1.039     -31.33       +0.097   n/r   
 r44H   371bb9b*  placed    5100 x 1700   -1.050     -33.78       n/r      50,830    n/r        1.090 mm2
 r44C   adcd3ba   global    4831 x 1610   n/r        n/r          n/r      19,917    n/r        1.147 mm2
 r44G   371bb9b   global    5100 x 1700   n/r        n/r          n/r      58,088    n/r        1.225 mm2
+r46    f827d15*  cts       4831 x 1610   -0.948     -1.386       +0.098   n/r       n/r        n/r
+r47    f827d15*  placed    5100 x 1700   -8.484     -924.1       n/r      208,415   n/r        1.134 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -269,6 +271,18 @@ ratio of 1.138 (trial G), placed and built the tree of trial G, and placed
 trial H (marked \*), trial G with padding on the solver's cells in a
 scratch worktree. Its last two global rows are both trees routed for
 exactly 30 rounds with the clock nets' non-default rules taken off.
+
+r46 (r46_wide_clock_slew.rst) read the slow clock nets of trial C's tree
+and ran the tree stage with a clock slew repair of the region trees in a
+scratch worktree (marked \*). It cut the clk pins over 150 ps at ss from
+2,556 to 423 but raised the skew to 0.974 ns and missed setup, so the
+repair is not kept. Its row is that tree on placement parasitics.
+
+r47 (r47_wide_solver_region.rst) placed trial I, trial G's outline with the
+lanes, reduction, vectors and sequencer held in a region over the bay during
+global placement, in a scratch worktree (marked \*). The placer's trial
+buffers joined no group and were kept out of the box, so it placed far
+worse than trial G and was stopped in the tree stage.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it
