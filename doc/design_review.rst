@@ -828,7 +828,9 @@ delay, the port budgets, the IR-drop estimate and the spare count sound.
      - medium
      - Table redone: N = 3.60 ns, mean insertion 5.40 ns, skew target
        0.36 ns.
-     - ``make clock-report`` on the final layout
+     - ``make clock-report`` on the final layout; run r46 measured the
+       tree's slew (2,556 clk pins over 150 ps at ss) and a repair of the
+       region trees, not kept
    * - W3
      - The core was 0.03% under the rule, and the rule's area leaves out
        the clock tree and repair buffers.
@@ -855,7 +857,8 @@ delay, the port budgets, the IR-drop estimate and the spare count sound.
        8.8 mm2, and an overflow left there is a listed miss.
      - run r44: trial C's route kept 10,008 after 240 rounds, the ratio
        1.138 grew the outline to 8.670 mm2 (trial G), and the miss is
-       listed in signoff/pending
+       listed in signoff/pending; run r47 held the solver in a region on
+       the grown outline (trial I), which placed worse
    * - W6
      - 131 result pins at the frozen outline's 1.93 um pitch need 253 um,
        more than the 223.30 um span.
