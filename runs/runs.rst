@@ -87,6 +87,7 @@ r44C   adcd3ba   global    4831 x 1610   n/r        n/r          n/r      19,917
 r44G   371bb9b   global    5100 x 1700   n/r        n/r          n/r      58,088    n/r        1.225 mm2
 r46    f827d15*  cts       4831 x 1610   -0.948     -1.386       +0.098   n/r       n/r        n/r
 r47    f827d15*  placed    5100 x 1700   -8.484     -924.1       n/r      208,415   n/r        1.134 mm2
+r48    b91d506   eco       4831 x 1610   n/r        n/r          n/r      n/r       n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -283,6 +284,10 @@ lanes, reduction, vectors and sequencer held in a region over the bay during
 global placement, in a scratch worktree (marked \*). The placer's trial
 buffers joined no group and were kept out of the box, so it placed far
 worse than trial G and was stopped in the tree stage.
+
+r48 (r48_wide_revb_logic.rst) applied both changes of revision B to trial
+C's clock-tree database without routing and proved each step equivalent to
+the patched RTL in the functional mode.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it
