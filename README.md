@@ -197,8 +197,11 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   routability-driven placement, padding on the solver's cells (run r40) and
   legalizer padding on the grown outline (trial H) each placed worse. Three
   outlines keep overflow, so the miss is listed; the best route (trial C)
-  has not been taken to a detailed route, and a region for the reduction
-  and the lanes on the grown outline is the next attempt.
+  is being taken to a detailed route with its overflow. A region holding
+  the lanes, reduction, vectors and sequencer over the bay on the grown
+  outline (trial I, run r47) placed at -8.484 ns with 208,415 probe
+  overflow, because the timing-driven placer's trial buffers join no group
+  and were kept out of the bay.
 - The derivative's clock tree misses its targets on placement parasitics:
   insertion 6.092 ns against 5.40 ns, skew 0.390 ns against 0.36 ns, one
   SRAM clock pin at +0.165 ns, and 2,556 clock-tree pins over 150 ps at ss
@@ -206,7 +209,13 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   drives to its buffer's own slew limit (run r41). Giving the builder
   buffers every 100 um and a cluster diameter of 50 um made the tree worse
   (setup -0.662 ns, 475 delay buffers ahead of the taps against 233, run
-  r44), so the clock slew has no fix yet.
+  r44). Every tree net is already driven by clkbuf_16, which meets 150 ps
+  at ss only up to about 0.067 pF, and the builder's level nets carry up
+  to 1,049 um of wire; the spare flops' leaves are slow because the spare
+  groups stand where no other register is (run r46). Splitting the region
+  trees' slow nets into buffered groups left 423 pins over at ss but raised
+  the skew to 0.974 ns and setup to -0.948 ns, so it is not kept, and the
+  clock slew has no fix yet.
 - A rebuild of `unmix` from a clean checkout of commit bd093c8 on fourteen
   threads gave run r37's placement exactly (-0.035 ns, TNS -0.092 ns) and
   the same spares and chains, but the clock-tree stage gave -0.039 ns (TNS
@@ -249,10 +258,10 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
 ## Use
 
     make ci               # the test command: bench, coverage and mutants through signoff,
-                          # the bench with the sequencer's index assertions (make ci-index),
-                          # then unmix_wide to global placement with signoff --early and the
-                          # floorplan check, beside signoff --early on unmix's netlist,
-                          # then the bench of revision B's patched copy (make ci-revb)
+                          # the bench with the sequencer's index assertions (make ci-index)
+                          # and the bench of revision B's patched copy (make ci-revb), beside
+                          # unmix_wide to global placement with signoff --early and the
+                          # floorplan check and signoff --early on unmix's netlist
     make mutant-proofs    # formal proofs that six surviving mutants change nothing
     LEVEL=unmix_wide make place   # any target for the derivative, in build/unmix_wide
     make revb-source      # revision A with change 1, and with both changes, as patched copies
@@ -269,7 +278,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 25.4 minutes on four threads with an empty HOME from a clean checkout of commit d19a611, with no other run on the machine, against the aim of about 20 minutes. Builds go to
+`make ci` took 10.4 minutes on four threads with an empty HOME from a clean checkout of commit 767508b, beside a detailed route on eight threads, with the levels' flow running beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
 build/LEVEL (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
