@@ -91,6 +91,11 @@ foreach {layer adjustment} $layer_adjust {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental -allow_congestion
 
+# Slew and capacitance first: the global route skips its own repair while it
+# overflows, and the detoured nets that it leaves slow also make the setup
+# misses.
+repair_design -slew_margin $max_slew_margin -cap_margin $max_cap_margin
+
 foreach {mode sdc} [list func $sdc_func shift $sdc_shift] {
     read_constraints $sdc
     set_propagated_clock [all_clocks]
