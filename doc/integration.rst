@@ -268,8 +268,10 @@ each level's step holds two sign-off runs at once.
 The derivative ``unmix_wide`` has the same ports, clocks, resets, scan
 chains, supplies and SRAM estimates as sections 2 to 7 and 9 give, on an
 outline of 4,830.92 x 1,610.24 um (specification, section 15). Its pins keep
-their edges and counts, as listed below. It has not been routed, so no view
-of it is handed off yet and no figure of section 10 applies to it.
+their edges and counts, as listed below. Its best placement has been routed
+with the global route's overflow (run r45), so its figures describe a route
+with shorts. No view of it is handed off yet, and no figure of section 10
+applies to it.
 
 ==========  ==========================================================  =====
 Edge        Position                                                    Pins
@@ -283,4 +285,33 @@ east        none                                                            0
 The supplies are fed on the west edge at the met5 straps' ends as for the
 frozen outline. The straps are 4,811 um long and 58 pairs high, so the
 planned drop from the west feed is about the same as the frozen outline's
-(specification, section 15.6).
+(specification, section 15.6). On the routed layout of run r45 the static
+drop with the SRAMs at 5 mW was 0.75% of VPWR and 0.72% of VGND (estimate),
+within the block's 3% share.
+
+The figures of the routed derivative from run r45 are listed below, on the
+sign-off command's extraction of that route. The clock figures are far from
+their targets because the clock nets detour through the overflow, so the
+chip must not budget on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - ``unmix_wide``, run r45
+   * - ``clk`` insertion at ss, mean and spread at the registers
+     - 7.316 ns, 5.933 to 9.171 ns
+   * - ``pclk`` insertion at ss, mean
+     - 1.106 ns
+   * - ``clk`` port skew at the port registers, ss
+     - 1.706 ns
+   * - power on the sustained workload (estimate)
+     - 158 mW
+   * - scan chain lengths
+     - 1,604 to 1,605 registers on eight chains
+
+The derivative is rebuilt with ``LEVEL=unmix_wide`` and any target of
+section 11, into ``build/unmix_wide``. On eight threads its global route
+took 81 minutes and its detailed route of eleven rounds 3 h 3 min in run
+r45.

@@ -87,6 +87,9 @@ r44C   adcd3ba   global    4831 x 1610   n/r        n/r          n/r      19,917
 r44G   371bb9b   global    5100 x 1700   n/r        n/r          n/r      58,088    n/r        1.225 mm2
 r46    f827d15*  cts       4831 x 1610   -0.948     -1.386       +0.098   n/r       n/r        n/r
 r47    f827d15*  placed    5100 x 1700   -8.484     -924.1       n/r      208,415   n/r        1.134 mm2
+r45    b91d506   global    4831 x 1610   -4.941     -1,649       -0.854   10,028    n/r        n/r
+r45    b91d506   route     4831 x 1610   n/r        n/r          n/r      10,028    6,971      n/r
+r45    b91d506   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,461      1.147 mm2
 r48    b91d506   eco       4831 x 1610   n/r        n/r          n/r      n/r       n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
@@ -272,6 +275,12 @@ ratio of 1.138 (trial G), placed and built the tree of trial G, and placed
 trial H (marked \*), trial G with padding on the solver's cells in a
 scratch worktree. Its last two global rows are both trees routed for
 exactly 30 rounds with the clock nets' non-default rules taken off.
+
+r45 (r45_wide_routed.rst, layout r45_routed.png) routed trial C with its
+overflow and ran the sign-off command and the own checks on a copy of the
+route finished without the timing ECO stage, which was stopped for time.
+Its global row is timed on global-route parasitics, and its route row gives
+the router's violations after round 10.
 
 r46 (r46_wide_clock_slew.rst) read the slow clock nets of trial C's tree
 and ran the tree stage with a clock slew repair of the region trees in a

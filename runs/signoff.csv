@@ -33,3 +33,20 @@ unmix_revb,setup_slack_ns,-10.0573
 unmix_revb,synth_cells,99112
 unmix_revb,timed_endpoints,52311
 unmix_revb,wire_length_um,6.72721e+06
+unmix_wide,bench_cycles,80528
+unmix_wide,bench_drop_cycles,299
+unmix_wide,bench_event_cycles,2478
+unmix_wide,bench_events_per_s,28344
+unmix_wide,cell_area_um2,1.08939e+06
+unmix_wide,core_area_um2,7.64167e+06
+unmix_wide,die_area_um2,7.77894e+06
+unmix_wide,excepted_endpoints,646
+unmix_wide,exceptions,30
+unmix_wide,hold_slack_ns,-0.885749
+unmix_wide,max_delays_ns,13.333
+unmix_wide,period_ns,13.333
+unmix_wide,power_mw,157.955
+unmix_wide,setup_slack_ns,-4.90749
+unmix_wide,synth_cells,99053
+unmix_wide,timed_endpoints,53025
+unmix_wide,wire_length_um,6.77559e+06

@@ -42,62 +42,65 @@ from run r37 at commit 7c37ac7.
 
 The derivative `unmix_wide` (specification, section 15) is the same RTL and
 netlist on a 4,830.92 x 1,610.24 um outline, sized by the rule of 45% with
-the macros counted. It is not signed off and has no detailed route. Its
-column below comes from trial C of runs r40, r41 and r44 (commits 319d91b
-and adcd3ba), which placed it timing-driven and built its clock tree with
-setup met on placement parasitics. Its global route kept 10,008 overflow
-after 240 of the router's rounds. The outline grown by the measured ratio
-of 1.138 (trial G, 5,100.02 x 1,700.00 um, commit 371bb9b) placed and
-routed worse, so the settings hold trial C's outline as the best of three
-and the overflow stands as a miss in signoff/pending. The flow commits
-after 7c37ac7 change no stage of the frozen level's layout up to the route,
-and add the derivative's settings, the timing ECO stage (on for the
-derivative only), the checks by level and the run records.
+the macros counted, and it is not signed off. Three outlines (trials A, C
+and G of runs r40, r41 and r44) and a fourth placement (trial I, run r47)
+kept global-route overflow, so the best, trial C, was routed with its
+overflow in run r45 at commit b91d506: 10,028 overflow after 235 of the
+router's rounds and 6,971 detailed-route violations after eleven rounds,
+still falling. Its column below comes from run r45's sign-off run (commit
+c95e108) on that route without the timing ECO stage, which was stopped for time, and from
+runs r40, r41 and r44 for the stages before. The command gave
+SIGNOFF FAIL (22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical). The setup, hold, clock and electrical misses come from
+detours round the overflow. The flow commits after 7c37ac7 change no stage
+of the frozen level's layout up to the route, and add the derivative's
+settings, the timing ECO stage (on for the derivative only), the checks by
+level and the run records.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its figure from run
-r37, and the derivative's from runs r40, r41 and r44. Placement and clock-tree
+r37, and the derivative's from run r45 (placed and tree figures from runs
+r40 and r41). Placement and clock-tree
 figures are placement estimates at ss_100C_1v60, and routed figures the
 sign-off command's extraction of the shorted route.
 
-| target | limit | revision A | revision B | unmix_wide, trial C |
+| target | limit | revision A | revision B | unmix_wide, trial C routed (run r45) |
 |---|---|---|---| ---|
 | event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | 2,478 | same RTL |
 | added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | 299 | same RTL |
 | sustained event rate | at least 20,000 events/s | 28,344 | 28,344 | same RTL |
-| bench runs (items) | all pass | 14 of 14 | 16 of 16 | same RTL |
+| bench runs (items) | all pass | 14 of 14 | 16 of 16 | 14 of 14 |
 | coverage of lines and branches | 90% | 99.2% and 98.8% | 99.2% and 98.8% | same RTL |
 | mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | same RTL |
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 | 99,112 | 99,053 (same netlist) |
-| gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 | not reached |
+| gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 |
 | setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.035 ns, TNS -0.09 ns | same database | +0.045 ns, TNS 0 (run r40) |
 | half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | same database | every macro met, least +0.062 ns (FA3) |
 | setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | same database | +0.023 ns, TNS 0 (run r41) |
 | hold after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | same database | +0.100 ns with 188 hold buffers |
-| global-route overflow | 0 | 100,837 | revision A's route | 10,008 after 240 rounds, 19,917 after 30 (run r44) |
-| detailed-route violations | 0 | 527,206 after round 0 | revision A's route | not reached |
-| setup after routing, func | 0 ns | ss -3.544 ns (TNS -1,509 ns, 1,095 endpoints), tt +1.871 ns, ff +3.229 ns | ss -10.057 ns (1,135 endpoints), tt +0.841 ns, ff +3.229 ns | not reached |
-| setup after routing, shift | 0 ns | ss +4.911 ns, tt +9.301 ns, ff +10.921 ns | ss +4.350 ns, tt +9.025 ns, ff +10.759 ns | not reached |
-| hold after routing, both modes, 50 ps | 0 ns | ss +0.169 ns, tt +0.052 ns, ff -0.004427 ns on one scan hop between two spare flops | ss +0.169 ns, tt +0.053 ns, ff -0.004074 ns, the same hop | not reached |
-| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.385 ns and 0.024 ns at ss | 0.385 ns and 0.024 ns | port registers within 0.218 ns of the mean, placed |
-| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.834 ns extracted (0.297 ns placed, run r31) | 0.794 ns as the command reads it | 0.390 ns placed, against 0.36 ns (section 15.5) |
-| clk insertion at ss | 4.35 ns | mean 5.481 ns extracted (5.132 ns placed) | mean 5.221 ns at the port registers | mean 6.092 ns placed, against 5.40 ns |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.084 ns extracted | not measured | -0.111 to +0.165 ns placed |
-| clock slew at tt | 150 ps | 281.5 ps at 157 of 12,598 clock pins | 281.6 ps at 157 pins | 1,376 clock-tree pins over 150 ps placed (2,556 at ss, 682 at ff) |
-| electrical slew and capacitance | Liberty and SDC limits | 15,429 pins over the slew limit and 127 over capacitance at ss | 15,489 and 133 | not reached |
-| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | 0.861% | not reached |
-| power of the sustained workload | a figure | 154.9 mW, estimate | 154.9 mW | not reached |
-| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 | not reached |
-| LVS | clean | 3,054 shorts, 104,319 wires touching the SRAMs' inner metal | 3,051 shorts, the same wires | not reached |
-| antennas | 0 | 212 nets | 213 nets | not reached |
+| global-route overflow | 0 | 100,837 | revision A's route | 10,028 after 235 rounds |
+| detailed-route violations | 0 | 527,206 after round 0 | revision A's route | 6,971 after round 10 |
+| setup after routing, func | 0 ns | ss -3.544 ns (TNS -1,509 ns, 1,095 endpoints), tt +1.871 ns, ff +3.229 ns | ss -10.057 ns (1,135 endpoints), tt +0.841 ns, ff +3.229 ns | ss -4.908 ns (TNS -1,487 ns, 930 endpoints), tt and ff met |
+| setup after routing, shift | 0 ns | ss +4.911 ns, tt +9.301 ns, ff +10.921 ns | ss +4.350 ns, tt +9.025 ns, ff +10.759 ns | met at ss, tt and ff |
+| hold after routing, both modes, 50 ps | 0 ns | ss +0.169 ns, tt +0.052 ns, ff -0.004427 ns on one scan hop between two spare flops | ss +0.169 ns, tt +0.053 ns, ff -0.004074 ns, the same hop | ss -0.886 ns, tt -0.530 ns, ff -0.349 ns (598 endpoints at ff), from the routed clock skew |
+| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.385 ns and 0.024 ns at ss | 0.385 ns and 0.024 ns | 1.706 ns clk at ss |
+| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.834 ns extracted (0.297 ns placed, run r31) | 0.794 ns as the command reads it | 3.239 ns extracted (0.390 ns placed) |
+| clk insertion at ss | 4.35 ns | mean 5.481 ns extracted (5.132 ns placed) | mean 5.221 ns at the port registers | mean 7.316 ns extracted (6.092 ns placed), against 5.40 ns |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.084 ns extracted | not measured | -1.458 to +1.618 ns extracted |
+| clock slew at tt | 150 ps | 281.5 ps at 157 of 12,598 clock pins | 281.6 ps at 157 pins | 464.5 ps at 251 of 12,838 pins (1,639 clock-tree pins over at tt, 3,142 at ss) |
+| electrical slew and capacitance | Liberty and SDC limits | 15,429 pins over the slew limit and 127 over capacitance at ss | 15,489 and 133 | 9,687 pins over the slew limit and 248 over capacitance at ss |
+| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | 0.861% | 0.75% of VPWR, 0.72% of VGND, estimate |
+| power of the sustained workload | a figure | 154.9 mW, estimate | 154.9 mW | 158 mW, estimate |
+| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 | 2,461 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 8 more rules) |
+| LVS | clean | 3,054 shorts, 104,319 wires touching the SRAMs' inner metal | 3,051 shorts, the same wires | 250 shorts, 7,710 wires touching a 512x32 SRAM's inner met1 |
+| antennas | 0 | 212 nets | 213 nets | 208 nets |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) | 4,830.92 x 1,610.24 um, 7.779 mm2 (window 7.6 to 8.8 mm2 until routed) |
-| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% final | unchanged | 21.2% placed (44.9% with the macros counted, frozen netlist) |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | more groups for the larger core, 51,170 um2 after the tree |
-| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,605 to 1,606 registers, stitched |
-| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes | not reached |
-| XOR of revision B against A through licon | clean | | clean on 21 layers | not reached |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | not run |
+| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% final | unchanged | 23.2% final (47.3% with the macros counted) |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.18%, every row point within 126.4 um |
+| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes |
+| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass |
+| XOR of revision B against A through licon | clean | | clean on 21 layers | not reached (both changes proved on the tree database, run r48) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF FAIL (22 passed; failed routing, antenna, drc, lvs, slack, clocks, electrical), on the route without the timing ECO |
 | release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
@@ -150,6 +153,10 @@ Closed, at the commit that holds this README:
   scripts with `LEVEL=unmix_wide`, its settings in
   flow/levels/unmix_wide.tcl, into build/unmix_wide. CI places it and
   judges `unmix` on its synthesized netlist.
+- Revision B on the derivative: both changes applied to trial C's
+  clock-tree database without routing, within their spare budgets (5
+  gates; one flop and 10 gates), each proved equivalent to the patched RTL
+  (run r48). They have not run on the routed database.
 - Revision B: RTL and testbench patches in eco/, applied to copies by
   `make revb-source`, whose bench passes in CI (`make ci-revb`); one ECO
   script for each change (flow/eco_change1.tcl, flow/eco_change2.tcl) that
@@ -187,21 +194,23 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   `make signoff` was stopped for memory and made again by hand on the same
   databases after the build (SIGNOFF FAIL with revision B's misses; bench
   15 of 15, gatesim 22 of 22, equiv and frozen 6 of 6, DRC 66,572).
-- The derivative `unmix_wide` is not routed. Trial C's global route kept
-  10,008 overflow after 240 of the router's rounds, at the east edge of the
-  FA2 and GR1 column, where the centre channel's horizontal demand is 1.138
-  times its capacity (run r44). The outline grown by that ratio (trial G)
-  kept 58,088 after 30 rounds against trial C's 19,917, because its
-  timing-driven placement split the reduction 2 mm apart and drew lanes 1
-  and 3 west (setup -1.039 ns after the tree). A lower global density,
-  routability-driven placement, padding on the solver's cells (run r40) and
-  legalizer padding on the grown outline (trial H) each placed worse. Three
-  outlines keep overflow, so the miss is listed; the best route (trial C)
-  is being taken to a detailed route with its overflow. A region holding
-  the lanes, reduction, vectors and sequencer over the bay on the grown
-  outline (trial I, run r47) placed at -8.484 ns with 208,415 probe
-  overflow, because the timing-driven placer's trial buffers join no group
-  and were kept out of the bay.
+- The derivative `unmix_wide` does not route clean. Trial C's global
+  route kept 10,028 overflow after 235 of the router's rounds, at the east
+  edge of the FA2 and GR1 column, where the centre channel's horizontal
+  demand is 1.138 times its capacity (runs r44 and r45). The outline grown
+  by that ratio (trial G) kept 58,088 after 30 rounds against trial C's
+  19,917, because its timing-driven placement split the reduction 2 mm
+  apart and drew lanes 1 and 3 west (setup -1.039 ns after the tree). A
+  lower global density, routability-driven placement, padding on the
+  solver's cells (run r40), legalizer padding on the grown outline (trial
+  H) and a region holding the lanes, reduction, vectors and sequencer over
+  the bay (trial I, run r47, -8.484 ns placed, its trial buffers kept out
+  of the bay) each placed worse. Trial C was routed with its overflow (run
+  r45): 6,971 detailed-route violations after eleven rounds, 250 LVS
+  shorts, 7,710 places where a wire touches a 512x32 SRAM's inner met1
+  (the first ones well inside FA1, cause not found), 208
+  antenna nets, setup -4.908 ns at ss, hold -0.886 ns and clk skew 3.239
+  ns, because the clock and signal nets detour round the overflow.
 - The derivative's clock tree misses its targets on placement parasitics:
   insertion 6.092 ns against 5.40 ns, skew 0.390 ns against 0.36 ns, one
   SRAM clock pin at +0.165 ns, and 2,556 clock-tree pins over 150 ps at ss
@@ -224,8 +233,11 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   not found.
 - The timing ECO stage on the routed database has run only on run r37's
   database, where it inserted its three hold buffers and then stopped in
-  the detailed router on wires of that round-0 route (DRT-1010); it is on
-  for the derivative, which has no route yet.
+  the detailed router on wires of that round-0 route (DRT-1010). It is on
+  for the derivative and now repairs slew and capacitance before hold and
+  setup, but on run r45's route it was stopped as it began, because its
+  detailed route of up to eleven rounds could not end within the run, so
+  run r45's sign-off judged the route without it.
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
