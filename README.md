@@ -290,7 +290,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 10.4 minutes on four threads with an empty HOME from a clean checkout of commit 767508b, beside a detailed route on eight threads, with the levels' flow running beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
+`make ci` took 8.8 minutes on four threads with an empty HOME from a clean checkout of commit 7abe317, with nothing else running, the levels' flow beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
 build/LEVEL (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
