@@ -182,10 +182,11 @@ set drt_iterations  0
 # of the best placement with its overflow, which stays listed in
 # signoff/pending. With 0 an overflow ends the global-route stage.
 set route_with_overflow 1
-# Hold and setup repair on the routed database. The frozen level's route,
-# stopped after round 0 of the detailed router, holds wires that the router
-# cannot read back (DRT-1010 in a trial on run r37's database), so the stage
-# takes that route as it is.
+# Hold and setup repair on the routed database. The frozen level's route is
+# stopped after round 0 of the detailed router with its overflow, and the
+# stage takes that route as it is: on the derivative's overflowing route the
+# nets that the repair routed again added far more violations than it mended
+# (run r49).
 set timing_eco      0
 
 # ------------------------------------------------------------------------------

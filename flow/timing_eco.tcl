@@ -158,7 +158,29 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "timing eco: $added cells added, $resized resized, $changed nets routed again"
+# The detailed router reads a stored wire with a wire extension at a point
+# as a diagonal segment and stops (DRT-1010, "Unsupported non-orthogonal
+# wire"), so such nets lose their wires too and are routed again.
+set extended 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set has_extension 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_POINT_EXT} {
+            set has_extension 1
+            break
+        }
+    }
+    if {$has_extension} {
+        odb::dbWire_destroy [$net getWire]
+        incr extended
+    }
+}
+puts "timing eco: $added cells added, $resized resized, $changed nets routed again, and $extended nets with wire extensions"
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/timing_eco_drc.rpt -droute_end_iter $drt_iterations -verbose 1
 global_connect
@@ -170,6 +192,6 @@ extract
 set after [report_state after]
 set out [open $reports/timing_eco.rpt w]
 puts $out [join [concat $before $after] \n]
-puts $out "timing eco: $added cells added, $resized resized, $changed nets routed again"
+puts $out "timing eco: $added cells added, $resized resized, $changed nets routed again, and $extended nets with wire extensions"
 close $out
 write_db $build/timing_eco.odb

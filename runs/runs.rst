@@ -91,6 +91,7 @@ r45    b91d506   global    4831 x 1610   -4.941     -1,649       -0.854   10,028
 r45    b91d506   route     4831 x 1610   n/r        n/r          n/r      10,028    6,971      n/r
 r45    b91d506   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,461      1.147 mm2
 r48    b91d506   eco       4831 x 1610   n/r        n/r          n/r      n/r       n/r        n/r
+r49    e6783fd*  eco       4831 x 1610   -4.055     n/r          -0.636   10,028    1,306,926  n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -297,6 +298,15 @@ worse than trial G and was stopped in the tree stage.
 r48 (r48_wide_revb_logic.rst) applied both changes of revision B to trial
 C's clock-tree database without routing and proved each step equivalent to
 the patched RTL in the functional mode.
+
+r49 (r49_wide_timing_eco.rst) ran the timing ECO stage on run r45's route,
+first at commit e6783fd, where the detailed router stopped on stored wires
+with wire extensions (DRT-1010), then with the fix that clears those nets
+(marked \*, landed with the record). Its row gives the timing before the
+repair on OpenROAD's own extraction and the router's violations after
+round 0 of the second attempt, which was stopped; the stage is off for the
+derivative since. The run also read why run r45's wires lie inside three
+SRAMs.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

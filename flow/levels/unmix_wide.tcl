@@ -62,4 +62,9 @@ set place_options   {-timing_driven}
 set grt_iterations  10
 set route_with_overflow 1
 set drt_iterations  10
-set timing_eco      1
+# The timing ECO stage is off: on run r45's route it re-routed 6,504 nets
+# (those of 424 new and 1,481 resized cells, and 1,494 nets whose stored
+# wires the router cannot read back) through the overflow, and round 0 of its
+# detailed route left 1,306,926 violations against the route's 6,971 (run
+# r49). Hold, slew and capacitance stay listed in signoff/pending.
+set timing_eco      0

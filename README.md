@@ -48,12 +48,14 @@ kept global-route overflow, so the best, trial C, was routed with its
 overflow in run r45 at commit b91d506: 10,028 overflow after 235 of the
 router's rounds and 6,971 detailed-route violations after eleven rounds,
 still falling. Its column below comes from run r45's sign-off run (commit
-c95e108) on that route without the timing ECO stage, which was stopped for time, and from
+c95e108) on that route without the timing ECO stage, which is off for the derivative
+since run r49: the nets that it repaired, laid again through the overflow,
+left 1,306,926 detailed-route violations after round 0. The rest comes from
 runs r40, r41 and r44 for the stages before. The command gave
 SIGNOFF FAIL (22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical). The setup, hold, clock and electrical misses come from
 detours round the overflow. The flow commits after 7c37ac7 change no stage
 of the frozen level's layout up to the route, and add the derivative's
-settings, the timing ECO stage (on for the derivative only), the checks by
+settings, the timing ECO stage (off for both levels, run r49), the checks by
 level and the run records.
 
 ## Targets and measured results
@@ -208,7 +210,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   of the bay) each placed worse. Trial C was routed with its overflow (run
   r45): 6,971 detailed-route violations after eleven rounds, 250 LVS
   shorts, 7,710 places where a wire touches a 512x32 SRAM's inner met1
-  (the first ones well inside FA1, cause not found), 208
+  (nets that the overflowing global route guides across FA1, FA2 and
+  Gram1 beside the bay, so that the detailed router leaves 1,428 shorts
+  and spacing violations against their obstruction, run r49), 208
   antenna nets, setup -4.908 ns at ss, hold -0.886 ns and clk skew 3.239
   ns, because the clock and signal nets detour round the overflow.
 - The derivative's clock tree misses its targets on placement parasitics:
@@ -231,13 +235,16 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   -0.053 ns) with 202 hold buffers against run r37's -0.058 ns with 203.
   The tree stage's script is unchanged since release 1.0, and the cause was
   not found.
-- The timing ECO stage on the routed database has run only on run r37's
-  database, where it inserted its three hold buffers and then stopped in
-  the detailed router on wires of that round-0 route (DRT-1010). It is on
-  for the derivative and now repairs slew and capacitance before hold and
-  setup, but on run r45's route it was stopped as it began, because its
-  detailed route of up to eleven rounds could not end within the run, so
-  run r45's sign-off judged the route without it.
+- The timing ECO stage on the routed database does not serve an
+  overflowing route. On run r45's route it resized 1,481 cells and added
+  210 buffers for 1,886 slew and 121 capacitance misses and 214 hold
+  buffers, but the detailed router stopped on stored wires that it reads
+  back as diagonal (DRT-1010: 1,631 nets hold points with a wire
+  extension). With those nets cleared as well, its round 0 laid the 6,504
+  nets again through the overflow and left 1,306,926 violations against
+  the route's 6,971, so it was stopped and is off for the derivative (run
+  r49). It runs on no level's route now, and hold, slew and capacitance
+  stay open with run r45's figures.
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
