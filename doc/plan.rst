@@ -1964,7 +1964,9 @@ and the builder drives them from a level buffer at its node. Splitting the
 slow nets of the region trees into buffered groups of 0.065 pF left 423
 pins over the limit and raised the skew to 0.974 ns, because a region's
 branches got different numbers of new stages. Buffering the trunk and feeds
-as well would cost about 4 ns of insertion. The clock-pin slew therefore
+as well would cost about 4 ns of insertion. Holding the builder's
+characterization to 150 ps left 2,218 pins over at ss and raised the worst
+to 0.616 ns (run r51). The clock-pin slew therefore
 needs a tree planned for it (inverter repeaters on the trunk and feeds, and
 regions small enough for one level of 150 ps nets), which is not yet built.
 

@@ -92,6 +92,7 @@ r45    b91d506   route     4831 x 1610   n/r        n/r          n/r      10,028
 r45    b91d506   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,461      1.147 mm2
 r48    b91d506   eco       4831 x 1610   n/r        n/r          n/r      n/r       n/r        n/r
 r49    e6783fd*  eco       4831 x 1610   -4.055     n/r          -0.636   10,028    1,306,926  n/r
+r51    736719e*  cts       4831 x 1610   +0.038     0.000        +0.100   n/r       n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -307,6 +308,12 @@ repair on OpenROAD's own extraction and the router's violations after
 round 0 of the second attempt, which was stopped; the stage is off for the
 derivative since. The run also read why run r45's wires lie inside three
 SRAMs.
+
+r51 (r51_wide_clock_characterization.rst) ran trial C's tree stage with the
+tree builder's characterization held to 150 ps in a scratch worktree
+(marked \*). It took the clk pins over 150 ps at ss only from 2,556 to
+2,218, with a worse worst pin, so it is not kept. Its row is that tree on
+placement parasitics.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

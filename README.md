@@ -227,7 +227,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   to 1,049 um of wire; the spare flops' leaves are slow because the spare
   groups stand where no other register is (run r46). Splitting the region
   trees' slow nets into buffered groups left 423 pins over at ss but raised
-  the skew to 0.974 ns and setup to -0.948 ns, so it is not kept, and the
+  the skew to 0.974 ns and setup to -0.948 ns, so it is not kept. Holding
+  the builder's characterization to 150 ps left 2,218 pins over at ss, the
+  worst at 0.616 ns, and an SRAM clock pin at +0.329 ns (run r51), so the
   clock slew has no fix yet.
 - A rebuild of `unmix` from a clean checkout of commit bd093c8 on fourteen
   threads gave run r37's placement exactly (-0.035 ns, TNS -0.092 ns) and
@@ -297,7 +299,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 8.8 minutes on four threads with an empty HOME from a clean checkout of commit 7abe317, with nothing else running, the levels' flow beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
+`make ci` took 9.0 minutes on four threads with an empty HOME from a clean checkout of commit 736719e, beside a sign-off run and a clock-tree stage, the levels' flow beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
 build/LEVEL (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
