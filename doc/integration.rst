@@ -270,8 +270,10 @@ chains, supplies and SRAM estimates as sections 2 to 7 and 9 give, on an
 outline of 4,830.92 x 1,610.24 um (specification, section 15). Its pins keep
 their edges and counts, as listed below. Its best placement has been routed
 with the global route's overflow (run r45), so its figures describe a route
-with shorts. No view of it is handed off yet, and no figure of section 10
-applies to it.
+with shorts, and no figure of section 10 applies to it. The hand-off views
+of both its revisions (``make LEVEL=unmix_wide handoff handoff-revb``, into
+``build/unmix_wide/handoff`` and ``build/unmix_wide/revb/handoff``) were
+built from run r45's route in run r50, and they carry its misses.
 
 ==========  ==========================================================  =====
 Edge        Position                                                    Pins
@@ -314,4 +316,8 @@ chip must not budget on them.
 The derivative is rebuilt with ``LEVEL=unmix_wide`` and any target of
 section 11, into ``build/unmix_wide``. On eight threads its global route
 took 81 minutes and its detailed route of eleven rounds 3 h 3 min in run
-r45.
+r45. Its timing ECO stage is off, because the nets that it repairs cannot be
+routed again through the overflow (run r49), so hold, slew and capacitance
+carry the route's misses. Revision B's changes on the routed database take
+about 11 minutes each, and each hand-off set about 5 minutes on four
+threads (run r50).

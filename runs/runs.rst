@@ -92,6 +92,7 @@ r45    b91d506   route     4831 x 1610   n/r        n/r          n/r      10,028
 r45    b91d506   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,461      1.147 mm2
 r48    b91d506   eco       4831 x 1610   n/r        n/r          n/r      n/r       n/r        n/r
 r49    e6783fd*  eco       4831 x 1610   -4.055     n/r          -0.636   10,028    1,306,926  n/r
+r50    e6783fd   signoff   4831 x 1610   -4.908     -1,491       -0.888   10,028    2,491      1.089 mm2
 r51    736719e*  cts       4831 x 1610   +0.038     0.000        +0.100   n/r       n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
@@ -308,6 +309,12 @@ repair on OpenROAD's own extraction and the router's violations after
 round 0 of the second attempt, which was stopped; the stage is off for the
 derivative since. The run also read why run r45's wires lie inside three
 SRAMs.
+
+r50 (r50_wide_revb_routed.rst) applied both changes of revision B to run
+r45's routed derivative, with the XOR, the hand-off views of both
+revisions and the sign-off of A with change 1 and of revision B. Its row is
+revision B's sign-off run, with the command's cell area, which gives 1.089
+mm2 for revision A too (r45's rows give the flow's own report).
 
 r51 (r51_wide_clock_characterization.rst) ran trial C's tree stage with the
 tree builder's characterization held to 150 ps in a scratch worktree

@@ -53,7 +53,13 @@ since run r49: the nets that it repaired, laid again through the overflow,
 left 1,306,926 detailed-route violations after round 0. The rest comes from
 runs r40, r41 and r44 for the stages before. The command gave
 SIGNOFF FAIL (22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical). The setup, hold, clock and electrical misses come from
-detours round the overflow. The flow commits after 7c37ac7 change no stage
+detours round the overflow. Revision B's two changes ran on that route
+within their spare budgets (run r50, from commit e6783fd): its GDS equals
+revision A's through licon on 21 layers, its routed netlists are proved
+equivalent to the
+patched RTL, the hand-off views of both revisions build, and its sign-off
+gave SIGNOFF FAIL with revision A's misses, where change 1's own paths miss
+setup by 3.565 ns at ss. The flow commits after 7c37ac7 change no stage
 of the frozen level's layout up to the route, and add the derivative's
 settings, the timing ECO stage (off for both levels, run r49), the checks by
 level and the run records.
@@ -61,49 +67,49 @@ level and the run records.
 ## Targets and measured results
 
 The table gives each target of the specification with its figure from run
-r37, and the derivative's from run r45 (placed and tree figures from runs
-r40 and r41). Placement and clock-tree
+r37, the derivative's from run r45 (placed and tree figures from runs
+r40 and r41) and its revision B's from run r50. Placement and clock-tree
 figures are placement estimates at ss_100C_1v60, and routed figures the
 sign-off command's extraction of the shorted route.
 
-| target | limit | revision A | revision B | unmix_wide, trial C routed (run r45) |
-|---|---|---|---| ---|
-| event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | 2,478 | same RTL |
-| added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | 299 | same RTL |
-| sustained event rate | at least 20,000 events/s | 28,344 | 28,344 | same RTL |
-| bench runs (items) | all pass | 14 of 14 | 16 of 16 | 14 of 14 |
-| coverage of lines and branches | 90% | 99.2% and 98.8% | 99.2% and 98.8% | same RTL |
-| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | same RTL |
-| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 | 99,112 | 99,053 (same netlist) |
-| gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 |
-| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.035 ns, TNS -0.09 ns | same database | +0.045 ns, TNS 0 (run r40) |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | same database | every macro met, least +0.062 ns (FA3) |
-| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | same database | +0.023 ns, TNS 0 (run r41) |
-| hold after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | same database | +0.100 ns with 188 hold buffers |
-| global-route overflow | 0 | 100,837 | revision A's route | 10,028 after 235 rounds |
-| detailed-route violations | 0 | 527,206 after round 0 | revision A's route | 6,971 after round 10 |
-| setup after routing, func | 0 ns | ss -3.544 ns (TNS -1,509 ns, 1,095 endpoints), tt +1.871 ns, ff +3.229 ns | ss -10.057 ns (1,135 endpoints), tt +0.841 ns, ff +3.229 ns | ss -4.908 ns (TNS -1,487 ns, 930 endpoints), tt and ff met |
-| setup after routing, shift | 0 ns | ss +4.911 ns, tt +9.301 ns, ff +10.921 ns | ss +4.350 ns, tt +9.025 ns, ff +10.759 ns | met at ss, tt and ff |
-| hold after routing, both modes, 50 ps | 0 ns | ss +0.169 ns, tt +0.052 ns, ff -0.004427 ns on one scan hop between two spare flops | ss +0.169 ns, tt +0.053 ns, ff -0.004074 ns, the same hop | ss -0.886 ns, tt -0.530 ns, ff -0.349 ns (598 endpoints at ff), from the routed clock skew |
-| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.385 ns and 0.024 ns at ss | 0.385 ns and 0.024 ns | 1.706 ns clk at ss |
-| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.834 ns extracted (0.297 ns placed, run r31) | 0.794 ns as the command reads it | 3.239 ns extracted (0.390 ns placed) |
-| clk insertion at ss | 4.35 ns | mean 5.481 ns extracted (5.132 ns placed) | mean 5.221 ns at the port registers | mean 7.316 ns extracted (6.092 ns placed), against 5.40 ns |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.084 ns extracted | not measured | -1.458 to +1.618 ns extracted |
-| clock slew at tt | 150 ps | 281.5 ps at 157 of 12,598 clock pins | 281.6 ps at 157 pins | 464.5 ps at 251 of 12,838 pins (1,639 clock-tree pins over at tt, 3,142 at ss) |
-| electrical slew and capacitance | Liberty and SDC limits | 15,429 pins over the slew limit and 127 over capacitance at ss | 15,489 and 133 | 9,687 pins over the slew limit and 248 over capacitance at ss |
-| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | 0.861% | 0.75% of VPWR, 0.72% of VGND, estimate |
-| power of the sustained workload | a figure | 154.9 mW, estimate | 154.9 mW | 158 mW, estimate |
-| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 | 2,461 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 8 more rules) |
-| LVS | clean | 3,054 shorts, 104,319 wires touching the SRAMs' inner metal | 3,051 shorts, the same wires | 250 shorts, 7,710 wires touching a 512x32 SRAM's inner met1 |
-| antennas | 0 | 212 nets | 213 nets | 208 nets |
-| outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) | 4,830.92 x 1,610.24 um, 7.779 mm2 (window 7.6 to 8.8 mm2 until routed) |
-| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% final | unchanged | 23.2% final (47.3% with the macros counted) |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.18%, every row point within 126.4 um |
-| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes |
-| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass |
-| XOR of revision B against A through licon | clean | | clean on 21 layers | not reached (both changes proved on the tree database, run r48) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF FAIL (22 passed; failed routing, antenna, drc, lvs, slack, clocks, electrical), on the route without the timing ECO |
-| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) | not run |
+| target | limit | revision A | revision B | unmix_wide, trial C routed (run r45) | unmix_wide_revb on run r45's route (run r50) |
+|---|---|---|---| ---| ---|
+| event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | 2,478 | same RTL | as revision B |
+| added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | 299 | same RTL | as revision B |
+| sustained event rate | at least 20,000 events/s | 28,344 | 28,344 | same RTL | as revision B |
+| bench runs (items) | all pass | 14 of 14 | 16 of 16 | 14 of 14 | 16 of 16 |
+| coverage of lines and branches | 90% | 99.2% and 98.8% | 99.2% and 98.8% | same RTL | as revision B |
+| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | same RTL | as revision B |
+| cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 | 99,112 | 99,053 (same netlist) | 99,112 |
+| gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 |
+| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.035 ns, TNS -0.09 ns | same database | +0.045 ns, TNS 0 (run r40) | revision A's database |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | same database | every macro met, least +0.062 ns (FA3) | revision A's database |
+| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | same database | +0.023 ns, TNS 0 (run r41) | revision A's database |
+| hold after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | same database | +0.100 ns with 188 hold buffers | revision A's database |
+| global-route overflow | 0 | 100,837 | revision A's route | 10,028 after 235 rounds | revision A's route |
+| detailed-route violations | 0 | 527,206 after round 0 | revision A's route | 6,971 after round 10 | 7,825 after round 0 of each change's route (7,706 after change 1) |
+| setup after routing, func | 0 ns | ss -3.544 ns (TNS -1,509 ns, 1,095 endpoints), tt +1.871 ns, ff +3.229 ns | ss -10.057 ns (1,135 endpoints), tt +0.841 ns, ff +3.229 ns | ss -4.908 ns (TNS -1,487 ns, 930 endpoints), tt and ff met | ss -4.908 ns (930 endpoints), change 1's own paths -3.565 ns; tt and ff met |
+| setup after routing, shift | 0 ns | ss +4.911 ns, tt +9.301 ns, ff +10.921 ns | ss +4.350 ns, tt +9.025 ns, ff +10.759 ns | met at ss, tt and ff | met at ss, tt and ff |
+| hold after routing, both modes, 50 ps | 0 ns | ss +0.169 ns, tt +0.052 ns, ff -0.004427 ns on one scan hop between two spare flops | ss +0.169 ns, tt +0.053 ns, ff -0.004074 ns, the same hop | ss -0.886 ns, tt -0.530 ns, ff -0.349 ns (598 endpoints at ff), from the routed clock skew | ss -0.888 ns, tt -0.530 ns, ff -0.349 ns |
+| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.385 ns and 0.024 ns at ss | 0.385 ns and 0.024 ns | 1.706 ns clk at ss | 1.705 ns clk at ss |
+| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.834 ns extracted (0.297 ns placed, run r31) | 0.794 ns as the command reads it | 3.239 ns extracted (0.390 ns placed) | revision A's tree |
+| clk insertion at ss | 4.35 ns | mean 5.481 ns extracted (5.132 ns placed) | mean 5.221 ns at the port registers | mean 7.316 ns extracted (6.092 ns placed), against 5.40 ns | revision A's tree |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.084 ns extracted | not measured | -1.458 to +1.618 ns extracted | not measured |
+| clock slew at tt | 150 ps | 281.5 ps at 157 of 12,598 clock pins | 281.6 ps at 157 pins | 464.5 ps at 251 of 12,838 pins (1,639 clock-tree pins over at tt, 3,142 at ss) | 464.5 ps at 251 of 12,838 pins |
+| electrical slew and capacitance | Liberty and SDC limits | 15,429 pins over the slew limit and 127 over capacitance at ss | 15,489 and 133 | 9,687 pins over the slew limit and 248 over capacitance at ss | 9,709 pins over the slew limit and 253 over capacitance at ss |
+| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | 0.861% | 0.75% of VPWR, 0.72% of VGND, estimate | passes, revision A's grid |
+| power of the sustained workload | a figure | 154.9 mW, estimate | 154.9 mW | 158 mW, estimate | 158 mW, estimate |
+| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 | 2,461 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 8 more rules) | 2,491 |
+| LVS | clean | 3,054 shorts, 104,319 wires touching the SRAMs' inner metal | 3,051 shorts, the same wires | 250 shorts, 7,710 wires touching a 512x32 SRAM's inner met1 | 265 shorts, the same 7,710 wires |
+| antennas | 0 | 212 nets | 213 nets | 208 nets | 213 nets |
+| outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) | 4,830.92 x 1,610.24 um, 7.779 mm2 (window 7.6 to 8.8 mm2 until routed) | unchanged (frozen check 6 of 6) |
+| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% final | unchanged | 23.2% final (47.3% with the macros counted) | unchanged |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.18%, every row point within 126.4 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop |
+| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes | the spare flop of change 2 keeps its chain place |
+| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
+| XOR of revision B against A through licon | clean | | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF FAIL (22 passed; failed routing, antenna, drc, lvs, slack, clocks, electrical), on the route without the timing ECO | SIGNOFF FAIL (22 passed; failed routing, antenna, drc, lvs, slack, clocks, electrical) |
+| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) | not run | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
 derate and is an estimate. The design is flat, so there is no timing across
@@ -215,6 +221,14 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   and spacing violations against their obstruction, run r49), 208
   antenna nets, setup -4.908 ns at ss, hold -0.886 ns and clk skew 3.239
   ns, because the clock and signal nets detour round the overflow.
+- Revision B of the derivative (run r50) misses what revision A misses on
+  run r45's route, and change 1's rerouted paths into the sequencer's
+  drop index miss setup by 3.565 and 3.37 ns at ss, against 1.66 and 2.19
+  ns in revision A: the change's spare gates add about 0.9 ns to paths
+  that already detour round the overflow. Change 2's paths meet setup
+  (+2.42 ns). Its rows stand under `unmix_wide_revb` in signoff/pending.
+  Release 1.1 (one `make signoff` of every level from a clean checkout,
+  then `--release`) has not been run.
 - The derivative's clock tree misses its targets on placement parasitics:
   insertion 6.092 ns against 5.40 ns, skew 0.390 ns against 0.36 ns, one
   SRAM clock pin at +0.165 ns, and 2,556 clock-tree pins over 150 ps at ss
