@@ -259,8 +259,10 @@ Both levels build from the same scripts, each into its own folder. The
 frozen outline is ``LEVEL=unmix``, the default, into ``build/unmix``, and the
 derivative is ``LEVEL=unmix_wide`` into ``build/unmix_wide``, with any target
 above. ``make signoff`` builds every level named in ``LEVELS`` (both by
-default) side by side and then signs them off one level at a time, because
-each level's step holds two sign-off runs at once.
+default) side by side and then signs them off one level at a time, and
+within a level one sign-off run at a time (revision A, A with change 1,
+revision B), because a run holds 10 to 16 GB and two at once ran the
+machine out of memory (run r52).
 
 12 Derivative on the larger outline
 ===================================

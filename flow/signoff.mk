@@ -29,10 +29,11 @@ utilization: $(BUILD)/final/unmix.odb
 # ------------------------------------------------------------------------------
 # Every check runs even when one before it fails, so that a single run gives
 # every figure. The target fails at the end if any of them failed.
-# Revision A's run, the own checks and revision B's chain go side by side,
-# each sign-off run on half of the threads, because the command's longest
-# checks take about 40 minutes whatever its thread count. Revision B's chain
-# runs its two sign-off runs one after the other, for memory.
+# The own checks go beside the sign-off runs, which run one at a time:
+# revision A's, then revision B's chain with its two runs one after the
+# other. Two runs at once on the derivative ran the machine's 47 GB out of
+# memory (run r52), and three on the frozen outline (run r37). Each run
+# takes half of the threads and each own check one.
 # The final database is taken as built, so that no two makes rewrite the
 # same content stamp.
 SIGNOFF_SHARE = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
@@ -40,8 +41,8 @@ SIGNOFF_MAKE  = $(MAKE) --no-print-directory -o $(BUILD)/final/unmix.odb
 
 # Every level is built to GDS with both changes, the levels side by side on
 # a share of the threads each. Their sign-off then runs one level at a time,
-# because each level's step holds two sign-off runs at once and four ran the
-# machine out of memory (run r37).
+# because a sign-off run holds 10 to 16 GB and two at once ran the machine
+# out of memory (run r52).
 LEVELS      ?= unmix unmix_wide
 LEVEL_SHARE  = $(shell echo $$(( $(THREADS) / $(words $(LEVELS)) > 0 ? $(THREADS) / $(words $(LEVELS)) : 1 )))
 
@@ -73,19 +74,17 @@ signoff:
 signoff-level: $(BUILD)/final/unmix.odb
 	@mkdir -p $(LOGS)
 	@echo " own-checks" > $(LOGS)/own_checks.failed
-	@$(SIGNOFF_MAKE) THREADS=$(SIGNOFF_SHARE) signoff-run > $(LOGS)/signoff_run.make.log 2>&1 & \
-	reva=$$!; \
-	( failed=""; \
+	@( failed=""; \
 	  for check in $(OWN_CHECKS); do \
 	      $(SIGNOFF_MAKE) THREADS=1 $$check || failed="$$failed $$check"; \
 	  done; \
 	  echo "$$failed" > $(LOGS)/own_checks.failed ) > $(LOGS)/own_checks.make.log 2>&1 & \
 	own=$$!; \
 	failed=""; \
+	$(SIGNOFF_MAKE) THREADS=$(SIGNOFF_SHARE) signoff-run > $(LOGS)/signoff_run.make.log 2>&1 || failed=" signoff-run"; \
 	for check in $(REVB_CHECKS); do \
 	    $(SIGNOFF_MAKE) REVB_SIGNOFF_THREADS=$(SIGNOFF_SHARE) $$check || failed="$$failed $$check"; \
 	done; \
-	wait $$reva || failed=" signoff-run$$failed"; \
 	wait $$own; \
 	failed="$$failed$$(cat $(LOGS)/own_checks.failed)"; \
 	tail -n 1 $(LOGS)/signoff.log; \

@@ -104,8 +104,8 @@ electrical slew and capacitance, ss        9,687 and 248 pins over
 antennas                                   208 nets
 static IR drop, VPWR and VGND              0.75% and 0.72% (estimate)
 power of the sustained workload            158 mW (estimate)
-DRC (kit deck)                             2,461 (m1.2 1,773, m2.2 467,
-                                           m1.7 66, m3.2 52 and 8 more
+DRC (kit deck)                             2,463 (m1.2 1,773, m2.2 467,
+                                           m1.7 66, m3.2 52 and 9 more
                                            rules)
 LVS                                        250 shorts, 7,710 places where
                                            a wire touches a 512x32
@@ -144,3 +144,7 @@ west edge and 208 um above its south edge, so they are wires across the
 macro rather than in the 0.62 um ring that the macro LEF leaves open at
 its edges. Why the router put wires there was not found in this run.
 The layout picture of the finished copy is ``runs/r45_routed.png``.
+
+The DRC count was first given here as 2,461 over twelve rules; it left out
+the two via2.2 markers, which the command's log gives only as "1 more in
+report.json". The thirteen rules hold 2,463 (read again in run r52).

@@ -57,7 +57,8 @@ simulation 22 of 22, equivalence of the routed netlist to the patched RTL
 misses are revision A's (run r45) with the change's nets added: setup
 -4.907 ns at ss on revision A's worst path, hold -0.885 ns, 7,710 wires
 touching FA1, FA2 and Gram1, 254 shorts against 250, DRC 2,477 against
-2,461, the router's checker 8,036 against 6,808, 208 antenna nets.
+2,463, the router's checker 6,904 rule markers and 1,132 shorts against
+6,808 and 1,093, 208 antenna nets.
 
 Change 1's own paths were timed with OpenSTA on the command's ss
 parasitics of this run, against revision A's on run r45's::
@@ -95,8 +96,9 @@ setup, func, ss                        -4.908 ns    -4.907 ns    -4.908 ns
 hold, ss / tt / ff                     -0.886 /     -0.885 /     -0.888 /
                                        -0.530 /     -0.530 /     -0.530 /
                                        -0.349 ns    -0.349 ns    -0.349 ns
-router's checker                       6,808        8,036        8,158
-DRC (kit deck)                         2,461        2,477        2,491
+router's checker, rule markers         6,808        6,904        6,990
+router's checker, shorts               1,093        1,132        1,168
+DRC (kit deck)                         2,463        2,477        2,491
 LVS shorts                             250          254          265
 wires touching an SRAM's inner met1    7,710        7,710        7,710
 antenna nets                           208          208          213

@@ -89,11 +89,12 @@ r46    f827d15*  cts       4831 x 1610   -0.948     -1.386       +0.098   n/r   
 r47    f827d15*  placed    5100 x 1700   -8.484     -924.1       n/r      208,415   n/r        1.134 mm2
 r45    b91d506   global    4831 x 1610   -4.941     -1,649       -0.854   10,028    n/r        n/r
 r45    b91d506   route     4831 x 1610   n/r        n/r          n/r      10,028    6,971      n/r
-r45    b91d506   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,461      1.147 mm2
+r45    b91d506   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,463      1.147 mm2
 r48    b91d506   eco       4831 x 1610   n/r        n/r          n/r      n/r       n/r        n/r
 r49    e6783fd*  eco       4831 x 1610   -4.055     n/r          -0.636   10,028    1,306,926  n/r
 r50    e6783fd   signoff   4831 x 1610   -4.908     -1,491       -0.888   10,028    2,491      1.089 mm2
 r51    736719e*  cts       4831 x 1610   +0.038     0.000        +0.100   n/r       n/r        n/r
+r52    b1cb5b2   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,463      1.089 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -321,6 +322,11 @@ tree builder's characterization held to 150 ps in a scratch worktree
 (marked \*). It took the clk pins over 150 ps at ss only from 2,556 to
 2,218, with a worse worst pin, so it is not kept. Its row is that tree on
 placement parasitics.
+
+r52 (r52_wide_signoff_open.rst) ran the sign-off command again on both
+derivative revisions with every miss listed: SIGNOFF OPEN for each. Its row
+is revision A's run, with the command's cell area. Two runs at once ran out
+of memory, so ``make signoff`` now runs them one at a time.
 
 r26 (r26_solver_buses.rst) measured the nets of r25's clock-tree database
 across the bay's cuts and the lanes' operand rotations in the bench, so it

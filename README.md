@@ -52,14 +52,18 @@ c95e108) on that route without the timing ECO stage, which is off for the deriva
 since run r49: the nets that it repaired, laid again through the overflow,
 left 1,306,926 detailed-route violations after round 0. The rest comes from
 runs r40, r41 and r44 for the stages before. The command gave
-SIGNOFF FAIL (22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical). The setup, hold, clock and electrical misses come from
+SIGNOFF FAIL (22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical)
+before its misses were listed, and SIGNOFF OPEN (23 passed; open: the same
+seven) with each miss in signoff/pending (run r52, commit b1cb5b2), which
+is not a sign-off. The setup, hold, clock and electrical misses come from
 detours round the overflow. Revision B's two changes ran on that route
 within their spare budgets (run r50, from commit e6783fd): its GDS equals
 revision A's through licon on 21 layers, its routed netlists are proved
 equivalent to the
 patched RTL, the hand-off views of both revisions build, and its sign-off
 gave SIGNOFF FAIL with revision A's misses, where change 1's own paths miss
-setup by 3.565 ns at ss. The flow commits after 7c37ac7 change no stage
+setup by 3.565 ns at ss, and SIGNOFF OPEN once
+its misses were listed (run r52). The flow commits after 7c37ac7 change no stage
 of the frozen level's layout up to the route, and add the derivative's
 settings, the timing ECO stage (off for both levels, run r49), the checks by
 level and the run records.
@@ -99,7 +103,7 @@ sign-off command's extraction of the shorted route.
 | electrical slew and capacitance | Liberty and SDC limits | 15,429 pins over the slew limit and 127 over capacitance at ss | 15,489 and 133 | 9,687 pins over the slew limit and 248 over capacitance at ss | 9,709 pins over the slew limit and 253 over capacitance at ss |
 | static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | 0.861% | 0.75% of VPWR, 0.72% of VGND, estimate | passes, revision A's grid |
 | power of the sustained workload | a figure | 154.9 mW, estimate | 154.9 mW | 158 mW, estimate | 158 mW, estimate |
-| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 | 2,461 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 8 more rules) | 2,491 |
+| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 | 2,463 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 9 more rules) | 2,491 |
 | LVS | clean | 3,054 shorts, 104,319 wires touching the SRAMs' inner metal | 3,051 shorts, the same wires | 250 shorts, 7,710 wires touching a 512x32 SRAM's inner met1 | 265 shorts, the same 7,710 wires |
 | antennas | 0 | 212 nets | 213 nets | 208 nets | 213 nets |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) | 4,830.92 x 1,610.24 um, 7.779 mm2 (window 7.6 to 8.8 mm2 until routed) | unchanged (frozen check 6 of 6) |
@@ -108,7 +112,7 @@ sign-off command's extraction of the shorted route.
 | scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes | the spare flop of change 2 keeps its chain place |
 | own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
 | XOR of revision B against A through licon | clean | | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF FAIL (22 passed; failed routing, antenna, drc, lvs, slack, clocks, electrical), on the route without the timing ECO | SIGNOFF FAIL (22 passed; failed routing, antenna, drc, lvs, slack, clocks, electrical) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
 | release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) | not run | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
