@@ -56,3 +56,14 @@ Revision B was then run alone in the same patched tree on ten threads
 Its figures equal run r50's (setup -4.908 ns, hold -0.888 ns, 265 LVS
 shorts, 2,491 DRC, 213 antenna nets, 6,990 rule markers and 1,168 shorts of
 the router's checker). As for revision A, SIGNOFF OPEN is not a sign-off.
+
+4 Release bars
+==============
+
+``signoff run signoff/unmix_wide.toml --release`` on revision A's same
+databases, at commit 99c3413 on eight threads (36 minutes, its own output
+folder), gave SIGNOFF FAIL unmix_wide (23 passed, the record among them;
+failed: routing, antenna, drc, lvs, slack, clocks, electrical), since the
+release bars take no open item. It is not release 1.1, which needs one
+``make signoff`` of every level from a clean checkout; revision B's
+release bars were not run.

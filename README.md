@@ -113,7 +113,7 @@ sign-off command's extraction of the shorted route.
 | own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
 | XOR of revision B against A through licon | clean | | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
-| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) | not run | not run |
+| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) | SIGNOFF FAIL (23 passed, the record among them; run r52, on run r45's route, not a release build) | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
 derate and is an estimate. The design is flat, so there is no timing across
@@ -317,7 +317,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` took 9.0 minutes on four threads with an empty HOME from a clean checkout of commit 736719e, beside a sign-off run and a clock-tree stage, the levels' flow beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
+`make ci` took 9.1 minutes on four threads with an empty HOME from a clean checkout of commit 99c3413, beside a sign-off run, the levels' flow beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
 build/LEVEL (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
