@@ -118,10 +118,11 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay 13.333 -from [get_cells {u_apb.request*}] -to [get_pins {u_sync_request.stage1*/D}] -ignore_clock_latency
 set_false_path -hold -from [get_cells {u_apb.request*}] -to [get_pins {u_sync_request.stage1*/D}]
 
-# The held address, write flag and write data are stable from one pclk edge
-# before the request rises until the acknowledge is seen, and the core reads
-# them only after the synchronized request. The same one-period bound keeps
-# them ahead of the request.
+# The held address, write flag and write data load only at the pclk edge that
+# raises the request and keep their values until the next transfer starts,
+# through an APB reset alone, and the core reads them only after the
+# synchronized request, two clk edges after the first synchronizer stage. The
+# same one-period bound keeps them ahead of the request.
 set_max_delay 13.333 -from [get_cells {u_apb.hold_*}] -to [get_clocks clk] -ignore_clock_latency
 set_false_path -hold -from [get_cells {u_apb.hold_*}] -to [get_clocks clk]
 

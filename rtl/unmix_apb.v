@@ -40,16 +40,6 @@ module unmix_apb (
         end
     end
 
-    // The hold registers follow the bus while no request is pending and freeze
-    // once it is raised, so they stay stable for the core. They have no reset.
-    always @(posedge pclk) begin
-        if (!request) begin
-            hold_address <= apb_addr[13:2];
-            hold_write   <= apb_write;
-            hold_wdata   <= apb_wdata;
-        end
-    end
-
     // ------------------------------------------------------------------------------
     // Transfer control
     // ------------------------------------------------------------------------------
@@ -83,6 +73,19 @@ module unmix_apb (
                 apb_rdata  <= core_rdata;
                 apb_slverr <= core_error;
             end
+        end
+    end
+
+    // The hold registers take the address, direction and write data only at the
+    // edge that raises request, while the access phase is still on the bus, and
+    // keep them until the next transfer starts. An APB reset clears request at
+    // once but never loads them, so the core reads the values of the transfer
+    // that its synchronized request belongs to. They have no reset.
+    always @(posedge pclk) begin
+        if (start) begin
+            hold_address <= apb_addr[13:2];
+            hold_write   <= apb_write;
+            hold_wdata   <= apb_wdata;
         end
     end
 

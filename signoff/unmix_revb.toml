@@ -149,7 +149,7 @@ reason = "core acknowledge level back to the APB slave"
 scheme   = "qualified"
 from     = ["u_apb.hold_*"]
 gated_by = ["u_sync_request.stage2*"]
-reason   = "address, write flag and write data are held while the request is high and read by the core only after the synchronized request"
+reason   = "address, write flag and write data load only at the pclk edge that raises the request and keep their values until the next transfer starts, through an APB reset alone, and the core reads them only after the synchronized request"
 
 [[crossing]]
 scheme   = "qualified"
