@@ -109,8 +109,12 @@ covers it.
        high, and it completes the next access with old data.
      - high
      - Minimum reset length of 320 ns, a whole handshake cycle. The hold
-       registers and the core's response registers have no reset.
-     - ``test=apb_reset``, ``test=core_reset``
+       registers and the core's response registers have no reset. The hold
+       registers load only at the edge that raises the request, so an APB
+       reset cannot change the address and data of a transfer that the core
+       still takes.
+     - ``test=apb_reset`` with cut transfers while the bus carries another
+       slave's write, ``test=core_reset``
    * - S4
      - The Givens recurrence formed a*v - b*u after the reciprocal square
        root, 16 cycles a rotation, and the worst drop cost 335 cycles.
@@ -139,7 +143,9 @@ throughput, the capacity of the tables and buffers, the Gram and factor
 address maps for three to five lanes, the ownership of each macro port, the
 port budgets with all ports registered, the pins on each edge, eight chains
 of about 1,300 flops, and the need for a lockup latch only from ``pclk`` to
-``clk``, and found no fault in them.
+``clk``, and found no fault in them. The budget of an event without a drop
+left out dependent rejections and a second drop, which miss the cycle limit
+(specification, sections 7.5 and 7.6).
 
 3 Findings from layout
 ======================

@@ -190,6 +190,11 @@ below, with the value that each output holds while its domain is in reset.
      -
      - scan chain outputs, tied low in the RTL and stitched by the flow
 
+Each clock can run at any frequency up to its rated one, at any ratio. The
+wait states of section 4.1 are counted at the rated frequencies. ``pclk`` can
+be stopped at any time outside a reset. A transfer under way completes when it
+runs again, and the core runs on.
+
 The parameter ``SOLVER_LANES`` (4 or 5, default 4) sets the number of
 solver lanes. It changes the cycle costs and nothing else that is seen at the
 ports. Three lanes are not supported.
@@ -227,7 +232,8 @@ therefore fall without a transfer. The fastest event takes 48 cycles.
 -------------
 
 Beat 0 of an event is offered ``in_ready`` only while CTRL.RUN is 1 and the
-slot that ingress fills next is free. Beats 1 to 11 are offered ``in_ready``
+slot that ingress fills next is free. It is offered at the first phase slot at
+which both hold. Beats 1 to 11 are offered ``in_ready``
 whatever RUN is. After beat 11 the slot is full and waits for projection. It
 is freed when projection has read its last area. With two slots, one event can
 be received while the previous one is projected.
@@ -294,7 +300,9 @@ are held stable until the beat is taken. With ``out_ready`` high the 8 beats
 leave in 8 consecutive cycles. ``out_ready`` may be low for any number of
 cycles. The output unit has one result buffer. The solver waits at the end
 of the next event until the last beat of the previous result has been taken,
-and projection and ingress then fill behind it. No result is lost or repeated.
+and projection and ingress then fill behind it. It then holds five events: the
+result being sent, one at the solver's result step, one b in projection and
+one in each ingress slot. No result is lost or repeated.
 
 4 APB access
 ============
@@ -446,8 +454,9 @@ reserved.
 BUSY is 1 while ingress holds a beat, a partial event or a full slot, while
 projection runs or its b buffer waits for the solver, while the solver runs,
 and until the last beat of a result has been taken. CAP, DEPENDENT and EVENTS
-change together in the cycle in which the solver ends an event, before its
-result beats are sent. In revision B CAP_STICKY is set in that cycle when the
+change together in the cycle in which the solver passes the event's result to
+the output unit, after any wait for the result buffer, and before its result
+beats are sent. In revision B CAP_STICKY is set in that cycle when the
 cap ended the event, and a STATUS write is performed in one core cycle like
 every other access.
 
@@ -517,7 +526,8 @@ listed below. Where the order is free, the table says so.
      - the events already admitted, including a partial one in ingress,
        finish and give their results. A beat 0 can still be taken at the
        rising edge after the one at which the write is performed, never
-       later. No event can begin after the write has completed on APB.
+       later. No event can begin after the write has completed on APB, apart
+       from a restart in the same slot by the framing rule of section 2.4.
        BUSY falls one cycle after the last result beat is taken.
    * - RUN set while BUSY is 1
      - performed. Admission resumes with the next beat 0.
@@ -561,8 +571,11 @@ framing rule of section 2.4. The tables keep their contents.
 An APB transfer that the core has not acknowledged stays pending with
 ``apb_ready`` low and is performed once the core has left reset, against the
 reset values. A transfer that the core performed just before the reset can be
-performed a second time, and each access is defined so that this is harmless.
-In revision B a STATUS write performed again clears a CAP_STICKY that the reset
+performed a second time. A write of RUN = 1 that is held over the reset, or
+performed again after it, sets RUN while PANEL, TOL and CAP hold their reset
+values of 40, 64 and 100, and events are then admitted and solved with those
+settings until software clears RUN. Every other access is harmless when
+repeated. In revision B a STATUS write performed again clears a CAP_STICKY that the reset
 has already cleared, and no event can end before it because RUN is 0.
 A table write cut by the reset is therefore written again. A transfer whose
 acknowledge had already reached the slave completes with its own read data,
@@ -573,10 +586,13 @@ because the core's response registers have no reset.
 
 ``presetn`` low resets ``unmix_apb`` and ``u_sync_acknowledge``. ``request``,
 ``apb_ready``, ``apb_rdata`` and ``apb_slverr`` are 0 while the reset lasts.
-The hold registers of the address, direction and write data have no reset, so
-an access that the core has already taken completes in the core with the data
-it was given, and a write takes effect. An access whose request had not
-reached the core is not performed. No response is given for a transfer cut by
+The hold registers of the address, direction and write data have no reset and
+are loaded only at the ``pclk`` edge that raises ``request``. They keep the
+cut transfer's values through the reset, whatever the bus then carries, until
+the next transfer starts. An access that the core has already taken, or whose
+request is already in ``u_sync_request``, completes in the core with its own
+address and data, and a write takes effect. An access whose request had not
+reached ``u_sync_request`` is not performed. No response is given for a transfer cut by
 the reset. The core, its registers, the tables and the events in the engine are
 not affected.
 
@@ -589,10 +605,11 @@ their contents.
 8.4 Minimum length
 ------------------
 
-Each reset must be asserted for at least 320 ns with both clocks running. The
-length covers a whole
-cycle of the APB handshake with each synchronizer taking its latest edge, so
-that any transfer that had started when a reset began has run out before the
+Each reset must be asserted for at least 24 ``clk`` cycles and 16 ``pclk``
+cycles (320 ns at the rated clocks) with both clocks running. The longer
+of the two covers a whole cycle of the APB handshake, 11 ``clk`` and 7
+``pclk`` edges with each synchronizer taking its latest edge, at every ratio,
+so that any transfer that had started when a reset began has run out before the
 reset ends, whatever state the handshake was in. The terms are listed below.
 
 =========================================================  =======  ======

@@ -91,8 +91,14 @@ its own file.
 --------------
 
 The instrument needs 20,000 events/s, which is 3,750 cycles an event at
-75 MHz. The specification's limits are 2,900 cycles for an event that ends with
-12 active dyes and no drop, and 300 more cycles for each drop.
+75 MHz. An event that ends with 12 active dyes after D drops must take at most
+2,900 + 300 D cycles, whatever it did on the way, dependent rejections
+included, and at the active count that each drop finds. The shortest events
+meet it, 2,478 cycles with no drop and 3,150 with one. Each dependent
+rejection at 12 active dyes adds 253 cycles and a second drop adds 725, so
+the design misses the limit with two rejections (2,984 cycles), with a
+rejection at 12 in a one-drop event (3,403) and with two drops (3,875).
+Sections 7.5 and 7.6 give the costs.
 
 The solver has four lanes. Five lanes are accepted by the architecture and are
 covered by the cost formulas of section 7. Three lanes are not supported, for
@@ -180,9 +186,11 @@ enable, so the netlist still has one enable for each gated clock.
 The registers and tables that software sees are all in the ``clk`` domain. The
 APB slave passes each access to ``unmix_regs`` by a four-phase level handshake
 (``request`` through ``u_sync_request``, ``acknowledge`` through
-``u_sync_acknowledge``). The address, direction and write data are held in
-registers without reset while ``request`` is high, and the core's read data and
-error are held in registers without reset while ``acknowledge`` is high. A
+``u_sync_acknowledge``). The address, direction and write data are loaded into
+registers without reset only at the ``pclk`` edge that raises ``request``, and
+they hold their values until the next transfer starts, through an APB reset as
+well. The core's read data and error are held in registers without reset while
+``acknowledge`` is high. A
 level handshake returns to idle after a reset of either side alone, where a
 toggle handshake would hang or repeat an access.
 
@@ -663,14 +671,15 @@ asserts ``rhs_take``, counted in cycles. When a filled b buffer is waiting, the
 ``rhs_take`` of the next event is asserted in the same cycle as
 ``result_done``. Back to back, with ``out_ready`` held high, successive
 ``out_last`` beats are therefore as many cycles apart as the later event's
-cost.
+cost. From an empty engine, with ``out_ready`` high, ``out_last`` is taken the
+event's cost plus 48 ceil(n/2) + 28 cycles after the edge that takes beat 11.
 
-7.5 Budget of an event without a drop
--------------------------------------
+7.5 Events without a drop
+-------------------------
 
-The event that sets the main limit ends with 12 active dyes and no drop on a
-40-dye panel. It takes 13 gradients (k = 0 to 12, the last one finding no dye)
-and 12 adds. The costs at four lanes are summed below.
+The shortest event that ends with 12 active dyes and no drop on a 40-dye panel
+takes 13 gradients (k = 0 to 12, the last one finding no dye) and 12 adds. Its
+costs at four lanes are summed below.
 
 ===============================================  ======
 Part                                             Cycles
@@ -686,25 +695,37 @@ result at 12                                         15
 total, against the specification's 2,900          2,478
 ===============================================  ======
 
-The margin is 422 cycles. With five lanes the same event costs 2,320 cycles.
+With five lanes the same event costs 2,320 cycles. Each dependent rejection at
+k = 12 adds a gradient (129) and the rejection (124), 253 cycles at four lanes
+and 229 at five. The limit therefore holds for one rejection at 12 (2,731) and
+is missed with two (2,984) and three (3,237, or 3,007 at five lanes).
 
-7.6 Worst drop
---------------
+7.6 Events with drops
+---------------------
 
-The worst drop follows the 13th add of an event that ends with 12 active dyes,
-and removes position 0, which needs 12 rotations. Its cost is the line search,
-the downdate and the back substitution with its check that follow. The table
-below gives it at four lanes.
+An event that ends with 12 active dyes after D drops has made D more adds and
+taken D more gradients than one without a drop. Each drop costs a line search,
+the downdate at the active count that it finds, and a back substitution over
+the dyes that remain with its check. The table below gives at four lanes the
+shortest one-drop event, which drops position 0 after its 13th add, and a
+two-drop event, whose 14th add is followed by two line searches that each
+drop position 0.
 
-================================================  ======
-Part                                              Cycles
-================================================  ======
-line search at 13                                     34
-downdate at position 0 of 13 (12 rotations)          163
-back substitution over 12                            100
-feasibility check                                      2
-total, against the specification's 300               299
-================================================  ======
+=================================================  ========  =========
+Part                                               One drop  Two drops
+=================================================  ========  =========
+start, 13 gradients, 12 adds, result at 12            2,478      2,478
+gradient at 12, 13th add                                373        373
+gradient at 13, 14th add                                           403
+line search, drop at 0 of 14, back(13), check                      322
+line search, drop at 0 of 13, back(12), check           299        299
+total                                                 3,150      3,875
+limit, 2,900 + 300 D                                  3,200      3,500
+=================================================  ========  =========
+
+One drop meets its limit only through the margin of the event without a drop,
+and two drops miss theirs by 375 cycles (at five lanes the two-drop event
+costs up to 3,616). A drop at 14 active dyes alone costs 322 cycles.
 
 Four lanes rotate one row a cycle, so a rotation frame stays at 13 cycles while
 it holds at most 12 rows besides z. A drop at position 0 of 40 active dyes
@@ -722,18 +743,16 @@ rows and z are rotated by the lanes in the shadow of the recurrence. A
 recurrence that formed a*v - b*u after rho would take 16 cycles, and the drop
 would cost 335 cycles (unmix Design Review, R1 and S4).
 
-A one-drop event at 13 active dyes costs 3,150 cycles, which is the no-drop
-event plus one more gradient at 12 (129), the 13th add (244) and the drop
-(299).
 
 7.7 Projection and ingress
 --------------------------
 
 Projection reads one spectra word and one area a cycle, with dye pair p in the
 outer loop and channel c in the inner loop. It takes ceil(n/2) * 48 issue
-cycles, 960 for 40 dyes, and six more for its pipeline. It starts when the
-solver takes the previous b, so it is hidden behind any solve of about 970
-cycles or more. A 40-dye event that ends with 7 active dyes and no drop costs
+cycles, 960 for 40 dyes, and the last dye pair's b is written 12 cycles after
+its last issue cycle. It starts when the solver takes the previous b, so it is
+hidden behind any solve of 48 ceil(n/2) + 15 cycles or more, which is also the
+period of projection-bound events (975 cycles at 40 dyes, 111 at 4). A 40-dye event that ends with 7 active dyes and no drop costs
 979 cycles and is the smallest that hides it. Ingress takes an event in 48
 cycles.
 
@@ -742,7 +761,7 @@ cycles.
 
 The sustained workload is back-to-back events on a 40-dye panel with 12 active
 dyes, a quarter of them with one drop. With each drop at its worst position
-the model gives 2,647 cycles an event on average, which is 28,300 events/s at
+the model gives 2,646 cycles an event on average, which is 28,344 events/s at
 75 MHz against the specification's 20,000.
 
 7.9 Vector access
@@ -761,9 +780,9 @@ each one includes.
 ======================================  =====  ======  ===============================================
 Figure                                  Limit  Cycles  Vector access
 ======================================  =====  ======  ===============================================
-event with 12 active dyes, no drop      2,900   2,478  x through the lane ports in every gradient and
+event of section 7.5, no drop           2,900   2,478  x through the lane ports in every gradient and
                                                        the result
-drop at position 0 of 13                  300     299  a move with the z rotation of each of 12 frames
+one-drop event of section 7.6           3,200   3,150  a move with the z rotation of each of 12 frames
 triangular-solve row turnaround             8       8  ``result0`` written into its bank in cycle 8
 ======================================  =====  ======  ===============================================
 
@@ -1362,8 +1381,8 @@ backpressure. It has 6.933 ns for that fan-out.
 
 The only paths between the clocks are the handshake, its held data and the
 reset synchronizers. Each path is bounded by a maximum delay of one period of
-the capturing clock, with its reason written in the SDC, and none is a false
-path.
+the capturing clock, with its reason written in the SDC. Its hold check is
+removed, because hold has no meaning between the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -1380,7 +1399,8 @@ path.
      - two-flop ``u_sync_acknowledge``
    * - ``hold_address``, ``hold_write``, ``hold_wdata``
      - pclk to clk
-     - stable while ``request`` is high, read after it crosses
+     - loaded as ``request`` rises and stable until the next transfer starts,
+       read after ``request`` crosses
    * - ``core_rdata``, ``core_error``
      - clk to pclk
      - stable while ``acknowledge`` is high, read after it crosses
@@ -1723,7 +1743,7 @@ on a typical-only view and are estimates.
      - 299
    * - events/s, sustained workload
      - 20,000
-     - 28,300
+     - 28,344
      - 28,344
    * - setup WNS, func, ss_100C_1v60
      - 0 ns

@@ -107,6 +107,17 @@ open items in the sign-off configuration gives the causes and the attempts.
    * - SOLVER_LANES = 3
      - no event solves right
      - same RTL
+   * - cycles of an event that ends with 12 active dyes, three dependent
+       rejections, no drop
+     - 3,237 against 2,900
+     - same RTL
+   * - cycles of an event that ends with 12 active dyes after two drops
+     - 3,875 against 3,500
+     - same RTL
+   * - APB reset alone while the bus carries another slave's transfer
+     - a cut transfer can be performed with the bus's address and data
+       (fixed after the release, specification section 2.4)
+     - same RTL
 
 The figures after routing describe a route that overflows, so they are not
 those of the block as it would be built. The remedy of the overflow is a
@@ -116,8 +127,9 @@ solver bay, or a larger outline than the frozen one.
 4 Met targets
 =============
 
-The event of 12 active dyes takes 2,478 cycles against 2,900, a drop adds
-299 cycles against 300, and the sustained workload runs 28,344 events/s.
+The shortest event that ends with 12 active dyes takes 2,478 cycles against
+2,900 with no drop and 3,150 cycles against 3,200 with one, and the sustained
+workload runs 28,344 events/s.
 Port skew is 0.385 ns for ``clk`` and 0.024 ns for ``pclk`` at ss. Static
 IR drop is 0.861% of each rail and the workload's power 154.9 mW, both
 estimates. The spares take 3.38% of the cell area in 390 groups within
