@@ -522,7 +522,134 @@ def workload():
             first = n in (7, 19)
             areas, result = search(cases.rng, config, decoy, lambda r: one_drop_event(r, first))
         cases.event(config, areas, result)
+    dependent_segment(cases)
+    two_drop_segment(cases)
     return cases
+
+
+# ------------------------------------------------------------------------------
+# Workload segments after the sustained one
+# ------------------------------------------------------------------------------
+# Each segment has a panel and a generator of its own and is loaded after the
+# sustained segment drains, so the sustained events, their tags and their rate
+# stay as they were. A segment's first event only starts its back-to-back timing.
+def gaussian_column(center, width):
+    return quantize([math.exp(-(c - center) ** 2 / (2 * width * width)) for c in range(model.CHANNELS)])
+
+
+def positive_definite(gram, dyes):
+    lower = [[0.0] * dyes for _ in range(dyes)]
+    for i in range(dyes):
+        for j in range(i + 1):
+            total = gram[i][j] - sum(lower[i][m] * lower[j][m] for m in range(j))
+            if i == j:
+                if total <= 0:
+                    return False
+                lower[i][i] = math.sqrt(total)
+            else:
+                lower[i][j] = total / lower[j][j]
+    return True
+
+
+def copies_panel(rng):
+    """Narrow dyes on channels 0 to 40, none within two channels of dye 20.
+    Dyes 36 to 38 copy dyes 1, 4 and 7 with a bump of 300 to 500 in channel
+    44, 45 or 46, which leaves their new diagonals under the floor. The
+    reference of dye 20 dips below zero in those channels while the dye itself
+    does not, so the second panel returned is the one that the events see."""
+    spectra = [[0] * model.MAX_DYES for _ in range(model.CHANNELS)]
+    middle = rng.randrange(8, 33)
+    slots = [c for c in range(41) if abs(c - middle) > 2]
+    narrow = [j for j in range(model.MAX_DYES) if j not in (20, 36, 37, 38)]
+    centers = dict(zip(narrow, rng.sample(slots, len(narrow))))
+    centers[20] = middle
+    for j, center in centers.items():
+        column = gaussian_column(center, rng.uniform(0.6, 1.0))
+        for c in range(model.CHANNELS):
+            spectra[c][j] = column[c]
+    for copy, original, channel in ((36, 1, 44), (37, 4, 45), (38, 7, 46)):
+        centers[copy] = centers[original]
+        for c in range(model.CHANNELS):
+            spectra[c][copy] = spectra[c][original]
+        spectra[channel][copy] += rng.randint(300, 500)
+    seen = {"dyes": model.MAX_DYES, "spectra": [list(row) for row in spectra]}
+    for c in (44, 45, 46):
+        spectra[c][20] = -rng.randint(3000, 4000)
+    panel = {"dyes": model.MAX_DYES, "spectra": spectra, "centers": [centers[j] for j in range(model.MAX_DYES)]}
+    return panel, seen
+
+
+def dependent_segment(cases):
+    """Events of twelve dyes at least three channels apart, with dyes 1, 4, 7
+    and 20 among them and dye 20 the weakest, so it enters last. Only then does
+    the residual in channels 44 to 46 lift the copies over the tolerance, and
+    each is rejected as dependent at k = 12."""
+    rng = random.Random(2012)
+    panel, seen = copies_panel(rng)
+    writes = table_writes(rng, panel)
+    assert positive_definite(panel["gram"], panel["dyes"]), "Gram table of the copies panel is singular"
+    config = cases.config(panel, 64, 100, writes)
+    pool = [j for j in range(36) if j not in (1, 4, 7, 20)] + [39]
+
+    def build(rng):
+        while True:
+            chosen = [1, 4, 7, 20] + rng.sample(pool, 8)
+            centers = sorted(panel["centers"][j] for j in chosen)
+            if min(b - a for a, b in zip(centers, centers[1:])) >= 3:
+                break
+        abundance = {j: rng.uniform(80000, 160000) for j in chosen}
+        abundance[20] = rng.uniform(50000, 70000)
+        return areas_from(seen, abundance, rng, 30)
+
+    def accept(result):
+        rejected = [step[1:] for step in result["trace"] if step[0] == "dependent"]
+        return (result["active"] == 12 and result["adds"] == 12 and not result["drops"] and not result["cap"]
+                and sorted(rejected) == [(12, 36), (12, 37), (12, 38)])
+
+    for n in range(5):
+        areas, result = search(rng, config, build, accept)
+        cases.event(config, areas, result)
+
+
+def broad_panel(rng):
+    """Narrow dyes, with dyes 0 and 1 broad over channels 12 and 35, each
+    under about twelve narrow dyes."""
+    panel = make_panel(rng, model.MAX_DYES)
+    for j, center in ((0, 12), (1, 35)):
+        column = gaussian_column(center, 4.0)
+        for c in range(model.CHANNELS):
+            panel["spectra"][c][j] = column[c]
+        panel["centers"][j] = center
+    return panel
+
+
+def two_drop_segment(cases):
+    """Events of twelve narrow dyes under the broad ones, with small negative
+    amounts of both broad dyes. The broad dyes enter early and fall below zero
+    only with the 14th add, so both are dropped, the first at 14 active dyes.
+    The second event adds dyes 0 and 1 first and drops them at position 0 of
+    14 and of 13, the most costly path."""
+    rng = random.Random(2013)
+    panel = broad_panel(rng)
+    config = cases.config(panel, 64, 100, table_writes(rng, panel))
+    centers = panel["centers"]
+    under = [j for j in range(2, model.MAX_DYES) if min(abs(centers[j] - 12), abs(centers[j] - 35)) <= 6]
+
+    def build(rng):
+        abundance = {j: rng.uniform(5000, 20000) for j in rng.sample(under, 12)}
+        abundance.update({j: -rng.uniform(500, 2000) for j in (0, 1)})
+        return areas_from(panel, abundance, rng, 30)
+
+    def accept(result):
+        return (result["active"] == 12 and result["adds"] == 14 and len(result["drops"]) == 2
+                and result["drops"][0][0] == 14 and not result["dependent"] and not result["cap"])
+
+    for n in range(5):
+        if n == 1:
+            areas, result = search(rng, config, build, lambda r: accept(r) and r["drops"] == [(14, 0), (13, 0)])
+        else:
+            areas, result = search(rng, config, build, accept)
+        cases.event(config, areas, result)
 
 
 def drops():

@@ -54,6 +54,9 @@ localparam int COST_ROTATION      = 13;
 localparam int COST_ROTATION_TAIL = 3;
 localparam int COST_RESULT        = 3;
 
+// Event limit at 12 active dyes, against which drops are charged
+localparam int EVENT_LIMIT = 2900;
+
 localparam int STEP_GRADIENT    = 1;
 localparam int STEP_ADD         = 2;
 localparam int STEP_DEPENDENT   = 3;
@@ -908,22 +911,45 @@ endtask
 // Run: sustained workload
 // ------------------------------------------------------------------------------
 task automatic run_workload(input logic figures);
-    int     intervals;
-    int     event_cycles;
-    int     drop_cycles;
-    int     misses;
-    int     index;
-    int     measured;
-    int     expected;
-    longint span;
-    real    events_per_s;
-    apply_config(0);
-    for (int n = 0; n < event_count; n++)
+    int      intervals;
+    int      event_cycles;
+    int      drop_cycles;
+    logic    drop_seen;
+    int      excess;
+    int      share;
+    int      misses;
+    int      index;
+    int      measured;
+    int      expected;
+    int      current;
+    int      sustained;
+    longint  span;
+    real     events_per_s;
+    realtime sustained_end;
+
+    // One segment for each configuration, loaded once the one before drains
+    current = -1;
+    sustained = 0;
+    sustained_end = 0;
+    for (int n = 0; n < event_count; n++) begin
+        if (event_config(n) != current) begin
+            drain(outstanding_cycles());
+            if (current == event_config(0))
+                sustained_end = $realtime;
+            current = event_config(n);
+            apply_config(current);
+        end
+        if (current == event_config(0))
+            sustained = sustained + 1;
         queue_event(n);
+    end
     drain(outstanding_cycles());
+    if (sustained_end == 0)
+        sustained_end = $realtime;
 
     event_cycles = 0;
     drop_cycles = 0;
+    drop_seen = 1'b0;
     misses = 0;
     intervals = 0;
     for (int n = 0; n < event_count; n++) begin
@@ -931,28 +957,42 @@ task automatic run_workload(input logic figures);
         expected = event_cost(index, 1'b1) + event_cost(index, 1'b0);
         if (expected != event_field(index, EVENT_CYCLES))
             fail($sformatf("event %0d: bench costs %0d, model %0d", index, expected, event_field(index, EVENT_CYCLES)));
-        if (n == 0)
+        if (n == 0 || event_config(index) != event_config(result_index[n - 1]))
             continue;
         measured = int'(result_end[n] - result_end[n - 1]);
         intervals = intervals + 1;
         if (event_drops(index) == 0 && event_active(index) == 12 && measured > event_cycles)
             event_cycles = measured;
-        if (event_drops(index) == 1 && event_active(index) == 12 && measured - event_cost(index, 1'b1) > drop_cycles)
-            drop_cycles = measured - event_cost(index, 1'b1);
+
+        // Each drop takes an equal share of the cycles over the event limit,
+        // rounded up
+        if (event_drops(index) > 0 && event_active(index) == 12) begin
+            excess = measured - EVENT_LIMIT;
+            share = excess > 0 ? ceil_div(excess, event_drops(index)) : excess / event_drops(index);
+            if (!drop_seen || share > drop_cycles)
+                drop_cycles = share;
+            drop_seen = 1'b1;
+        end
         if (event_drops(index) > 0)
-            $display("event %0d: %0d cycles, %0d of them for its drops (specified %0d)",
-                     index, measured, measured - event_cost(index, 1'b1), event_cost(index, 1'b0));
+            $display("event %0d: %0d cycles, %0d of them for %0d %s (specified %0d)", index, measured,
+                     measured - event_cost(index, 1'b1), event_drops(index), event_drops(index) == 1 ? "drop" : "drops",
+                     event_cost(index, 1'b0));
         if (measured != expected) begin
             $display("event %0d: interval %0d cycles, specified %0d", index, measured, expected);
             misses = misses + 1;
         end
     end
-    span = result_end[event_count - 1] - result_end[0];
-    events_per_s = real'(event_count - 1) / (real'(span) * period_ns * 1.0e-9);
+    if (!drop_seen)
+        fail("no event ends with 12 active dyes after a drop");
+
+    // Rate of the sustained segment alone
+    span = result_end[sustained - 1] - result_end[0];
+    events_per_s = real'(sustained - 1) / (real'(span) * period_ns * 1.0e-9);
     if (figures) begin
         $display("FIGURE event_cycles %0d", event_cycles);
         $display("FIGURE drop_cycles %0d", drop_cycles);
         $display("FIGURE events_per_s %0d", int'(events_per_s));
+        $display("FIGURE sustained_end_ns %0d", longint'(sustained_end));
     end else begin
         $display("FIGURE drop_cycles %0d", drop_cycles);
     end
