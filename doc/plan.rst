@@ -724,8 +724,8 @@ limit, 2,900 + 300 D                                  3,200      3,500
 =================================================  ========  =========
 
 One drop meets its limit only through the margin of the event without a drop,
-and two drops miss theirs by 375 cycles (at five lanes the two-drop event
-costs up to 3,616). A drop at 14 active dyes alone costs 322 cycles.
+and two drops miss theirs by 375 cycles. At five lanes the two-drop event of
+the bench's workload costs 3,667 cycles in the model. A drop at 14 active dyes alone costs 322 cycles.
 
 Four lanes rotate one row a cycle, so a rotation frame stays at 13 cycles while
 it holds at most 12 rows besides z. A drop at position 0 of 40 active dyes
@@ -1635,7 +1635,10 @@ result with the reference model bit for bit. The runs are listed below.
      - Content
    * - ``test=workload``
      - sustained workload of section 7.8, with the figures below and the
-       activity for power
+       activity for power, then two more panels loaded in turn. On one, 12
+       true dyes end after three dependent rejections at 12 active dyes, on
+       near copies of three narrow dyes. On the other, two broad dyes enter
+       over 12 narrow ones and are dropped at 14 and 13 active dyes.
    * - ``test=drops``
      - events with one or more drops, including one-drop events at 13 active
        dyes, each interval checked against section 7.3. Two events reach 30
@@ -1691,7 +1694,7 @@ The drops and numerics runs follow events with more active dyes by events
 with fewer, so a step that read a stale entry at or above k would show as a
 mismatch.
 
-The workload run prints the three figures below, which the sign-off goals
+The workload run prints the figures below, which the sign-off goals
 ``bench_event_cycles``, ``bench_drop_cycles`` and ``bench_events_per_s`` take.
 
 .. list-table::
@@ -1703,16 +1706,20 @@ The workload run prints the three figures below, which the sign-off goals
      - Limit
    * - ``FIGURE event_cycles``
      - longest interval between successive result ends for back-to-back
-       events that end with 12 active dyes and no drop, on a 40-dye panel
+       events that end with 12 active dyes and no drop, dependent
+       rejections included, on a 40-dye panel
      - 2,900 at most
    * - ``FIGURE drop_cycles``
-     - largest interval of a one-drop event less the costs of its start,
-       result, gradients and adds (section 7.3), checked exact on no-drop
-       events
+     - largest (interval - 2,900) / D, rounded up, over back-to-back events
+       that end with 12 active dyes after D of 1 or more drops
      - 300 at most
    * - ``FIGURE events_per_s``
-     - events over the sustained workload at the run's clock period
+     - events over the sustained segment at the run's clock period
      - 20,000 at least
+   * - ``FIGURE sustained_end_ns``
+     - time at which the sustained segment has drained, the end of the
+       window for power
+     -
 
 14 Results
 ==========
@@ -1733,14 +1740,14 @@ on a typical-only view and are estimates.
      - Limit
      - Model
      - Measured
-   * - event cycles, 12 active, no drop
+   * - event cycles, 12 active, no drop, three dependent rejections
      - 2,900
-     - 2,478
-     - 2,478
-   * - drop cycles, 13 active, position 0
+     - 3,237
+     - 3,237
+   * - drop cycles, 12 active after two drops at 14 and 13 active
      - 300
-     - 299
-     - 299
+     - 488
+     - 488
    * - events/s, sustained workload
      - 20,000
      - 28,344

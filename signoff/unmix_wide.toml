@@ -23,6 +23,14 @@ name = "shift"
 sdc  = ["constraints/unmix_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The workload run ends with two panels that measure the cycle limits, so the
+# activity for power is taken over the sustained workload alone.
+[power]
+to_ns = "sustained_end_ns"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 # The LEFs are the flow's run-time copies, which add antenna gate areas.
