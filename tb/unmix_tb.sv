@@ -1279,6 +1279,250 @@ endtask
 // ------------------------------------------------------------------------------
 // Run: APB reset alone
 // ------------------------------------------------------------------------------
+// Words read back after each cut transfer. A Gram word shares its macro word
+// with its neighbour, so both are read. The table words lie outside the
+// 12-dye panel of the reset cases.
+localparam int          WATCHED      = 13;
+localparam logic [13:0] SPECTRA_LOW  = ADDR_SPECTRA + 14'h04B0;
+localparam logic [13:0] SPECTRA_HIGH = ADDR_SPECTRA + 14'h0EFC;
+localparam logic [13:0] GRAM_LOW     = ADDR_GRAM + 14'h004C;
+localparam logic [13:0] GRAM_HIGH    = ADDR_GRAM + 14'h0C7C;
+
+logic [13:0] watched_address [WATCHED];
+logic [31:0] watched_value   [WATCHED];
+string       watched_name    [WATCHED];
+
+function automatic int watched_index(input logic [13:0] address);
+    for (int i = 0; i < WATCHED; i++)
+        if (watched_address[i] == address)
+            return i;
+    return -1;
+endfunction
+
+function automatic logic same_gram_pair(input logic [13:0] first, input logic [13:0] second);
+    return first[13:12] == 2'b10 && second[13:12] == 2'b10 && first[11:3] == second[11:3];
+endfunction
+
+// Cut transfers and the other slave's writes
+localparam int CUT_KINDS = 8;
+
+string       cut_name        [CUT_KINDS];
+logic        cut_write       [CUT_KINDS];
+logic [13:0] cut_address     [CUT_KINDS];
+logic [31:0] cut_data        [CUT_KINDS];
+logic [13:0] bus_address     [CUT_KINDS][2];
+logic [31:0] bus_data        [CUT_KINDS][2];
+int          cut_cases       [CUT_KINDS];
+int          cut_performed   [CUT_KINDS];
+int          cut_completed   [CUT_KINDS];
+
+task automatic set_cut_kind(input int kind, input string name, input logic write, input logic [13:0] address,
+                            input logic [31:0] data, input logic [13:0] bus_first, input logic [31:0] data_first,
+                            input logic [13:0] bus_second, input logic [31:0] data_second);
+    cut_name[kind]       = name;
+    cut_write[kind]      = write;
+    cut_address[kind]    = address;
+    cut_data[kind]       = data;
+    bus_address[kind][0] = bus_first;
+    bus_data[kind][0]    = data_first;
+    bus_address[kind][1] = bus_second;
+    bus_data[kind][1]    = data_second;
+    cut_cases[kind]      = 0;
+    cut_performed[kind]  = 0;
+    cut_completed[kind]  = 0;
+endtask
+
+// Reads one watched word and fails unless it holds its value from before the
+// reset, or the cut write's data where that write names it
+task automatic check_watched(input string what, input int index, input logic own_allowed,
+                             input logic [31:0] own, output logic changed);
+    logic [31:0] value;
+    logic        error;
+    apb_read_value(watched_address[index], value, error);
+    if (error)
+        fail($sformatf("%s: read of %s gave apb_slverr", what, watched_name[index]));
+    changed = value !== watched_value[index];
+    if (changed && !(own_allowed && value === own))
+        fail($sformatf("%s: %s reads %h, held %h before%s", what, watched_name[index], value, watched_value[index],
+                       own_allowed ? $sformatf(", written %h", own) : ""));
+endtask
+
+// Delay from a pclk edge to the reset of one slot. The clk edges before the
+// next pclk edge split the cycle into two or three parts, and the slots put
+// two resets into each part at random, so that every window of the crossing
+// is hit whatever the phase of the clocks. Cycle 0 starts after the master's
+// setup drive, so that the bus carries the other slave's write through the
+// whole reset.
+function automatic real slot_delay(input int edges, input int slot);
+    real bounds [4];
+    real next;
+    real low;
+    real high;
+    int  parts;
+    int  part;
+    bounds[0] = edges == 0 ? APB_DRIVE_NS + 0.25 : 0.0;
+    next = clk_edge + period_ns - $realtime;
+    while (next <= bounds[0])
+        next = next + period_ns;
+    parts = 1;
+    while (next < 19.5 && parts < 3) begin
+        bounds[parts] = next;
+        parts = parts + 1;
+        next = next + period_ns;
+    end
+    bounds[parts] = 19.5;
+    part = (slot / 2) % parts;
+    low = bounds[part];
+    high = bounds[part + 1];
+    return low + (high - low) * (real'(slot % 2 == 0 ? draw(15, 45) : draw(55, 85)) / 100.0);
+endfunction
+
+// One transfer cut by an APB reset in a slot of the pclk cycle that begins
+// edges pclk edges after its setup phase is driven. The bus carries one of the
+// other slave's writes from the reset on.
+task automatic cut_by_reset(input int kind, input int edges, input int slot);
+    logic [31:0] rdata;
+    logic        error;
+    logic        completed;
+    logic        changed;
+    logic        performed;
+    logic        named;
+    realtime     start;
+    realtime     assert_time;
+    string       what;
+    int          target;
+    int          variant;
+
+    // The handshake of the last transfer is idle after three pclk cycles, so
+    // the crossing takes the same edges in every case of one kind
+    variant = slot % 2;
+    repeat (3) @(posedge pclk);
+    wait_clocks(draw(1, 3));
+    @(posedge pclk);
+    start = $realtime;
+    fork
+        apb_transfer(cut_write[kind], cut_address[kind], cut_data[kind], rdata, error, completed);
+        begin
+            repeat (edges) @(posedge pclk);
+            #(slot_delay(edges, slot));
+            assert_apb_reset();
+            assert_time = $realtime;
+            apb_sel    = 1'b0;
+            apb_enable = 1'b0;
+            apb_write  = 1'b1;
+            apb_addr   = bus_address[kind][variant];
+            apb_wdata  = bus_data[kind][variant];
+            #(RESET_NS);
+            presetn = 1'b1;
+        end
+    join
+    what = $sformatf("APB reset %0.2f pclk cycles into a %s, bus writing %h to %h",
+                     (assert_time - start) / (2.0 * PCLK_HALF_NS), cut_name[kind], bus_data[kind][variant],
+                     bus_address[kind][variant]);
+    target = watched_index(cut_address[kind]);
+    if (completed && (error || rdata !== (cut_write[kind] ? 32'd0 : watched_value[target])))
+        fail($sformatf("%s: completed with read data %h, apb_slverr %b", what, rdata, error));
+
+    // Registers first, then the cut write undone so that RUN is 0 for the tables
+    performed = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+        check_watched(what, i, cut_write[kind] && i == target, cut_data[kind], changed);
+        performed = performed | changed;
+    end
+    if (performed)
+        apb_write_check(watched_address[target], watched_value[target], 1'b0);
+    for (int i = 7; i < WATCHED; i++) begin
+        named = watched_address[i] == cut_address[kind] || watched_address[i] == bus_address[kind][variant]
+                || same_gram_pair(watched_address[i], cut_address[kind])
+                || same_gram_pair(watched_address[i], bus_address[kind][variant]);
+        if (named) begin
+            check_watched(what, i, cut_write[kind] && i == target, cut_data[kind], changed);
+            if (changed) begin
+                performed = 1'b1;
+                apb_write_check(watched_address[i], watched_value[i], 1'b0);
+            end
+        end
+    end
+
+    // A reset before the first edge of the access phase leaves the core nothing
+    // to perform, and a response means that the core performed the write
+    if (performed && edges < 2)
+        fail($sformatf("%s: performed, though the reset came before its access phase", what));
+    if (cut_write[kind] && completed && !performed)
+        fail($sformatf("%s: completed but not performed", what));
+    cut_cases[kind]++;
+    if (performed)
+        cut_performed[kind]++;
+    if (completed)
+        cut_completed[kind]++;
+endtask
+
+// APB reset alone at each phase of a transfer's crossing, with RUN = 0 and the
+// engine idle so that the tables can be written
+task automatic apb_reset_sweep();
+    logic [31:0] rdata;
+    logic        error;
+    logic        completed;
+    int          length;
+    int          total;
+
+    watched_address = '{ADDR_ID, ADDR_CTRL, ADDR_PANEL, ADDR_TOL, ADDR_CAP, ADDR_STATUS, ADDR_EVENTS,
+                        SPECTRA_LOW, SPECTRA_HIGH, GRAM_LOW - 14'h4, GRAM_LOW, GRAM_HIGH - 14'h4, GRAM_HIGH};
+    watched_name = '{"ID", "CTRL", "PANEL", "TOL", "CAP", "STATUS", "EVENTS", "SPECTRA word 300",
+                     "SPECTRA word 959", "GRAM word 18", "GRAM word 19", "GRAM word 798", "GRAM word 799"};
+    set_cut_kind(0, "STATUS read",  1'b0, ADDR_STATUS,  32'h0,          ADDR_CAP,     32'h0000_00D2,
+                 GRAM_HIGH,    32'h5A5A_A5A5);
+    set_cut_kind(1, "GRAM read",    1'b0, GRAM_LOW,     32'h0,          GRAM_LOW,     32'h1357_9BDF,
+                 ADDR_TOL,     32'h0000_5A5A);
+    set_cut_kind(2, "CAP write",    1'b1, ADDR_CAP,     32'h0000_002A,  ADDR_CAP,     32'h0000_00D2,
+                 ADDR_TOL,     32'h0003_C3C3);
+    set_cut_kind(3, "TOL write",    1'b1, ADDR_TOL,     32'h0001_2345,  ADDR_TOL,     32'h0006_0F0F,
+                 ADDR_PANEL,   32'h0000_0011);
+    set_cut_kind(4, "PANEL write",  1'b1, ADDR_PANEL,   32'h0000_000C,  ADDR_PANEL,   32'h0000_0021,
+                 SPECTRA_LOW,  32'hA5A5_5A5A);
+    set_cut_kind(5, "CTRL write",   1'b1, ADDR_CTRL,    32'h0000_0001,  ADDR_CAP,     32'h0000_00D2,
+                 SPECTRA_HIGH, 32'h0F0F_F0F0);
+    set_cut_kind(6, "SPECTRA write", 1'b1, SPECTRA_LOW, 32'h7FFF_8001,  SPECTRA_LOW,  32'h0123_4567,
+                 GRAM_LOW,     32'h2222_DDDD);
+    set_cut_kind(7, "GRAM write",   1'b1, GRAM_HIGH,    32'h4000_C000,  GRAM_HIGH,    32'h7654_3210,
+                 SPECTRA_HIGH, 32'h3333_CCCC);
+
+    // Known start state, distinct from every cut and bus word
+    apb_write_check(ADDR_CTRL, 32'd0, 1'b0);
+    wait_idle();
+    apb_write_check(ADDR_PANEL, 32'(RESET_PANEL), 1'b0);
+    apb_write_check(ADDR_TOL, 32'(RESET_TOL), 1'b0);
+    apb_write_check(ADDR_CAP, 32'(RESET_CAP), 1'b0);
+    for (int i = 7; i < WATCHED; i++)
+        apb_write_check(watched_address[i], 32'h1111_0000 * 32'(i) + 32'(i), 1'b0);
+    for (int i = 0; i < WATCHED; i++) begin
+        apb_read_value(watched_address[i], watched_value[i], error);
+        if (error)
+            fail($sformatf("read of %s before the APB reset sweep gave apb_slverr", watched_name[i]));
+    end
+
+    // Resets from the setup phase to two cycles past the response
+    total = 0;
+    for (int kind = 0; kind < CUT_KINDS; kind++) begin
+        @(posedge pclk);
+        apb_transfer(cut_write[kind], cut_address[kind], watched_value[watched_index(cut_address[kind])],
+                     rdata, error, completed);
+        length = apb_cycles;
+        for (int edges = 0; edges <= length + 1; edges++)
+            for (int slot = 0; slot < 6; slot++)
+                cut_by_reset(kind, edges, slot);
+        if (cut_write[kind] && (cut_performed[kind] == 0 || cut_performed[kind] == cut_cases[kind]))
+            fail($sformatf("APB reset sweep over a %s: %0d of %0d cases performed", cut_name[kind],
+                           cut_performed[kind], cut_cases[kind]));
+        if (cut_completed[kind] == 0)
+            fail($sformatf("APB reset sweep over a %s: no case completed", cut_name[kind]));
+        $display("APB reset sweep over a %s of %0d pclk cycles: %0d cases, %0d performed, %0d completed",
+                 cut_name[kind], length, cut_cases[kind], cut_performed[kind], cut_completed[kind]);
+        total += cut_cases[kind];
+    end
+    $display("APB reset sweep: %0d cases", total);
+endtask
+
 task automatic run_apb_reset();
     int          transfer;
     real         fraction;
@@ -1364,6 +1608,7 @@ task automatic run_apb_reset();
     drain(outstanding_cycles());
     wait_idle();
     check_counts();
+    apb_reset_sweep();
 endtask
 
 // ------------------------------------------------------------------------------
