@@ -1663,7 +1663,12 @@ result with the reference model bit for bit. The runs are listed below.
        with ``scan_mode`` set
    * - ``test=apb_reset``
      - APB reset alone across each cycle of a transfer, at the minimum
-       length, then an access in the first cycle
+       length, then an access in the first cycle. Then, with RUN at 0, a
+       sweep of the reset across every window of the handshake's crossing
+       for reads and for writes of each setting, CTRL and both tables, while
+       the bus carries another slave's write to a word of this block. Every
+       register and the named table words must then hold their old value or
+       the cut write's own.
    * - ``test=both_reset``
      - both resets together from a random state, then an access at the later
        release
