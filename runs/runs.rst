@@ -197,6 +197,11 @@ factor read property split into eight checks, and found that mutant 10
 changes the design where no test at the specified clocks can show it. It
 ran on the RTL alone, so it has no row in the table.
 
+r55 (r55_mutant_survivors.rst) proved mutants 23 and 110 of the draw that
+followed the APB hold registers to change nothing, each with a wrong
+variant refuted, and ran the mutant check once (29 of 30 and 18 of 20). It
+ran on the RTL alone, so it has no row in the table.
+
 r25 (r25_turned_sp1.rst, layout r25_placed.png) turned SP1 into the
 south-east corner, which widens both halves of the solver bay to
 720.82 um. Its first row is trial SE, placed globally from run r21's

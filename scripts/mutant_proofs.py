@@ -13,6 +13,7 @@ SOURCE = "rtl/unmix_sequencer.v"
 ROOT_SOURCE = "rtl/unmix_rsqrt.v"
 REGISTER_SOURCE = "rtl/unmix_regs.v"
 BANK_SOURCE = "rtl/unmix_vector_bank.v"
+PROJECTION_SOURCE = "rtl/unmix_projection.v"
 TIME_LIMIT = 600
 LONG_TIME_LIMIT = 1500
 
@@ -499,6 +500,119 @@ def rotation_scale_wrong(text):
     return rotation_scale_text(1 << 31)
 
 
+# ------------------------------------------------------------------------------
+# Clear of the entering x entry
+# ------------------------------------------------------------------------------
+# The mutant clears x at every edge of the z phase, where the design clears
+# it at the first. A bank entry is known to be zero from a clear that took
+# effect until x is next written, and any write of x ends that knowledge.
+X_CLEAR = """
+    reg       mutant_x_clear;
+    reg [5:0] mutant_x_index;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mutant_x_clear <= 1'b0;
+            mutant_x_index <= 6'd0;
+        end else begin
+            mutant_x_clear <= phase == PHASE_Z;
+            mutant_x_index <= %s;
+        end
+    end
+
+    reg       formal_zeroed = 1'b0;
+    reg [5:0] formal_zeroed_index;
+
+    always @(posedge formal_clk_vectors)
+        if (x_copy || x_move || lane_write_x)
+            formal_zeroed <= 1'b0;
+        else if (x_clear) begin
+            formal_zeroed       <= 1'b1;
+            formal_zeroed_index <= x_write_index;
+        end
+
+    // A clear that the design makes too, or that a copy or move overrides,
+    // changes nothing.
+    wire formal_same = x_clear && mutant_x_index == x_write_index;
+    wire formal_masked = x_copy || (x_move && mutant_x_index == x_write_index);
+
+    always @(*)
+        if (mutant_x_clear && !formal_same && !formal_masked)
+            assert (formal_zeroed && formal_zeroed_index == mutant_x_index);
+"""
+
+
+def x_clear_text(text, index):
+    phase = re.search(r"PHASE_Z: begin\n(.*?)\n            end\n", text, re.S)
+    if not phase or "do_x_clear = step == 7'd0;" not in phase.group(1):
+        raise ValueError("the z phase's clear of x is not in %s" % SOURCE)
+    if len(re.findall(r"\bdo_x_clear\s*=", text)) != 2:
+        raise ValueError("do_x_clear has other loads in %s" % SOURCE)
+    loads = re.findall(r"^\s*x_write_index\s*<= (.*);$", text, re.M)
+    loads = [load for load in loads if load != "6'd0"]
+    if len(loads) != 1:
+        raise ValueError("no single load of x_write_index in %s" % SOURCE)
+    return GATES + X_CLEAR % (index or loads[0])
+
+
+def x_clear(text):
+    """Mutant 110: the z phase clears x at every step, not only at step 0."""
+    return x_clear_text(text, None)
+
+
+def x_clear_wrong(text):
+    """Control that must fail: the extra clears aimed at x[k - 1]."""
+    return x_clear_text(text, "k - 6'd1")
+
+
+# ------------------------------------------------------------------------------
+# Projection flags
+# ------------------------------------------------------------------------------
+# The macros' read data plays no part, so the wrapper is left without
+# contents and its outputs are free.
+SRAM_STUB = """module unmix_sram_512x32 (
+    input         clk,
+    input         port0_enable,
+    input         port0_write,
+    input  [3:0]  port0_mask,
+    input  [8:0]  port0_address,
+    input  [31:0] port0_wdata,
+    output [31:0] port0_rdata,
+    input         port1_enable,
+    input  [8:0]  port1_address,
+    output [31:0] port1_rdata
+);
+endmodule
+"""
+
+
+def stage_upper_text(text, condition):
+    loads = [load for load in re.findall(r"^\s*stage_upper\s*<= (.*);$", text, re.M) if load != "2'd0"]
+    if len(loads) != 1:
+        raise ValueError("no single load of stage_upper in %s" % PROJECTION_SOURCE)
+    # A lost reset leaves a plain flop, which also shifts during reset.
+    return """
+    reg [2:1] mutant_stage_upper;
+
+    always @(posedge clk)
+        mutant_stage_upper <= %s;
+
+    always @(*)
+        if (%s)
+            assert (mutant_stage_upper[2] == stage_upper[2]);
+""" % (loads[0].replace("stage_upper", "mutant_stage_upper"), condition)
+
+
+def stage_upper(text):
+    """Mutant 23: stage_upper without its reset, wherever spectra_operand takes it."""
+    return stage_upper_text(text, "stage_valid[2]")
+
+
+def stage_upper_wrong(text):
+    """Control that must fail: the compare in every cycle out of reset."""
+    return stage_upper_text(text, "rst_n")
+
+
 CHECKS = {
     "rhs_index": (rhs_index, "PASS", []),
     "work_write": (work_write, "PASS", GATE_FILES),
@@ -516,6 +630,10 @@ CHECKS = {
     "diagonal_operand": (diagonal_operand, "PASS", []),
     "rotation_scale": (rotation_scale, "PASS", SEED_FILES),
     "rotation_scale_wrong": (rotation_scale_wrong, "FAIL", SEED_FILES),
+    "x_clear": (x_clear, "PASS", GATE_FILES),
+    "x_clear_wrong": (x_clear_wrong, "FAIL", GATE_FILES),
+    "stage_upper": (stage_upper, "PASS", []),
+    "stage_upper_wrong": (stage_upper_wrong, "FAIL", []),
 }
 
 # Checks on other modules than the sequencer
@@ -524,6 +642,14 @@ SOURCES = {
     "bank_flags": BANK_SOURCE,
     "rotation_scale": ROOT_SOURCE,
     "rotation_scale_wrong": ROOT_SOURCE,
+    "stage_upper": PROJECTION_SOURCE,
+    "stage_upper_wrong": PROJECTION_SOURCE,
+}
+
+# Modules that a copy instantiates, given without contents
+STUBS = {
+    "stage_upper": SRAM_STUB,
+    "stage_upper_wrong": SRAM_STUB,
 }
 
 # The count is inductive in one step, which k-induction finds at once and
@@ -549,6 +675,10 @@ def run(name):
     with open(os.path.join(folder, copy), "w") as handle:
         handle.write(text[:end] + (RESET if "rst_n" in text else "") + build(text) + "\n" + text[end:])
     sources = [copy] + [os.path.abspath(path) for path in gate_files]
+    if name in STUBS:
+        with open(os.path.join(folder, "stubs.v"), "w") as handle:
+            handle.write(STUBS[name])
+        sources.append("stubs.v")
 
     # Out-of-range part selects give x, which the aiger writer refuses, so
     # every x becomes a free value. That only widens what the proof covers.

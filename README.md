@@ -283,8 +283,13 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   Mutant 10, the APB start guard, is not equivalent. The bench's pclk
   jitter makes its guard act, and the mutant then ends a transfer one pclk
   cycle sooner within the wait states that the interface allows, so no test
-  at the specified clocks can fail it (run r43). The sign-off command's
-  mutant check still lists the survivors, since it takes no outside proof.
+  at the specified clocks can fail it (run r43). The APB hold registers
+  changed the draw, which leaves mutants 5, 100 (work_write, 101 before)
+  and 110, and mutant 23 in runs where the command's own prover does not
+  settle it. Mutants 23 (stage_upper without its reset) and 110 (x cleared
+  at every step of the z phase) are proved to change no output as well (run
+  r55). The sign-off command's mutant check still lists the survivors, since
+  it takes no outside proof.
 
 ## Tools
 
@@ -301,7 +306,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
                           # and the bench of revision B's patched copy (make ci-revb), beside
                           # unmix_wide to global placement with signoff --early and the
                           # floorplan check and signoff --early on unmix's netlist
-    make mutant-proofs    # formal proofs that six surviving mutants change nothing
+    make mutant-proofs    # formal proofs that eight surviving mutants change nothing
     LEVEL=unmix_wide make place   # any target for the derivative, in build/unmix_wide
     make revb-source      # revision A with change 1, and with both changes, as patched copies
     make revb             # both spare-cell changes on revision A's final database (REVA_FINAL=...)
