@@ -108,7 +108,8 @@ covers it.
      - A short APB reset leaves the core's acknowledge of an old access
        high, and it completes the next access with old data.
      - high
-     - Minimum reset length of 320 ns, a whole handshake cycle. The hold
+     - Minimum reset length of 24 ``clk`` cycles and 16 ``pclk`` cycles
+       (320 ns at the rated clocks), a whole handshake cycle. The hold
        registers and the core's response registers have no reset. The hold
        registers load only at the edge that raises the request, so an APB
        reset cannot change the address and data of a transfer that the core

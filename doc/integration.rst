@@ -83,8 +83,9 @@ between events, and the macros run on the free-running ``clk``.
 ``rst_n`` and ``presetn`` are active low and can be asserted asynchronously in
 any order. Each is released through a synchronizer in its own clock, and its
 release need not be timed by the chip. Each must be asserted for at least
-320 ns, with its clock running, for a whole cycle of the internal APB
-handshake to run out. The derivation and the behaviour of each reset alone are
+24 ``clk`` cycles and 16 ``pclk`` cycles (320 ns at the rated clocks), with
+both clocks running, for a whole cycle of the internal APB handshake to run
+out. The derivation and the behaviour of each reset alone are
 in unmix Ports and Registers, section 8.
 
 A core reset alone loses the events in the engine, clears the registers and

@@ -145,8 +145,8 @@ enable of the clock gates. In functional mode both are held at 0.
 are active low, asserted asynchronously and released through a two-flop
 ``unmix_reset_sync`` in their own clock. The logic leaves reset on the
 second or third rising edge after the pin rises. Each reset must be asserted
-for at least 320 ns (24 ``clk`` cycles, 16 ``pclk`` cycles), which covers a
-whole cycle of the APB handshake. The derivation and the behaviour of each
+for at least 24 ``clk`` cycles and 16 ``pclk`` cycles (320 ns at the rated
+clocks), which covers a whole cycle of the APB handshake. The derivation and the behaviour of each
 reset alone are given in unmix Ports and Registers, section 8.
 
 2.3 Clock gates
