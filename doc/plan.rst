@@ -1729,9 +1729,9 @@ The workload run prints the figures below, which the sign-off goals
 14 Results
 ==========
 
-The measured column below comes from the release build, run r37, which
-built the block from a clean checkout of commit 7c37ac7 with ``make
-signoff``. It routed the netlist with its global-route overflow and ran the
+The measured column below comes from run r53, which built the block from a
+clean checkout of commit a13cfd0 (the APB hold registers of section 8.2 of
+unmix Ports and Registers) with the flow of ``make signoff``. It routed the netlist with its global-route overflow and ran the
 sign-off command on it. Timing at placement uses ideal clocks, after the
 tree propagated clocks on placement parasitics, and at sign-off the
 command's extracted parasitics of the shorted route. The SRAM figures rest
@@ -1760,38 +1760,39 @@ on a typical-only view and are estimates.
    * - setup WNS, func, ss_100C_1v60
      - 0 ns
      -
-     - -0.035 ns placed and -0.058 ns after the tree, -3.544 ns at
+     - -0.000 ns placed and -0.249 ns after the tree, -3.911 ns at
        sign-off on the shorted route
    * - half-cycle read slack of the farthest bit (estimate)
      - 0 ns
      -
-     - +0.054 ns placed (FA3)
+     - +0.056 ns placed (FA3)
    * - hold WNS after the tree and at sign-off
      - 0 ns
      -
-     - +0.100 ns after the tree, -0.004427 ns at ff at sign-off on one
-       scan hop between two spare flops
+     - +0.101 ns after the tree, -0.0699 ns at ss in the func mode at
+       sign-off on one scan link from a pclk lockup latch to a spare flop
+       on clk, timed across the asynchronous clocks
    * - utilization with spares and taps
      - 70% after the tree
      -
-     - 47.0% placed, 50.3% after the tree
+     - 46.9% placed, 50.2% final
    * - global-route overflow
      - 0
      -
-     - 100,837
+     - 101,058
    * - detailed-route violations
      - 0
      -
-     - 527,206 after round 0, 66,551 violations of the kit's rules at
+     - 535,147 after round 0, 64,335 violations of the kit's rules at
        sign-off
    * - static IR drop, each rail
      - 3%
      -
-     - 0.861%, fed from the west edge (estimate)
+     - 0.859%, fed from the west edge (estimate)
    * - spare area after routing
      - 3%
      -
-     - 3.38%, every row within 104.1 um of a group
+     - 3.39%, every row within 104.7 um of a group
 
 15 Derivative on a larger outline
 =================================

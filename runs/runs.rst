@@ -95,6 +95,12 @@ r49    e6783fd*  eco       4831 x 1610   -4.055     n/r          -0.636   10,028
 r50    e6783fd   signoff   4831 x 1610   -4.908     -1,491       -0.888   10,028    2,491      1.089 mm2
 r51    736719e*  cts       4831 x 1610   +0.038     0.000        +0.100   n/r       n/r        n/r
 r52    b1cb5b2   signoff   4831 x 1610   -4.908     -1,487       -0.886   10,028    2,463      1.089 mm2
+r53    a13cfd0   placed    3867 x 1289   -0.000     -0.000       n/r      n/r       n/r        0.982 mm2
+r53    a13cfd0   cts       3867 x 1289   -0.249     -5.938       +0.101   n/r       n/r        n/r
+r53    a13cfd0   route     3867 x 1289   n/r        n/r          n/r      101,058   535,147    n/r
+r53    732476b   signoff   3867 x 1289   -3.911     -1,567       -0.070   101,058   64,335     1.067 mm2
+r54    a13cfd0   placed    4831 x 1610   +0.045     0.000        n/r      n/r       n/r        n/r
+r54    a13cfd0   cts       4831 x 1610   +0.043     0.000        +0.100   n/r       n/r        n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -196,6 +202,17 @@ nothing, with the rotation operand's floor from the reference model and the
 factor read property split into eight checks, and found that mutant 10
 changes the design where no test at the specified clocks can show it. It
 ran on the RTL alone, so it has no row in the table.
+
+r53 (r53_apb_fix_relayout.rst, layout r53_routed.png) rebuilt ``unmix``
+from a clean checkout of commit a13cfd0, the APB hold registers, to its
+GDS with both changes of revision B, and ran the sign-off command on both
+revisions and every own check, with the sign-off runs at commit 732476b.
+Its signoff row is revision A's run, with the command's cell area and
+its DRC count of the kit's deck.
+
+r54 (r54_wide_after_apb_fix.rst) rebuilt ``unmix_wide`` from the same
+commit through its clock tree beside run r53; its global route was stopped
+for time.
 
 r55 (r55_mutant_survivors.rst) proved mutants 23 and 110 of the draw that
 followed the APB hold registers to change nothing, each with a wrong

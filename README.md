@@ -8,41 +8,64 @@ Givens downdate for each dropped one. It is one flat sky130hd block with nine
 OpenRAM macros, clocked at 75 MHz, with an APB port for its tables and
 settings. The specification is doc/plan.rst and doc/interface.rst.
 
-![Routed layout of run r37, the release build, on the frozen outline: the Gram and factor macros in two rows, the solver bay between GR1 and SP0 and between FA2 and FA1, SP1 turned in the south-east corner](runs/r37_routed.png)
+![Routed layout of run r53 on the frozen outline, after the APB fix: the Gram and factor macros in two rows, the solver bay between GR1 and SP0 and between FA2 and FA1, SP1 turned in the south-east corner](runs/r53_routed.png)
 
-Release 1.0 is commit 7c37ac7, built by run r37 with one `make signoff`
-from a clean checkout, and **neither revision is signed off**. Revision A
-gave SIGNOFF OPEN: every check of the function and the logic passed, and
-every check that fails stands in signoff/pending. Revision B gave SIGNOFF
-FAIL with revision A's misses and the setup of the nets that change 1
-routed again, all listed in signoff/pending, because its patched trees did
-not yet read that file (fixed at commit 059a704). `signoff run --release` gave
-SIGNOFF FAIL for both, since the release bars fail every open item. The misses are those of a route with 100,837 global-route
-overflow and 527,206 detailed-route violations, mostly shorts. The overflow
-lies in the solver's window, where the bay between the macro rows crosses
-the centre channel, and no arrangement of the frozen outline has removed
-it over runs r21 to r35. A probe with a quarter of the window's wire
-deleted still overflows by 41,540, and with 70% deleted by 17,886, in the
-channel west of the bay (run r36), while the macro nets alone route with
-10 overflow after 30 rounds (run r38). The remedy is a solver with much
-less wire in the window together with room west of the bay, or a larger
-outline, which the specification fixes. Revision B's changes ran on
-revision A's routed database within their spare budgets, its GDS equals
-revision A's through licon, and its routed netlists are proved equivalent
-to the patched RTL.
+**Neither revision is signed off.** The RTL was last changed at commit
+a13cfd0: the APB hold registers now load only at the pclk edge that raises
+the request, so that an APB reset alone cannot change the address or data
+of a transfer that the core still takes (unmix Ports and Registers,
+section 8.2; the bench's apb_reset run sweeps the reset across the
+crossing of eight kinds of transfer and fails 28 of its 516 cases on the
+RTL before the fix). Run r53 rebuilt `unmix` from a clean checkout of that
+commit to GDS, applied both changes of revision B to its routed database
+and ran the sign-off command on each. Both gave SIGNOFF FAIL, each from
+the slack check alone: the hold miss had moved from run r37's scan hop at
+ff to a scan link at ss in the func mode, timed across the asynchronous
+clocks, and signoff/pending still held the old row. With the list
+corrected (commit 00cf6a2) the slack check reads open
+(`signoff run --only slack`). Every other check that fails stands in
+signoff/pending.
+
+The misses are those of a route with 101,058 global-route overflow and
+535,147 detailed-route violations after round 0, mostly shorts. The
+overflow lies in the solver's window, where the bay between the macro
+rows crosses the centre channel, and no arrangement of the frozen outline
+has removed it over runs r21 to r35. A probe with a quarter of the
+window's wire deleted still overflows by 41,540, and with 70% deleted by
+17,886, in the channel west of the bay (run r36), while the macro nets
+alone route with 10 overflow after 30 rounds (run r38). The remedy is a
+solver with much less wire in the window together with room west of the
+bay, or a larger outline, which the specification fixes. Revision B's
+changes ran on revision A's routed database within their spare budgets,
+its GDS equals revision A's through licon, and its routed netlists are
+proved equivalent to the patched RTL.
+
+Two cycle limits of the requirements are missed, and the bench's figures
+now measure them where they miss. An event that ends with 12 active dyes
+and no drop takes up to 3,237 cycles against 2,900, when it meets three
+dependent rejections at 12 active dyes, and a drop costs up to 488 cycles
+against 300, in a two-drop event of 3,875 cycles that reaches 14 active
+dyes. The design follows the step costs of the specification (section
+7.3) exactly; the budget of sections 7.5 and 7.6 had left out the
+gradient and rejection of each dependent rejection and the gradient and
+add that bring the dye that a drop removes. The sustained rate, 28,344
+events/s against 20,000, is met. Both misses stand in signoff/pending.
 
 The RTL was frozen at commit 5b063da. It was changed at commit 54f0ee9
 (x, the work vector and z in four banks beside the factor lanes, run r15
-and review finding L1) and at commits 4e280d4 and 662ce36 (each lane reads
+and review finding L1), at commits 4e280d4 and 662ce36 (each lane reads
 only its own and one partner's factor macro and bank, and the Gram macros
 are split by lane pair, reviewed in doc/design_review.rst, sections 8 and
-10, runs r28 to r31). The last change of the RTL, at commit d442f2d, is a
-comment of the projection unit. The figures of both revisions below come
-from run r37 at commit 7c37ac7.
+10, runs r28 to r31) and at commit a13cfd0 (the APB hold registers). The
+figures of both revisions below come from run r53: its build at commit
+a13cfd0 and its sign-off runs at commit 732476b, whose later commits
+change only the bench, the documents and signoff/pending. Release 1.0 is
+commit 7c37ac7 (run r37), before the APB fix.
 
 The derivative `unmix_wide` (specification, section 15) is the same RTL and
 netlist on a 4,830.92 x 1,610.24 um outline, sized by the rule of 45% with
-the macros counted, and it is not signed off. Three outlines (trials A, C
+the macros counted, and it is not signed off. Its routed figures below are
+of the RTL before the APB fix. Three outlines (trials A, C
 and G of runs r40, r41 and r44) and a fourth placement (trial I, run r47)
 kept global-route overflow, so the best, trial C, was routed with its
 overflow in run r45 at commit b91d506: 10,028 overflow after 235 of the
@@ -63,62 +86,63 @@ equivalent to the
 patched RTL, the hand-off views of both revisions build, and its sign-off
 gave SIGNOFF FAIL with revision A's misses, where change 1's own paths miss
 setup by 3.565 ns at ss, and SIGNOFF OPEN once
-its misses were listed (run r52). The flow commits after 7c37ac7 change no stage
-of the frozen level's layout up to the route, and add the derivative's
-settings, the timing ECO stage (off for both levels, run r49), the checks by
-level and the run records.
+its misses were listed (run r52). Run r54 rebuilt the derivative from
+commit a13cfd0 through its clock tree, with the figures of runs r40 and
+r41 (setup +0.043 ns and hold +0.100 ns after the tree), and no route
+of the changed RTL exists for the derivative.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its figure from run
-r37, the derivative's from run r45 (placed and tree figures from runs
-r40 and r41) and its revision B's from run r50. Placement and clock-tree
+r53, the derivative's from run r45 (placed and tree figures from runs
+r40 and r41) and its revision B's from run r50, both on the RTL before the
+APB fix. Placement and clock-tree
 figures are placement estimates at ss_100C_1v60, and routed figures the
 sign-off command's extraction of the shorted route.
 
-| target | limit | revision A | revision B | unmix_wide, trial C routed (run r45) | unmix_wide_revb on run r45's route (run r50) |
+| target | limit | revision A (run r53) | revision B (run r53) | unmix_wide, trial C routed (run r45, RTL before the APB fix) | unmix_wide_revb on run r45's route (run r50) |
 |---|---|---|---| ---| ---|
-| event of 12 active dyes, no drop | at most 2,900 cycles | 2,478 | 2,478 | same RTL | as revision B |
-| added cost of one drop (13 active, first dye) | at most 300 cycles | 299 | 299 | same RTL | as revision B |
-| sustained event rate | at least 20,000 events/s | 28,344 | 28,344 | same RTL | as revision B |
+| an event that ends with 12 active dyes and no drop, dependent rejections included | at most 2,900 cycles | **missed**: 3,237, three dependent rejections at 12 active dyes (2,478 without one) | 3,237 | as revision A | as revision B |
+| an event that ends with 12 active dyes after D drops | at most 2,900 + 300 D cycles | **missed**: 488 a drop, (3,875 - 2,900) / 2 for two drops that reach 14 active dyes; one drop takes 3,150 against 3,200 | 488 a drop | as revision A | as revision B |
+| sustained event rate | at least 20,000 events/s | 28,344 | 28,344 | as revision A | as revision B |
 | bench runs (items) | all pass | 14 of 14 | 16 of 16 | 14 of 14 | 16 of 16 |
-| coverage of lines and branches | 90% | 99.2% and 98.8% | 99.2% and 98.8% | same RTL | as revision B |
-| mutants caught, all modules and control | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | same RTL | as revision B |
+| coverage of lines and branches | 90% | 99.2% and 98.8% | 99.2% and 98.8% | as revision A | as revision B |
+| mutants caught, all modules and control | 85% and 70% | 93.3% and 90.0% (mutant 23 survives when the command's prover does not settle it, 96.7% when it does) | 96.7% and 90.0% | as revision A | as revision B |
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 | 99,112 | 99,053 (same netlist) | 99,112 |
 | gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 |
-| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.035 ns, TNS -0.09 ns | same database | +0.045 ns, TNS 0 (run r40) | revision A's database |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.054 ns (FA3) | same database | every macro met, least +0.062 ns (FA3) | revision A's database |
-| setup after the clock tree, propagated clocks | 0 ns | -0.058 ns, TNS -0.07 ns | same database | +0.023 ns, TNS 0 (run r41) | revision A's database |
-| hold after the clock tree, 50 ps | 0 ns | +0.100 ns with 203 hold buffers | same database | +0.100 ns with 188 hold buffers | revision A's database |
-| global-route overflow | 0 | 100,837 | revision A's route | 10,028 after 235 rounds | revision A's route |
-| detailed-route violations | 0 | 527,206 after round 0 | revision A's route | 6,971 after round 10 | 7,825 after round 0 of each change's route (7,706 after change 1) |
-| setup after routing, func | 0 ns | ss -3.544 ns (TNS -1,509 ns, 1,095 endpoints), tt +1.871 ns, ff +3.229 ns | ss -10.057 ns (1,135 endpoints), tt +0.841 ns, ff +3.229 ns | ss -4.908 ns (TNS -1,487 ns, 930 endpoints), tt and ff met | ss -4.908 ns (930 endpoints), change 1's own paths -3.565 ns; tt and ff met |
-| setup after routing, shift | 0 ns | ss +4.911 ns, tt +9.301 ns, ff +10.921 ns | ss +4.350 ns, tt +9.025 ns, ff +10.759 ns | met at ss, tt and ff | met at ss, tt and ff |
-| hold after routing, both modes, 50 ps | 0 ns | ss +0.169 ns, tt +0.052 ns, ff -0.004427 ns on one scan hop between two spare flops | ss +0.169 ns, tt +0.053 ns, ff -0.004074 ns, the same hop | ss -0.886 ns, tt -0.530 ns, ff -0.349 ns (598 endpoints at ff), from the routed clock skew | ss -0.888 ns, tt -0.530 ns, ff -0.349 ns |
-| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.385 ns and 0.024 ns at ss | 0.385 ns and 0.024 ns | 1.706 ns clk at ss | 1.705 ns clk at ss |
-| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.834 ns extracted (0.297 ns placed, run r31) | 0.794 ns as the command reads it | 3.239 ns extracted (0.390 ns placed) | revision A's tree |
-| clk insertion at ss | 4.35 ns | mean 5.481 ns extracted (5.132 ns placed) | mean 5.221 ns at the port registers | mean 7.316 ns extracted (6.092 ns placed), against 5.40 ns | revision A's tree |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.651 to +0.084 ns extracted | not measured | -1.458 to +1.618 ns extracted | not measured |
-| clock slew at tt | 150 ps | 281.5 ps at 157 of 12,598 clock pins | 281.6 ps at 157 pins | 464.5 ps at 251 of 12,838 pins (1,639 clock-tree pins over at tt, 3,142 at ss) | 464.5 ps at 251 of 12,838 pins |
-| electrical slew and capacitance | Liberty and SDC limits | 15,429 pins over the slew limit and 127 over capacitance at ss | 15,489 and 133 | 9,687 pins over the slew limit and 248 over capacitance at ss | 9,709 pins over the slew limit and 253 over capacitance at ss |
-| static IR drop per rail, fed from the west edge | 3% | 0.861% (15.5 mV), estimate (SRAMs at 5 mW) | 0.861% | 0.75% of VPWR, 0.72% of VGND, estimate | passes, revision A's grid |
-| power of the sustained workload | a figure | 154.9 mW, estimate | 154.9 mW | 158 mW, estimate | 158 mW, estimate |
-| DRC (kit deck) | 0 | 66,551 (m1.2 26,942, m2.2 17,711, m1.7 8,981 and 23 more rules) | 66,576 | 2,463 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 9 more rules) | 2,491 |
-| LVS | clean | 3,054 shorts, 104,319 wires touching the SRAMs' inner metal | 3,051 shorts, the same wires | 250 shorts, 7,710 wires touching a 512x32 SRAM's inner met1 | 265 shorts, the same 7,710 wires |
-| antennas | 0 | 212 nets | 213 nets | 208 nets | 213 nets |
+| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.000 ns, TNS -0.000 ns | same database | +0.045 ns, TNS 0 (run r40) | revision A's database |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.056 ns (FA3) | same database | every macro met, least +0.062 ns (FA3) | revision A's database |
+| setup after the clock tree, propagated clocks | 0 ns | **missed**: -0.249 ns, TNS -5.94 ns | same database | +0.023 ns, TNS 0 (run r41) | revision A's database |
+| hold after the clock tree, 50 ps | 0 ns | +0.101 ns with 141 hold buffers | same database | +0.100 ns with 188 hold buffers | revision A's database |
+| global-route overflow | 0 | 101,058 | revision A's route | 10,028 after 235 rounds | revision A's route |
+| detailed-route violations | 0 | 535,147 after round 0 | revision A's route | 6,971 after round 10 | 7,825 after round 0 of each change's route (7,706 after change 1) |
+| setup after routing, func | 0 ns | ss -3.911 ns (TNS -1,567 ns, 1,216 endpoints), tt +2.130 ns, ff +3.550 ns | ss -18.795 ns (1,258 endpoints), tt -3.549 ns (1 endpoint), ff +3.314 ns | ss -4.908 ns (TNS -1,487 ns, 930 endpoints), tt and ff met | ss -4.908 ns (930 endpoints), change 1's own paths -3.565 ns; tt and ff met |
+| setup after routing, shift | 0 ns | ss +5.305 ns, tt +9.501 ns, ff +11.031 ns | ss +4.398 ns, tt +8.978 ns, ff +10.761 ns | met at ss, tt and ff | met at ss, tt and ff |
+| hold after routing, both modes, 50 ps | 0 ns | func ss -0.0699 ns on one scan link from a pclk lockup latch to a spare flop on clk, timed across the asynchronous clocks; func tt +0.093 ns, ff +0.042 ns; shift ss +0.177 ns | func ss -0.0719 ns on the same link, tt +0.093 ns, ff +0.041 ns | ss -0.886 ns, tt -0.530 ns, ff -0.349 ns (598 endpoints at ff), from the routed clock skew | ss -0.888 ns, tt -0.530 ns, ff -0.349 ns |
+| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.381 ns and 0.033 ns at ss | 0.381 ns and 0.033 ns | 1.706 ns clk at ss | 1.705 ns clk at ss |
+| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.755 ns extracted, 0.719 ns as the command reads it (0.297 ns placed, run r31) | 0.719 ns as the command reads it | 3.239 ns extracted (0.390 ns placed) | revision A's tree |
+| clk insertion at ss | 4.35 ns | mean 5.357 ns extracted (5.132 ns placed, run r31) | mean 5.102 ns at the port registers | mean 7.316 ns extracted (6.092 ns placed), against 5.40 ns | revision A's tree |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.494 to +0.110 ns extracted (-0.089 to +0.173 ns after the tree, placed) | not measured | -1.458 to +1.618 ns extracted | not measured |
+| clock slew at tt | 150 ps | 227.3 ps at 89 of 12,598 clock pins | 227.4 ps at 89 pins | 464.5 ps at 251 of 12,838 pins (1,639 clock-tree pins over at tt, 3,142 at ss) | 464.5 ps at 251 of 12,838 pins |
+| electrical slew and capacitance | Liberty and SDC limits | 15,757 pins over the slew limit and 117 over capacitance at ss | 15,778 and 122 | 9,687 pins over the slew limit and 248 over capacitance at ss | 9,709 pins over the slew limit and 253 over capacitance at ss |
+| static IR drop per rail, fed from the west edge | 3% | 0.859% (15.5 mV), estimate (SRAMs at 5 mW) | 0.859% | 0.75% of VPWR, 0.72% of VGND, estimate | passes, revision A's grid |
+| power of the sustained workload | a figure | 154.6 mW, estimate | 154.6 mW | 158 mW, estimate | 158 mW, estimate |
+| DRC (kit deck) | 0 | 64,335 (m1.2 26,507, m2.2 17,163, m3.2 8,946, m1.7 7,725 and 23 more rules) | 64,367 | 2,463 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 9 more rules) | 2,491 |
+| LVS | clean | 2,907 shorts, 99,907 wires touching the SRAMs' inner metal | 2,902 shorts, 99,892 wires | 250 shorts, 7,710 wires touching a 512x32 SRAM's inner met1 | 265 shorts, the same 7,710 wires |
+| antennas | 0 | 245 nets | 249 nets | 208 nets | 213 nets |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) | 4,830.92 x 1,610.24 um, 7.779 mm2 (window 7.6 to 8.8 mm2 until routed) | unchanged (frozen check 6 of 6) |
-| utilization (a figure) | at most 70% after the tree | 47.0% placed, 50.3% final | unchanged | 23.2% final (47.3% with the macros counted) | unchanged |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.38%, every row within 104.1 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.18%, every row point within 126.4 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop |
+| utilization (a figure) | at most 70% after the tree | 46.9% placed, 50.2% final | unchanged | 23.2% final (47.3% with the macros counted) | unchanged |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.39%, every row within 104.7 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.18%, every row point within 126.4 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop |
 | scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes | the spare flop of change 2 keeps its chain place |
-| own checks after sign-off | pass | scan shift, spares, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
-| XOR of revision B against A through licon | clean | | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN | SIGNOFF FAIL | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
-| release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL (22 passed, record within 2%) | SIGNOFF FAIL (23 passed, record within 2%) | SIGNOFF FAIL (23 passed, the record among them; run r52, on run r45's route, not a release build) | not run |
+| own checks after sign-off | pass | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
+| XOR of revision B against A through licon | clean |  | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (20 passed; failed: slack, whose list of open items still held run r37's hold row) | SIGNOFF FAIL (21 passed; failed: slack, the same row) | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
+| release verdict (`--release`) | SIGNOFF PASS | not run on run r53's build (SIGNOFF FAIL on release 1.0, run r37) | not run on run r53's build | SIGNOFF FAIL (23 passed, the record among them; run r52, on run r45's route, not a release build) | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
 derate and is an estimate. The design is flat, so there is no timing across
 a hierarchy to judge. The misses stand in signoff/pending with their
-figures and causes, and runs/r37_release.rst gives the run.
+figures and causes, and runs/r53_apb_fix_relayout.rst gives the run.
 
 ## Closed and open
 
@@ -133,7 +157,19 @@ Closed, at the commit that holds this README:
   the paired lane operands, with the feedback register only in lanes 0 and
   1 (commit 4e280d4, section 7.10), and the Gram macros split by lane pair
   (commit 662ce36, section 8.2), each reviewed before its RTL
-  (doc/design_review.rst, sections 8 and 10).
+  (doc/design_review.rst, sections 8 and 10), and the APB hold registers
+  that load only at the edge that raises the request (commit a13cfd0,
+  interface section 8.2, review finding S3), with the functional SDC's
+  bound on them and the sign-off configuration's crossing entries stated
+  for that RTL.
+- The bench's apb_reset run: an APB reset alone swept across the request's
+  crossing for eight kinds of transfer, with another slave's write on the
+  bus, then reads of every register and of the table words involved (516
+  cases, 28 of which fail on the RTL before the fix).
+- The cycle limits measured where they miss: the workload run holds events
+  with three dependent rejections at 12 active dyes and two-drop events
+  that reach 14 active dyes, so `event_cycles` and `drop_cycles` give
+  3,237 and 488, and the goals check fails them (run r53).
 - Self-checking testbench (tb/unmix_tb.sv), coverage and mutants, in CI,
   and range assertions on the sequencer's indices (runs/own_checks.rst).
 - Specification, interface, review tables, integration notes, revision
@@ -168,19 +204,22 @@ Closed, at the commit that holds this README:
 - Revision B on the derivative: both changes applied to trial C's
   clock-tree database without routing, within their spare budgets (5
   gates; one flop and 10 gates), each proved equivalent to the patched RTL
-  (run r48). They have not run on the routed database.
+  (run r48), and on run r45's routed database (run r50).
 - Revision B: RTL and testbench patches in eco/, applied to copies by
   `make revb-source`, whose bench passes in CI (`make ci-revb`); one ECO
   script for each change (flow/eco_change1.tcl, flow/eco_change2.tcl) that
   finds its spares and nets by query and routes only its nets; the spare
   count and the XOR through licon, each seen to fail on a bad input, pass
-  on run r37's databases.
+  on run r53's databases.
+- Run r53: `unmix` rebuilt from a clean checkout of the APB fix to GDS,
+  both changes of revision B on its route, every own check and the
+  sign-off command on both revisions (section above).
 
 Open, with the figures above; the misses of targets stand in signoff/pending:
 
 - The placement does not route, so no figure after routing describes the
-  design as it would be built. The global route overflows by 100,837 and
-  the detailed route leaves 527,206 violations (run r37); three more rounds
+  design as it would be built. The global route overflows by 101,058 and
+  the detailed route leaves 535,147 violations (run r53); three more rounds
   of the router took run r33's 534,951 only to 431,331. Run r23 showed that
   the frozen outline is too small for the solver's wiring, and every change
   of the netlist, the floorplan and the placement since run r27 left the
@@ -189,23 +228,31 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   solver with much less wire and room west of the bay, or a larger outline,
   is needed, and none is built.
 - The flow routes globally with one congestion round, which leaves nets
-  across the macros; their wires touch the SRAMs' inner met1 at 104,319
-  places in the layout (run r38). More rounds remain to be tried on the
+  across the macros; their wires touch the SRAMs' inner met1 at 99,907
+  places in the layout (run r53; the cause was read in run r38). More rounds remain to be tried on the
   next route.
-- Setup misses by 3.544 ns on the shorted route at ss, and by 0.058 ns after
-  the tree on placement parasitics. No ECO stage repairs the routed
-  database, because the shorts would hide any repair.
-- Hold misses by 4.4 ps at ff on the scan hop between the two flops of
-  spare group g196, which stand side by side with no cell between them.
+- The two cycle limits are missed (3,237 cycles against 2,900 with three
+  dependent rejections; 488 cycles a drop against 300 with two drops that
+  reach 14 active dyes). No change of the schedule was made to meet them.
+- Setup misses by 3.911 ns on the shorted route at ss, and by 0.249 ns
+  after the tree on placement parasitics (0.058 ns in run r37; the cause of
+  the difference was not read). No ECO stage repairs the routed database,
+  because the shorts would hide any repair.
+- Hold misses by 69.9 ps at ss in the func mode on the scan link from the
+  lockup latch scan_lockup_0_87 (pclk, falling edge) to
+  spare_g001_flop_0/SCD (clk). The func mode times it across the
+  asynchronous clocks because no exception covers a scan link between
+  them; the link carries data only in shift, where its hold passes.
 - The clock misses its skew, insertion, SRAM pin and slew targets on the
-  routed layout (0.834 ns, 5.481 ns, -0.651 ns and 281.5 ps). The share of
+  routed layout (0.755 ns, 5.357 ns, -0.494 ns and 227.3 ps). The share of
   the clock nets' detours round the overflow was not separated.
-- Change 1 of revision B misses setup by 10.057 ns at ss on the routed
-  database, because its rerouted nets detour through the overflow
-  (`spare_g215_mux2/X` drives 496.4 fF). Its own sign-off run in
-  `make signoff` was stopped for memory and made again by hand on the same
-  databases after the build (SIGNOFF FAIL with revision B's misses; bench
-  15 of 15, gatesim 22 of 22, equiv and frozen 6 of 6, DRC 66,572).
+- Change 1 of revision B misses setup by 18.795 ns at ss and 3.549 ns at
+  tt on the routed database, because its rerouted nets detour through the
+  overflow (`spare_g215_mux2/X` drives 470.4 fF at ss).
+- The sign-off runs of run r53 gave SIGNOFF FAIL for both revisions
+  because signoff/pending held run r37's hold row; the corrected list was
+  checked on revision A by `--only slack` alone, and revision B's runs were
+  not made again with it.
 - The derivative `unmix_wide` does not route clean. Trial C's global
   route kept 10,028 overflow after 235 of the router's rounds, at the east
   edge of the FA2 and GR1 column, where the centre channel's horizontal
@@ -265,6 +312,10 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   the route's 6,971, so it was stopped and is off for the derivative (run
   r49). It runs on no level's route now, and hold, slew and capacitance
   stay open with run r45's figures.
+- The apb_reset run's sweep has known gaps: the narrowest window of the
+  crossing gets one or two resets for each kind of transfer, refused
+  accesses are not swept, the gate-level simulation does not run it, and
+  no synchronizer's metastability is modelled.
 - SOLVER_LANES = 3 is not complete: no event solves right with three lanes
   (0 of 10 bench runs), because each lane reads only its own and its
   partner's factor macro. Five lanes elaborate, but the floorplan gives no
