@@ -74,8 +74,8 @@ passes (+0.177 ns at ss). The ff hold of run r37's spare hop now passes
 (+0.042 ns). signoff/pending carries the new row for both revisions (commit
 2d0f475), and every other row of ``unmix`` and ``unmix_revb`` was given
 this run's figures (commit 00cf6a2). With that list, ``signoff run
---only slack`` on revision A's final database reads the slack check as
-open (SIGNOFF PARTIAL, 0 passed; open: slack).
+--only slack`` reads the slack check as open on revision A's final
+database and on revision B's (SIGNOFF PARTIAL, 0 passed; open: slack).
 
 The figures of both revisions. Timing is on the command's own extraction
 of the shorted route.

@@ -22,7 +22,7 @@ and ran the sign-off command on each. Both gave SIGNOFF FAIL, each from
 the slack check alone: the hold miss had moved from run r37's scan hop at
 ff to a scan link at ss in the func mode, timed across the asynchronous
 clocks, and signoff/pending still held the old row. With the list
-corrected (commit 00cf6a2) the slack check reads open
+corrected (commit 00cf6a2) the slack check reads open on both revisions
 (`signoff run --only slack`). Every other check that fails stands in
 signoff/pending.
 
@@ -250,9 +250,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   tt on the routed database, because its rerouted nets detour through the
   overflow (`spare_g215_mux2/X` drives 470.4 fF at ss).
 - The sign-off runs of run r53 gave SIGNOFF FAIL for both revisions
-  because signoff/pending held run r37's hold row; the corrected list was
-  checked on revision A by `--only slack` alone, and revision B's runs were
-  not made again with it.
+  because signoff/pending held run r37's hold row. With the corrected list,
+  `--only slack` reads the slack check as open on both revisions; revision
+  B's whole runs were not made again with it.
 - The derivative `unmix_wide` does not route clean. Trial C's global
   route kept 10,028 overflow after 235 of the router's rounds, at the east
   edge of the FA2 and GR1 column, where the centre channel's horizontal
