@@ -75,7 +75,14 @@ passes (+0.177 ns at ss). The ff hold of run r37's spare hop now passes
 2d0f475), and every other row of ``unmix`` and ``unmix_revb`` was given
 this run's figures (commit 00cf6a2). With that list, ``signoff run
 --only slack`` reads the slack check as open on revision A's final
-database and on revision B's (SIGNOFF PARTIAL, 0 passed; open: slack).
+database and on revision B's (SIGNOFF PARTIAL, 0 passed; open: slack), and
+revision A's whole run, made again on the same database with ``--record``
+on three threads beside run r56 (106 minutes), gave::
+
+    SIGNOFF OPEN unmix (not signed off): 20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with the same figures as the first run, except the mutant check, whose
+prover settled mutant 23 this time (96.7% of all mutants).
 
 The figures of both revisions. Timing is on the command's own extraction
 of the shorted route.
@@ -110,6 +117,8 @@ power (estimate)                           154.6 mW              154.6 mW
 bench, gatesim, equiv (items)              14/14, 20/20, 6/6     16/16, 24/24, 6/6
 coverage lines and branches                99.2%, 98.8%          99.2%, 98.8%
 mutants, all and control                   93.3%, 90.0%          96.7%, 90.0%
+                                           (96.7% in the second
+                                           run)
 event cycles, drop cycles (goals)          3,237 and 488         3,237 and 488
 =========================================  ====================  ====================
 

@@ -22,9 +22,11 @@ and ran the sign-off command on each. Both gave SIGNOFF FAIL, each from
 the slack check alone: the hold miss had moved from run r37's scan hop at
 ff to a scan link at ss in the func mode, timed across the asynchronous
 clocks, and signoff/pending still held the old row. With the list
-corrected (commit 00cf6a2) the slack check reads open on both revisions
-(`signoff run --only slack`). Every other check that fails stands in
-signoff/pending.
+corrected (commit 00cf6a2), revision A's whole run made again on the same
+database gave SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs,
+slack, clocks, electrical, goals), and `signoff run --only slack` reads
+revision B's slack check as open too. Every check that fails stands in
+signoff/pending; OPEN is not a sign-off.
 
 The misses are those of a route with 101,058 global-route overflow and
 535,147 detailed-route violations after round 0, mostly shorts. The
@@ -107,7 +109,7 @@ sign-off command's extraction of the shorted route.
 | sustained event rate | at least 20,000 events/s | 28,344 | 28,344 | as revision A | as revision B |
 | bench runs (items) | all pass | 14 of 14 | 16 of 16 | 14 of 14 | 16 of 16 |
 | coverage of lines and branches | 90% | 99.2% and 98.8% | 99.2% and 98.8% | as revision A | as revision B |
-| mutants caught, all modules and control | 85% and 70% | 93.3% and 90.0% (mutant 23 survives when the command's prover does not settle it, 96.7% when it does) | 96.7% and 90.0% | as revision A | as revision B |
+| mutants caught, all modules and control | 85% and 70% | 96.7% and 90.0% (93.3% in the first run, where the command's prover did not settle mutant 23) | 96.7% and 90.0% | as revision A | as revision B |
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 | 99,112 | 99,053 (same netlist) | 99,112 |
 | gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 |
 | setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.000 ns, TNS -0.000 ns | same database | +0.045 ns, TNS 0 (run r40) | revision A's database |
@@ -136,7 +138,7 @@ sign-off command's extraction of the shorted route.
 | scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes | the spare flop of change 2 keeps its chain place |
 | own checks after sign-off | pass | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
 | XOR of revision B against A through licon | clean |  | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (20 passed; failed: slack, whose list of open items still held run r37's hold row) | SIGNOFF FAIL (21 passed; failed: slack, the same row) | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run, whose list of open items still held run r37's hold row | SIGNOFF FAIL (21 passed; failed: slack, the same row) | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
 | release verdict (`--release`) | SIGNOFF PASS | not run on run r53's build (SIGNOFF FAIL on release 1.0, run r37) | not run on run r53's build | SIGNOFF FAIL (23 passed, the record among them; run r52, on run r45's route, not a release build) | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
@@ -251,8 +253,9 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   overflow (`spare_g215_mux2/X` drives 470.4 fF at ss).
 - The sign-off runs of run r53 gave SIGNOFF FAIL for both revisions
   because signoff/pending held run r37's hold row. With the corrected list,
-  `--only slack` reads the slack check as open on both revisions; revision
-  B's whole runs were not made again with it.
+  revision A's run gave SIGNOFF OPEN, and `--only slack` reads revision
+  B's slack check as open; revision B's whole runs were not made again
+  with it.
 - The derivative `unmix_wide` does not route clean. Trial C's global
   route kept 10,028 overflow after 235 of the router's rounds, at the east
   edge of the FA2 and GR1 column, where the centre channel's horizontal
