@@ -82,7 +82,13 @@ on three threads beside run r56 (106 minutes), gave::
     SIGNOFF OPEN unmix (not signed off): 20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 with the same figures as the first run, except the mutant check, whose
-prover settled mutant 23 this time (96.7% of all mutants).
+prover settled mutant 23 this time (96.7% of all mutants). Revision B's
+run, made again in its patched tree on three threads beside run r56 (96
+minutes), gave the same figures as its first run and::
+
+    SIGNOFF OPEN unmix_revb (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: lock, rebuilt, levels, faults, record
+
+The run of change 1 alone was not made again.
 
 The figures of both revisions. Timing is on the command's own extraction
 of the shorted route.

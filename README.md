@@ -24,9 +24,9 @@ ff to a scan link at ss in the func mode, timed across the asynchronous
 clocks, and signoff/pending still held the old row. With the list
 corrected (commit 00cf6a2), revision A's whole run made again on the same
 database gave SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs,
-slack, clocks, electrical, goals), and `signoff run --only slack` reads
-revision B's slack check as open too. Every check that fails stands in
-signoff/pending; OPEN is not a sign-off.
+slack, clocks, electrical, goals), and revision B's run made again gave
+SIGNOFF OPEN (21 passed; open: the same eight). Every check that fails
+stands in signoff/pending; OPEN is not a sign-off.
 
 The misses are those of a route with 101,058 global-route overflow and
 535,147 detailed-route violations after round 0, mostly shorts. The
@@ -138,7 +138,7 @@ sign-off command's extraction of the shorted route.
 | scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes | the spare flop of change 2 keeps its chain place |
 | own checks after sign-off | pass | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
 | XOR of revision B against A through licon | clean |  | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run, whose list of open items still held run r37's hold row | SIGNOFF FAIL (21 passed; failed: slack, the same row) | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run, whose list of open items still held run r37's hold row | SIGNOFF OPEN (21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run from the same row | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
 | release verdict (`--release`) | SIGNOFF PASS | not run on run r53's build (SIGNOFF FAIL on release 1.0, run r37) | not run on run r53's build | SIGNOFF FAIL (23 passed, the record among them; run r52, on run r45's route, not a release build) | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
@@ -252,9 +252,8 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   tt on the routed database, because its rerouted nets detour through the
   overflow (`spare_g215_mux2/X` drives 470.4 fF at ss).
 - The sign-off runs of run r53 gave SIGNOFF FAIL for both revisions
-  because signoff/pending held run r37's hold row. With the corrected list,
-  revision A's run gave SIGNOFF OPEN, and `--only slack` reads revision
-  B's slack check as open; revision B's whole runs were not made again
+  because signoff/pending held run r37's hold row. With the corrected list
+  both gave SIGNOFF OPEN; the run of change 1 alone was not made again
   with it.
 - The derivative `unmix_wide` does not route clean. Trial C's global
   route kept 10,028 overflow after 235 of the router's rounds, at the east
