@@ -37,4 +37,5 @@ of the 24 that run r45 needed, so the stage would not have ended within the
 session. It was stopped to give its threads to run r53's sign-off, and no
 global or detailed route, sign-off or revision B of the changed RTL exists
 for the derivative. The derivative's routed figures therefore remain those
-of run r45, built from the RTL before the fix.
+of run r45, built from the RTL before the fix. Run r56 routed this run's
+clock-tree database later (r56_wide_routed_after_apb_fix.rst).

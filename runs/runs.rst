@@ -101,6 +101,8 @@ r53    a13cfd0   route     3867 x 1289   n/r        n/r          n/r      101,05
 r53    732476b   signoff   3867 x 1289   -3.911     -1,567       -0.070   101,058   64,335     1.067 mm2
 r54    a13cfd0   placed    4831 x 1610   +0.045     0.000        n/r      n/r       n/r        n/r
 r54    a13cfd0   cts       4831 x 1610   +0.043     0.000        +0.100   n/r       n/r        n/r
+r56    2d0f475   global    4831 x 1610   -6.128     -2,039       -1.463   10,499    n/r        n/r
+r56    2d0f475   route     4831 x 1610   n/r        n/r          n/r      10,499    6,797      n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -213,6 +215,10 @@ its DRC count of the kit's deck.
 r54 (r54_wide_after_apb_fix.rst) rebuilt ``unmix_wide`` from the same
 commit through its clock tree beside run r53; its global route was stopped
 for time.
+
+r56 (r56_wide_routed_after_apb_fix.rst) routed run r54's clock-tree
+database with the derivative's flow: global route with its overflow and
+eleven rounds of detailed route, without a sign-off run.
 
 r55 (r55_mutant_survivors.rst) proved mutants 23 and 110 of the draw that
 followed the APB hold registers to change nothing, each with a wrong
