@@ -72,14 +72,37 @@ mix: 2,703 met1, 1,136 met2, 642 met3 and 213 met4 shorts, 1,537 met1 and
 
 The flow's antenna rounds after the detailed route run only on a route
 without violations, so the 193 nets that check_antennas lists after it
-(run r45: 208) stay as they are. The finish stage was started on the
-routed database at 20:19.
+(run r45: 208) stay as they are. The finish stage (the timing ECO stage
+taking the routed database as it is, fill, the final database, netlist and
+GDS) then ran in about a minute on fourteen threads; its layout picture is
+r56_routed.png.
 
-3 What this run does not cover
+3 Own checks
+============
+
+The project's own checks ran on the final database, one thread each, side
+by side: scan shift, spares, the floorplan check, the four-state reset
+simulation and utilization passed::
+
+    SCAN SHIFT PASS: 8 chains, 1605/1605/1605/1605/1605/1604/1604/1604 registers
+    spares: 510 groups, 3570 gates, 1020 flops
+    FLOORPLAN CHECK PASS
+    XSTATE PASS: no unknown control output in 41 clk and 28 pclk samples, reset released at 323.0 ns
+    UTILIZATION PASS
+
+with the spares at 4.17% of the cell area, every row point within 126.4 um
+of a group, and the final utilization at 23.3%. The clock report ran too
+(it reports, and passes when it can read every figure): clk insertion 6.008
+to 8.985 ns at ss (mean 7.425 ns) with 2.977 ns of skew, against 5.933 to
+9.171 ns and 3.239 ns on run r45's route, and 2,780 clk pins over 150 ps at
+ss, the worst 1.348 ns at an antenna diode. These figures are OpenROAD's
+own extraction, not the sign-off command's.
+
+4 What this run does not cover
 ==============================
 
-No sign-off run, own check or revision B was made on this route, for
-time, so the derivative's sign-off figures in signoff/pending and in the
+No sign-off run and no revision B were made on this route, for time,
+so the derivative's sign-off figures in signoff/pending and in the
 README remain those of run r45's route (runs r50 and r52), built from the
 RTL before the APB fix. The timing ECO stage is off for the derivative
 (run r49).

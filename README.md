@@ -94,8 +94,9 @@ r41 (setup +0.043 ns and hold +0.100 ns after the tree), and run r56
 routed that tree database: 10,499 global-route overflow after 217 of the
 router's rounds (setup -6.128 ns and hold -1.463 ns on global-route
 parasitics) and 6,797 detailed-route violations after eleven rounds, 193
-antenna nets. No sign-off run, own check or revision B was made on that
-route, for time, so the derivative's sign-off figures and its rows in
+antenna nets, and the own checks that ran on it (scan shift, spares,
+floorplan, four-state reset and utilization) pass. No sign-off run or
+revision B was made on that route, for time, so the derivative's sign-off figures and its rows in
 signoff/pending remain those of run r45's route.
 
 ## Targets and measured results
@@ -262,8 +263,7 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   with it.
 - The derivative has not been signed off on the changed RTL: run r56
   routed it (10,499 overflow, 6,797 detailed-route violations), and the
-  sign-off command, the own checks and revision B were not run on that
-  route.
+  sign-off command and revision B were not run on that route.
 - The derivative `unmix_wide` does not route clean. Trial C's global
   route kept 10,028 overflow after 235 of the router's rounds, at the east
   edge of the FA2 and GR1 column, where the centre channel's horizontal
