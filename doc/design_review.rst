@@ -795,8 +795,9 @@ delay, the port budgets, the IR-drop estimate and the spare count sound.
        measured ratio, within 8.8 mm2, and is then fixed.
      - the global routes of trials A, C and G (runs r41 and r44): the
        outline grew once by 1.138 and routed worse, so trial C's outline
-       is kept and its overflow is listed; run r45 routed it with that
-       overflow and signed the route off (SIGNOFF FAIL, misses listed)
+       is kept and its overflow is listed; run r56 routed it with that
+       overflow and run r57 ran the sign-off command on the route (SIGNOFF
+       OPEN, each miss listed)
    * - D3
      - A window of die areas fixes neither the outline nor its 3:1 shape,
        and revision B's die could differ from revision A's inside it.

@@ -272,11 +272,12 @@ The derivative ``unmix_wide`` has the same ports, clocks, resets, scan
 chains, supplies and SRAM estimates as sections 2 to 7 and 9 give, on an
 outline of 4,830.92 x 1,610.24 um (specification, section 15). Its pins keep
 their edges and counts, as listed below. Its best placement has been routed
-with the global route's overflow (run r45), so its figures describe a route
+with the global route's overflow (run r56), so its figures describe a route
 with shorts, and no figure of section 10 applies to it. The hand-off views
 of both its revisions (``make LEVEL=unmix_wide handoff handoff-revb``, into
 ``build/unmix_wide/handoff`` and ``build/unmix_wide/revb/handoff``) were
-built from run r45's route in run r50, and they carry its misses.
+built from run r56's route and revision B's changes on it in run r57, and
+they carry its misses.
 
 ==========  ==========================================================  =====
 Edge        Position                                                    Pins
@@ -290,37 +291,39 @@ east        none                                                            0
 The supplies are fed on the west edge at the met5 straps' ends as for the
 frozen outline. The straps are 4,811 um long and 58 pairs high, so the
 planned drop from the west feed is about the same as the frozen outline's
-(specification, section 15.6). On the routed layout of run r45 the static
-drop with the SRAMs at 5 mW was 0.75% of VPWR and 0.72% of VGND (estimate),
-within the block's 3% share.
+(specification, section 15.6). On the routed layout of run r56 the static
+drop with the SRAMs at 5 mW was 0.754% of VPWR and 0.725% of VGND
+(estimate, run r57), within the block's 3% share.
 
-The figures of the routed derivative from run r45 are listed below, on the
-sign-off command's extraction of that route. The clock figures are far from
-their targets because the clock nets detour through the overflow, so the
-chip must not budget on them.
+The figures of the routed derivative are listed below, from the sign-off
+command's extraction of run r56's route (run r57) and from the project's
+clock report on OpenROAD's extraction of the same route (run r56). The
+clock figures are far from their targets because the clock nets detour
+through the overflow, so the chip must not budget on them.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
-     - ``unmix_wide``, run r45
-   * - ``clk`` insertion at ss, mean and spread at the registers
-     - 7.316 ns, 5.933 to 9.171 ns
-   * - ``pclk`` insertion at ss, mean
-     - 1.106 ns
-   * - ``clk`` port skew at the port registers, ss
-     - 1.706 ns
-   * - power on the sustained workload (estimate)
-     - 158 mW
+     - ``unmix_wide``, runs r56 and r57
+   * - ``clk`` insertion at ss, mean and spread at the registers (clock
+       report, run r56)
+     - 7.425 ns, 6.008 to 8.985 ns
+   * - ``pclk`` insertion at ss, mean (clock report, run r56)
+     - 1.079 ns
+   * - ``clk`` port skew at the port registers, ss (run r57)
+     - 1.414 ns
+   * - power on the sustained workload (estimate, run r57)
+     - 157.9 mW
    * - scan chain lengths
      - 1,604 to 1,605 registers on eight chains
 
 The derivative is rebuilt with ``LEVEL=unmix_wide`` and any target of
-section 11, into ``build/unmix_wide``. On eight threads its global route
-took 81 minutes and its detailed route of eleven rounds 3 h 3 min in run
-r45. Its timing ECO stage is off, because the nets that it repairs cannot be
+section 11, into ``build/unmix_wide``. On twelve threads its global route
+took 87 minutes and its detailed route of eleven rounds 3 h 29 min in run
+r56. Its timing ECO stage is off, because the nets that it repairs cannot be
 routed again through the overflow (run r49), so hold, slew and capacitance
 carry the route's misses. Revision B's changes on the routed database take
-about 11 minutes each, and each hand-off set about 5 minutes on four
-threads (run r50).
+12 and 13 minutes, and each hand-off set about 8 minutes, on six threads
+(run r57).

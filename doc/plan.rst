@@ -2167,12 +2167,12 @@ reduction, the vectors and the sequencer over the bay on the grown outline
 (trial I) placed far worse, because the timing-driven placer's trial buffers
 join no group and were kept out of the bay, west of the cut (run r47).
 
-Trial C was then routed with its overflow (run r45). The route stage ended
-at 10,028 after 235 rounds, and the detailed route took its violations
-from 116,797 after round 0 to 6,971 after round 10, still falling, where
+Trial C was then routed with its overflow (run r56). The route stage ended
+at 10,499 after 217 rounds, and the detailed route took its violations
+from 119,964 after round 0 to 6,797 after round 10, still falling, where
 the frozen outline's route stayed above 431,000 (run r33). On the extracted
-route setup missed by 4.908 ns at ss and the clock skew reached 3.239 ns,
-because the clock and signal nets detour round the overflow and the repair
+route setup missed by 6.318 ns at ss and the clock skew reached 2.835 ns
+(run r57), because the clock and signal nets detour round the overflow and the repair
 on global-route parasitics is skipped while the route overflows. The
 derivative therefore keeps trial C's outline, 4,830.92 x 1,610.24 um, as
 the best attempt, although it does not route clean.

@@ -103,6 +103,7 @@ r54    a13cfd0   placed    4831 x 1610   +0.045     0.000        n/r      n/r   
 r54    a13cfd0   cts       4831 x 1610   +0.043     0.000        +0.100   n/r       n/r        n/r
 r56    2d0f475   global    4831 x 1610   -6.128     -2,039       -1.463   10,499    n/r        n/r
 r56    2d0f475   route     4831 x 1610   n/r        n/r          n/r      10,499    6,797      n/r
+r57    a442bd3   signoff   4831 x 1610   -6.318     -1,669       -1.176   10,499    2,731      1.092 mm2
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r
@@ -219,6 +220,13 @@ for time.
 r56 (r56_wide_routed_after_apb_fix.rst) routed run r54's clock-tree
 database with the derivative's flow: global route with its overflow and
 eleven rounds of detailed route, without a sign-off run.
+
+r57 (r57_wide_signoff_after_apb_fix.rst) ran the sign-off command on run
+r56's final database, applied both changes of revision B to it with the
+spare count, the XOR through licon and the hand-off views of both
+revisions, and ran the sign-off command on A with change 1 and on revision
+B. Its row is revision A's run, with the command's cell area and its DRC
+count of the kit's deck.
 
 r55 (r55_mutant_survivors.rst) proved mutants 23 and 110 of the draw that
 followed the APB hold registers to change nothing, each with a wrong

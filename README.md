@@ -66,49 +66,37 @@ commit 7c37ac7 (run r37), before the APB fix.
 
 The derivative `unmix_wide` (specification, section 15) is the same RTL and
 netlist on a 4,830.92 x 1,610.24 um outline, sized by the rule of 45% with
-the macros counted, and it is not signed off. Its routed figures below are
-of the RTL before the APB fix. Three outlines (trials A, C
-and G of runs r40, r41 and r44) and a fourth placement (trial I, run r47)
-kept global-route overflow, so the best, trial C, was routed with its
-overflow in run r45 at commit b91d506: 10,028 overflow after 235 of the
-router's rounds and 6,971 detailed-route violations after eleven rounds,
-still falling. Its column below comes from run r45's sign-off run (commit
-c95e108) on that route without the timing ECO stage, which is off for the derivative
-since run r49: the nets that it repaired, laid again through the overflow,
-left 1,306,926 detailed-route violations after round 0. The rest comes from
-runs r40, r41 and r44 for the stages before. The command gave
-SIGNOFF FAIL (22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical)
-before its misses were listed, and SIGNOFF OPEN (23 passed; open: the same
-seven) with each miss in signoff/pending (run r52, commit b1cb5b2), which
-is not a sign-off. The setup, hold, clock and electrical misses come from
-detours round the overflow. Revision B's two changes ran on that route
-within their spare budgets (run r50, from commit e6783fd): its GDS equals
-revision A's through licon on 21 layers, its routed netlists are proved
-equivalent to the
-patched RTL, the hand-off views of both revisions build, and its sign-off
-gave SIGNOFF FAIL with revision A's misses, where change 1's own paths miss
-setup by 3.565 ns at ss, and SIGNOFF OPEN once
-its misses were listed (run r52). Run r54 rebuilt the derivative from
-commit a13cfd0 through its clock tree, with the figures of runs r40 and
-r41 (setup +0.043 ns and hold +0.100 ns after the tree), and run r56
-routed that tree database: 10,499 global-route overflow after 217 of the
-router's rounds (setup -6.128 ns and hold -1.463 ns on global-route
-parasitics) and 6,797 detailed-route violations after eleven rounds, 193
-antenna nets, and the own checks that ran on it (scan shift, spares,
-floorplan, four-state reset and utilization) pass. No sign-off run or
-revision B was made on that route, for time, so the derivative's sign-off figures and its rows in
-signoff/pending remain those of run r45's route.
+the macros counted, and it is not signed off either. Three outlines
+(trials A, C and G of runs r40, r41 and r44) and a fourth placement (trial
+I, run r47) kept global-route overflow, so the best, trial C, is routed
+with its overflow. Run r54 built it from commit a13cfd0 through its clock
+tree (setup +0.043 ns and hold +0.100 ns on placement parasitics), and run
+r56 routed and finished it: 10,499 overflow after 217 of the router's
+rounds and 6,797 detailed-route violations after eleven rounds, still
+falling, without the timing ECO stage, which is off for the derivative
+since run r49 (the nets that it repaired, laid again through the
+overflow, left 1,306,926 detailed-route violations after round 0). Run
+r57 ran the sign-off command on that route at commit a442bd3 and gave
+SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs, slack, clocks,
+electrical, goals), with each miss in signoff/pending, which is not a
+sign-off. The setup, hold, clock and electrical misses come from detours
+round the overflow. In the same run revision B's two changes ran on that
+route within their spare budgets: its GDS equals revision A's through
+licon on 21 layers, its routed netlists are proved equivalent to the
+patched RTL, the hand-off views of both revisions build, and the sign-off
+runs of A with change 1 and of revision B gave SIGNOFF OPEN (21 passed;
+open: the same eight), where change 1's own path into the sequencer's
+drop index misses setup by 5.750 ns at ss (2.559 ns in revision A).
 
 ## Targets and measured results
 
 The table gives each target of the specification with its figure from run
-r53, the derivative's from run r45 (placed and tree figures from runs
-r40 and r41) and its revision B's from run r50, both on the RTL before the
-APB fix. Placement and clock-tree
+r53, and the derivative's from runs r56 and r57 (placed and tree figures
+from run r54, with runs r40 and r41 where named). Placement and clock-tree
 figures are placement estimates at ss_100C_1v60, and routed figures the
 sign-off command's extraction of the shorted route.
 
-| target | limit | revision A (run r53) | revision B (run r53) | unmix_wide, trial C routed (run r45, RTL before the APB fix) | unmix_wide_revb on run r45's route (run r50) |
+| target | limit | revision A (run r53) | revision B (run r53) | unmix_wide, trial C routed (runs r56 and r57) | unmix_wide_revb on run r56's route (run r57) |
 |---|---|---|---| ---| ---|
 | an event that ends with 12 active dyes and no drop, dependent rejections included | at most 2,900 cycles | **missed**: 3,237, three dependent rejections at 12 active dyes (2,478 without one) | 3,237 | as revision A | as revision B |
 | an event that ends with 12 active dyes after D drops | at most 2,900 + 300 D cycles | **missed**: 488 a drop, (3,875 - 2,900) / 2 for two drops that reach 14 active dyes; one drop takes 3,150 against 3,200 | 488 a drop | as revision A | as revision B |
@@ -118,39 +106,39 @@ sign-off command's extraction of the shorted route.
 | mutants caught, all modules and control | 85% and 70% | 96.7% and 90.0% (93.3% in the first run, where the command's prover did not settle mutant 23) | 96.7% and 90.0% | as revision A | as revision B |
 | cells after synthesis | at most 114,000 (1.5 x 76,000), buffers and ties aside | 99,053 | 99,112 | 99,053 (same netlist) | 99,112 |
 | gate simulation, equivalence and RTL check of the routed netlist | pass | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 | gatesim 20 of 20, equiv 6 of 6, rtl 7 of 7 | gatesim 24 of 24, equiv 6 of 6 (change 1 alone 6 of 6), rtl 7 of 7 |
-| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.000 ns, TNS -0.000 ns | same database | +0.045 ns, TNS 0 (run r40) | revision A's database |
-| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.056 ns (FA3) | same database | every macro met, least +0.062 ns (FA3) | revision A's database |
-| setup after the clock tree, propagated clocks | 0 ns | **missed**: -0.249 ns, TNS -5.94 ns | same database | +0.023 ns, TNS 0 (run r41) | revision A's database |
-| hold after the clock tree, 50 ps | 0 ns | +0.101 ns with 141 hold buffers | same database | +0.100 ns with 188 hold buffers | revision A's database |
-| global-route overflow | 0 | 101,058 | revision A's route | 10,028 after 235 rounds | revision A's route |
-| detailed-route violations | 0 | 535,147 after round 0 | revision A's route | 6,971 after round 10 | 7,825 after round 0 of each change's route (7,706 after change 1) |
-| setup after routing, func | 0 ns | ss -3.911 ns (TNS -1,567 ns, 1,216 endpoints), tt +2.130 ns, ff +3.550 ns | ss -18.795 ns (1,258 endpoints), tt -3.549 ns (1 endpoint), ff +3.314 ns | ss -4.908 ns (TNS -1,487 ns, 930 endpoints), tt and ff met | ss -4.908 ns (930 endpoints), change 1's own paths -3.565 ns; tt and ff met |
-| setup after routing, shift | 0 ns | ss +5.305 ns, tt +9.501 ns, ff +11.031 ns | ss +4.398 ns, tt +8.978 ns, ff +10.761 ns | met at ss, tt and ff | met at ss, tt and ff |
-| hold after routing, both modes, 50 ps | 0 ns | func ss -0.0699 ns on one scan link from a pclk lockup latch to a spare flop on clk, timed across the asynchronous clocks; func tt +0.093 ns, ff +0.042 ns; shift ss +0.177 ns | func ss -0.0719 ns on the same link, tt +0.093 ns, ff +0.041 ns | ss -0.886 ns, tt -0.530 ns, ff -0.349 ns (598 endpoints at ff), from the routed clock skew | ss -0.888 ns, tt -0.530 ns, ff -0.349 ns |
-| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.381 ns and 0.033 ns at ss | 0.381 ns and 0.033 ns | 1.706 ns clk at ss | 1.705 ns clk at ss |
-| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.755 ns extracted, 0.719 ns as the command reads it (0.297 ns placed, run r31) | 0.719 ns as the command reads it | 3.239 ns extracted (0.390 ns placed) | revision A's tree |
-| clk insertion at ss | 4.35 ns | mean 5.357 ns extracted (5.132 ns placed, run r31) | mean 5.102 ns at the port registers | mean 7.316 ns extracted (6.092 ns placed), against 5.40 ns | revision A's tree |
-| SRAM clock pins against their capture registers | within 0.15 ns | -0.494 to +0.110 ns extracted (-0.089 to +0.173 ns after the tree, placed) | not measured | -1.458 to +1.618 ns extracted | not measured |
-| clock slew at tt | 150 ps | 227.3 ps at 89 of 12,598 clock pins | 227.4 ps at 89 pins | 464.5 ps at 251 of 12,838 pins (1,639 clock-tree pins over at tt, 3,142 at ss) | 464.5 ps at 251 of 12,838 pins |
-| electrical slew and capacitance | Liberty and SDC limits | 15,757 pins over the slew limit and 117 over capacitance at ss | 15,778 and 122 | 9,687 pins over the slew limit and 248 over capacitance at ss | 9,709 pins over the slew limit and 253 over capacitance at ss |
-| static IR drop per rail, fed from the west edge | 3% | 0.859% (15.5 mV), estimate (SRAMs at 5 mW) | 0.859% | 0.75% of VPWR, 0.72% of VGND, estimate | passes, revision A's grid |
-| power of the sustained workload | a figure | 154.6 mW, estimate | 154.6 mW | 158 mW, estimate | 158 mW, estimate |
-| DRC (kit deck) | 0 | 64,335 (m1.2 26,507, m2.2 17,163, m3.2 8,946, m1.7 7,725 and 23 more rules) | 64,367 | 2,463 (m1.2 1,773, m2.2 467, m1.7 66, m3.2 52 and 9 more rules) | 2,491 |
-| LVS | clean | 2,907 shorts, 99,907 wires touching the SRAMs' inner metal | 2,902 shorts, 99,892 wires | 250 shorts, 7,710 wires touching a 512x32 SRAM's inner met1 | 265 shorts, the same 7,710 wires |
-| antennas | 0 | 245 nets | 249 nets | 208 nets | 213 nets |
+| setup, placed, ideal clocks | WNS at least -0.67 ns at this stage | -0.000 ns, TNS -0.000 ns | same database | +0.045 ns, TNS 0 (run r54) | revision A's database |
+| half-cycle SRAM read, farthest bit, placed (estimate) | 0 ns | every macro met, least +0.056 ns (FA3) | same database | every macro met, least +0.062 ns (FA3; run r40, on the RTL before the APB fix) | revision A's database |
+| setup after the clock tree, propagated clocks | 0 ns | **missed**: -0.249 ns, TNS -5.94 ns | same database | +0.043 ns, TNS 0 (run r54) | revision A's database |
+| hold after the clock tree, 50 ps | 0 ns | +0.101 ns with 141 hold buffers | same database | +0.100 ns with 190 hold buffers (run r54) | revision A's database |
+| global-route overflow | 0 | 101,058 | revision A's route | 10,499 after 217 rounds (run r56) | revision A's route |
+| detailed-route violations | 0 | 535,147 after round 0 | revision A's route | 6,797 after round 10 (run r56) | 7,680 after round 0 of each change's route (7,638 after change 1) |
+| setup after routing, func | 0 ns | ss -3.911 ns (TNS -1,567 ns, 1,216 endpoints), tt +2.130 ns, ff +3.550 ns | ss -18.795 ns (1,258 endpoints), tt -3.549 ns (1 endpoint), ff +3.314 ns | ss -6.318 ns (TNS -1,669 ns, 959 endpoints), tt +2.632 ns, ff +3.843 ns | ss -6.314 ns (962 endpoints), change 1's own path into drop_index[5] -5.750 ns (revision A -2.559 ns); tt +2.631 ns, ff +3.842 ns |
+| setup after routing, shift | 0 ns | ss +5.305 ns, tt +9.501 ns, ff +11.031 ns | ss +4.398 ns, tt +8.978 ns, ff +10.761 ns | ss +5.136 ns, tt +9.323 ns, ff +10.900 ns | ss +2.639 ns, tt +8.092 ns, ff +10.201 ns |
+| hold after routing, both modes, 50 ps | 0 ns | func ss -0.0699 ns on one scan link from a pclk lockup latch to a spare flop on clk, timed across the asynchronous clocks; func tt +0.093 ns, ff +0.042 ns; shift ss +0.177 ns | func ss -0.0719 ns on the same link, tt +0.093 ns, ff +0.041 ns | func ss -1.176 ns on the scan link from a pclk lockup latch to a spare flop on clk, timed across the asynchronous clocks; tt -0.564 ns, ff -0.373 ns (559 endpoints at ff) and shift ss -0.919 ns on scan hops, from the routed clock skew; output hold -0.209 ns at ss | func ss -1.175 ns, tt -0.564 ns, ff -0.373 ns, shift ss -0.919 ns |
+| port skew at the port registers | 0.5 ns clk, 0.6 ns pclk | 0.381 ns and 0.033 ns at ss | 0.381 ns and 0.033 ns | 1.414 ns clk at ss (pclk 0.065 ns) | 1.414 ns clk at ss |
+| clock skew at ss | 0.40 ns (specification, section 11.1) | 0.755 ns extracted, 0.719 ns as the command reads it (0.297 ns placed, run r31) | 0.719 ns as the command reads it | 2.977 ns extracted (clock report, run r56), 2.835 ns as the command reads it (0.390 ns placed, run r41) | 2.835 ns as the command reads it |
+| clk insertion at ss | 4.35 ns | mean 5.357 ns extracted (5.132 ns placed, run r31) | mean 5.102 ns at the port registers | mean 7.425 ns extracted (6.008 to 8.985 ns, run r56; 6.092 ns placed, run r41), against 5.40 ns | revision A's tree |
+| SRAM clock pins against their capture registers | within 0.15 ns | -0.494 to +0.110 ns extracted (-0.089 to +0.173 ns after the tree, placed) | not measured | -1.544 to +1.086 ns extracted (run r56) | not measured |
+| clock slew at tt | 150 ps | 227.3 ps at 89 of 12,598 clock pins | 227.4 ps at 89 pins | 314.9 ps at 206 of 12,838 pins (1,498 clk pins over at tt and 2,780 at ss in run r56's clock report) | 314.9 ps at 206 of 12,838 pins |
+| electrical slew and capacitance | Liberty and SDC limits | 15,757 pins over the slew limit and 117 over capacitance at ss | 15,778 and 122 | 8,748 pins over the slew limit and 249 over capacitance at ss | 8,798 pins over the slew limit and 252 over capacitance at ss |
+| static IR drop per rail, fed from the west edge | 3% | 0.859% (15.5 mV), estimate (SRAMs at 5 mW) | 0.859% | 0.754% of VPWR, 0.725% of VGND, estimate | 0.754% and 0.725%, revision A's grid |
+| power of the sustained workload | a figure | 154.6 mW, estimate | 154.6 mW | 157.9 mW, estimate | 157.9 mW, estimate |
+| DRC (kit deck) | 0 | 64,335 (m1.2 26,507, m2.2 17,163, m3.2 8,946, m1.7 7,725 and 23 more rules) | 64,367 | 2,731 (m1.2 1,722, m2.2 737, m1.7 95, m3.2 75 and 12 more rules) | 2,771 |
+| LVS | clean | 2,907 shorts, 99,907 wires touching the SRAMs' inner metal | 2,902 shorts, 99,892 wires | 220 shorts, 8,150 wires touching a 512x32 SRAM's inner met1 | 237 shorts, the same 8,150 wires |
+| antennas | 0 | 245 nets | 249 nets | 193 nets | 200 nets |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) | 4,830.92 x 1,610.24 um, 7.779 mm2 (window 7.6 to 8.8 mm2 until routed) | unchanged (frozen check 6 of 6) |
-| utilization (a figure) | at most 70% after the tree | 46.9% placed, 50.2% final | unchanged | 23.2% final (47.3% with the macros counted) | unchanged |
-| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.39%, every row within 104.7 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.18%, every row point within 126.4 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop |
-| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes | the spare flop of change 2 keeps its chain place |
-| own checks after sign-off | pass | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes |
+| utilization (a figure) | at most 70% after the tree | 46.9% placed, 50.2% final | unchanged | 23.3% final (run r56; 47.7% with the macros counted) | unchanged |
+| spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.39%, every row within 104.7 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.17%, every row point within 126.4 um (run r56) | change 1: 5 gates, no flop; change 2: 10 gates, one flop |
+| scan chains | eight, balanced within 1% | 1,574 to 1,575 registers, shift simulation passes | the spare flop of change 2 keeps its chain place | eight chains of 1,604 to 1,605 registers, shift simulation passes (run r56) | the spare flop of change 2 keeps its chain place |
+| own checks after sign-off | pass | scan shift, spares, floorplan, clock report, four-state reset and utilization pass | spare count passes for both changes | scan shift, spares, floorplan, clock report, four-state reset and utilization pass (run r56) | spare count passes for both changes |
 | XOR of revision B against A through licon | clean |  | clean on 21 layers | see revision B on the derivative | clean on 21 layers |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run, whose list of open items still held run r37's hold row | SIGNOFF OPEN (21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run from the same row | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52), on the route without the timing ECO | SIGNOFF OPEN (23 passed; open routing, antenna, drc, lvs, slack, clocks, electrical; run r52) |
-| release verdict (`--release`) | SIGNOFF PASS | not run on run r53's build (SIGNOFF FAIL on release 1.0, run r37) | not run on run r53's build | SIGNOFF FAIL (23 passed, the record among them; run r52, on run r45's route, not a release build) | not run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run, whose list of open items still held run r37's hold row | SIGNOFF OPEN (21 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), after SIGNOFF FAIL in the first run from the same row | SIGNOFF OPEN (20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals), on the route without the timing ECO | SIGNOFF OPEN (21 passed; open: the same eight), A with change 1 the same |
+| release verdict (`--release`) | SIGNOFF PASS | not run on run r53's build (SIGNOFF FAIL on release 1.0, run r37) | not run on run r53's build | not run on run r56's route | not run |
 
 Every SRAM figure rests on the macros' typical-only Liberty view with a 10%
 derate and is an estimate. The design is flat, so there is no timing across
 a hierarchy to judge. The misses stand in signoff/pending with their
-figures and causes, and runs/r53_apb_fix_relayout.rst gives the run.
+figures and causes; runs/r53_apb_fix_relayout.rst and runs/r57_wide_signoff_after_apb_fix.rst give the runs.
 
 ## Closed and open
 
@@ -212,7 +200,9 @@ Closed, at the commit that holds this README:
 - Revision B on the derivative: both changes applied to trial C's
   clock-tree database without routing, within their spare budgets (5
   gates; one flop and 10 gates), each proved equivalent to the patched RTL
-  (run r48), and on run r45's routed database (run r50).
+  (run r48), and on run r56's routed database of the current RTL with
+  the spare count, the XOR through licon, the hand-off views and the
+  sign-off command on both revisions (run r57).
 - Revision B: RTL and testbench patches in eco/, applied to copies by
   `make revb-source`, whose bench passes in CI (`make ci-revb`); one ECO
   script for each change (flow/eco_change1.tcl, flow/eco_change2.tcl) that
@@ -261,36 +251,32 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   because signoff/pending held run r37's hold row. With the corrected list
   both gave SIGNOFF OPEN; the run of change 1 alone was not made again
   with it.
-- The derivative has not been signed off on the changed RTL: run r56
-  routed it (10,499 overflow, 6,797 detailed-route violations), and the
-  sign-off command and revision B were not run on that route.
-- The derivative `unmix_wide` does not route clean. Trial C's global
-  route kept 10,028 overflow after 235 of the router's rounds, at the east
-  edge of the FA2 and GR1 column, where the centre channel's horizontal
-  demand is 1.138 times its capacity (runs r44 and r45). The outline grown
-  by that ratio (trial G) kept 58,088 after 30 rounds against trial C's
-  19,917, because its timing-driven placement split the reduction 2 mm
-  apart and drew lanes 1 and 3 west (setup -1.039 ns after the tree). A
-  lower global density, routability-driven placement, padding on the
-  solver's cells (run r40), legalizer padding on the grown outline (trial
-  H) and a region holding the lanes, reduction, vectors and sequencer over
-  the bay (trial I, run r47, -8.484 ns placed, its trial buffers kept out
-  of the bay) each placed worse. Trial C was routed with its overflow (run
-  r45): 6,971 detailed-route violations after eleven rounds, 250 LVS
-  shorts, 7,710 places where a wire touches a 512x32 SRAM's inner met1
-  (nets that the overflowing global route guides across FA1, FA2 and
-  Gram1 beside the bay, so that the detailed router leaves 1,428 shorts
-  and spacing violations against their obstruction, run r49), 208
-  antenna nets, setup -4.908 ns at ss, hold -0.886 ns and clk skew 3.239
-  ns, because the clock and signal nets detour round the overflow.
-- Revision B of the derivative (run r50) misses what revision A misses on
-  run r45's route, and change 1's rerouted paths into the sequencer's
-  drop index miss setup by 3.565 and 3.37 ns at ss, against 1.66 and 2.19
-  ns in revision A: the change's spare gates add about 0.9 ns to paths
-  that already detour round the overflow. Change 2's paths meet setup
-  (+2.42 ns). Its rows stand under `unmix_wide_revb` in signoff/pending.
+- The derivative `unmix_wide` does not route clean. Trial C's route
+  stage ends at 10,499 overflow after 217 rounds (run r56); on run r44's
+  probe the overflow sat at the east edge of the FA2 and GR1 column, where
+  the centre channel's horizontal demand is 1.138 times its capacity. The
+  outline grown by that ratio (trial G) kept 58,088 after 30 rounds
+  against trial C's 19,917, because its timing-driven placement split the
+  reduction 2 mm apart and drew lanes 1 and 3 west (setup -1.039 ns after
+  the tree). A lower global density, routability-driven placement,
+  padding on the solver's cells (run r40), legalizer padding on the grown
+  outline (trial H) and a region holding the lanes, reduction, vectors and
+  sequencer over the bay (trial I, run r47, -8.484 ns placed, its trial
+  buffers kept out of the bay) each placed worse. Trial C is routed with
+  its overflow (run r56): 6,797 detailed-route violations after eleven
+  rounds, and on that route (run r57) 220 LVS shorts, 8,150 places where a
+  wire touches a 512x32 SRAM's inner met1, 193 antenna nets, setup -6.318
+  ns at ss, hold -1.176 ns and clk port skew 1.414 ns, because the clock
+  and signal nets detour round the overflow.
+- Revision B of the derivative (run r57) misses what revision A misses on
+  run r56's route, and change 1's rerouted path into the sequencer's drop
+  index misses setup by 5.750 ns at ss (drop_index[5]; 2.976 ns at
+  drop_index[3]), against 2.559 and 2.118 ns in revision A: the change's
+  spare gates and rerouted nets add to paths that already detour round
+  the overflow. Its rows stand under `unmix_wide_revb` in signoff/pending.
   Release 1.1 (one `make signoff` of every level from a clean checkout,
-  then `--release`) has not been run.
+  then `--release`) has not been run, and the release bars were not run on
+  run r57's databases.
 - The derivative's clock tree misses its targets on placement parasitics:
   insertion 6.092 ns against 5.40 ns, skew 0.390 ns against 0.36 ns, one
   SRAM clock pin at +0.165 ns, and 2,556 clock-tree pins over 150 ps at ss
@@ -322,7 +308,7 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   nets again through the overflow and left 1,306,926 violations against
   the route's 6,971, so it was stopped and is off for the derivative (run
   r49). It runs on no level's route now, and hold, slew and capacitance
-  stay open with run r45's figures.
+  stay open (run r57's figures above).
 - The apb_reset run's sweep has known gaps: the narrowest window of the
   crossing gets one or two resets for each kind of transfer, refused
   accesses are not swept, the gate-level simulation does not run it, and
