@@ -370,7 +370,7 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
 
-`make ci` (through `.ci/run`) took 17.8 minutes on three threads with an empty HOME from a clean checkout of commit fd133b2, beside run r56's detailed route on twelve, the levels' flow beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
+`make ci` (through `.ci/run`) took 11.9 minutes on eight threads with an empty HOME from a clean checkout of commit 9e18061, the levels' flow beside the function checks (25.4 minutes in sequence at commit d19a611). Builds go to
 build/LEVEL (BUILD=...). Every stage saves a database and reruns
 only when the content of its inputs changes.
 
