@@ -22,7 +22,7 @@ signoff/pending, none of them an input of a layout stage), and ran on it:
 
 Each make took revision A's final database as built (``-o``), so no layout
 stage of revision A ran again. The folder lies outside the checkout, whose
-``../shared`` is absent there, so the command's lock item is not applicable
+locked limits are not beside it, so the command's lock item is not applicable
 in these runs; ``signoff run signoff/unmix_wide.toml --only lock`` in the
 checkout at the same commit passed (2 of 2 items).
 
@@ -187,7 +187,7 @@ cells after synthesis (command)         99,053       99,108       99,112
 ======================================  ===========  ===========  ===========
 
 Change 1's own paths were timed with OpenSTA on the command's ss
-parasitics of each run (the command's SDC helper and the level's
+parasitics of each run (the command's SDC support script and the level's
 functional SDC, read-only)::
 
     endpoint                                    revision A   A with change 1
