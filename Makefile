@@ -142,3 +142,4 @@ include flow/signoff.mk
 include flow/revb_source.mk
 include flow/eco.mk
 include flow/mutant_proofs.mk
+include flow/gds_checks.mk

@@ -21,7 +21,7 @@ ci:
 	@$(CI_MAKE) ci-levels > build/logs/ci_levels.log 2>&1 & \
 	levels=$$!; \
 	status=0; \
-	$(CI_MAKE) -k ci-function ci-index ci-revb || status=1; \
+	$(CI_MAKE) -k ci-function ci-index ci-revb ci-gds-checks || status=1; \
 	wait $$levels || status=1; \
 	cat build/logs/ci_levels.log; \
 	exit $$status

@@ -32,6 +32,11 @@ count_eco_spares.py      each change of run B2 on run r16's database,    same ne
 xor_base.py              run r16's GDS against a copy of itself          copy with one NAND2 moved by one site
 index_checks.py          the RTL of the current commit                   copy of the RTL whose result phase reads the
                                                                          active list one position early
+gds_antenna.py           antenna_good: a gate whose 200 um met1 wire     antenna_bad: the same wire without a driver;
+                         has a driver's drain on its met1                antenna_late: with a driver joined only on
+                                                                         met2 (scripts/gds_check_inputs.py)
+gds_kit_drc.py           via_good: one via3 cut between met3 and met4,   via_bad: the same with a second via3 cut
+                         with a met4 pin shape                           overlapping the first
 synth.tcl module         the settings of the current commit              the same settings with the lane pattern
 patterns                                                                 written as ``unmix_lane``, which the
                                                                          parameterized lanes no longer match
@@ -70,6 +75,8 @@ check_floorplan.tcl      FLOORPLAN CHECK PASS       FLOORPLAN CHECK FAIL       4
 count_eco_spares.py      count_eco_spares: PASS     count_eco_spares: FAIL     2 s
 xor_base.py              xor_base: PASS             xor_base: FAIL             3.5 min
 index_checks.py          INDEX CHECKS PASS          INDEX CHECKS FAIL          1.9 min
+gds_antenna.py           gds_antenna: PASS          gds_antenna: FAIL          2 s
+gds_kit_drc.py           gds_kit_drc: PASS          gds_kit_drc: FAIL          3 s
 =======================  =========================  =========================  ==========
 
 The times are for the full design. The four-state run spends about 8 s
@@ -389,6 +396,32 @@ the pattern ``unmix_lane`` a copy of the script's first part stops::
     ERROR: Assertion failed: selection contains 0 elements, less than the minimum number 1: unmix_lane
 
 With the settings of the current commit (``*unmix_lane*``) it passes.
+
+2.11 GDS antenna ratios and the kit's rules on the whole GDS
+------------------------------------------------------------
+
+scripts/gds_check_inputs.py writes five small layouts in the kit's GDS
+layers, and ``make ci-gds-checks`` runs each check on them in CI, expecting
+exit 1 on the bad ones and exit 0 on the good ones. gds_antenna.py on
+antenna_bad and antenna_late::
+
+    gds_antenna: met1: 1 nets over, worst 1869 against 400 at (0.400, 0.700) um, gate area 0.0750 um2
+    gds_antenna: FAIL, 1 nets over the side-area ratio (worst 1869 on met1); report ...
+
+The late driver, joined to the wire only through met2, does not protect the
+met1, as the rule wants. With the driver's drain on the wire's met1
+(antenna_good) the net passes. gds_kit_drc.py runs the kit's deck with its
+back-end and grid groups on via_bad::
+
+    gds_kit_drc: via3.1_a 2 first edge-pair: (0.773,0.6;0.7,0.6)|(0.527,0.7;0.6,0.7)
+    gds_kit_drc: via3.1 1 first polygon: (0.5,0.5;0.5,0.7;0.6,0.7;0.6,0.8;0.8,0.8;0.8,0.6;0.7,0.6;0.7,0.5)
+    gds_kit_drc: FAIL, 3 markers in 2 rules
+
+and passes via_good. A report path relative to the input's folder made the
+deck fail to write its report in the first trial; the script now gives it
+absolute paths, and a missing report exits 2. Both checks also ran on the
+kit's two SRAM layouts alone, the macros of the design: no net over the
+ratio, and no marker of the back-end and grid rules.
 
 3 make signoff
 ==============
