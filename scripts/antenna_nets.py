@@ -11,6 +11,7 @@
 # marker was named, 2 when one touches no DEF wire or an input can't be read.
 
 import collections
+import os
 import re
 import sys
 
@@ -33,7 +34,8 @@ def fail(message):
 technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [path for path in lef_list.split(",") if path]
+# LEF paths would count from the DEF's folder: they are made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_list.split(",") if path]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_net_names = True
 options.lefdef_config.net_property_name = "net"

@@ -180,7 +180,9 @@ def judge(upto):
         if key in seen:
             continue
         seen.add(key)
-        found.append((x, y, float(fields["ratio"]), float(fields["max_ratio"]), float(fields.get("agate", "nan"))))
+        # With diodes the text also gives the limit that their area raised.
+        limit = float(fields.get("max_ratio_eff", fields["max_ratio"]))
+        found.append((x, y, float(fields["ratio"]), limit, float(fields.get("agate", "nan"))))
     return found
 
 
