@@ -67,7 +67,8 @@ pins = {}
 for match in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", nets_section, re.M):
     gates = []
     for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2)):
-        if directions.get((masters.get(instance), pin)) == "INPUT":
+        master = masters.get(instance, "")
+        if directions.get((master, pin)) == "INPUT" and "diode" not in master:
             gates.append("%s/%s" % (instance, pin))
     pins[match.group(1)] = gates
 if not pins:
@@ -126,6 +127,7 @@ for metal, x, y, ratio, limit in violations:
 
 with open(out_file, "w") as out:
     out.write("# antenna_nets.py: DEF nets under each GDS antenna marker of %s\n" % report_file)
+    out.write("# gate pins: input pins of those nets, antenna diodes left out\n")
     out.write("\n".join(lines) + "\n")
 print("antenna_nets: %d markers, %d on the metal of two or more nets, %d on no DEF wire; %s"
       % (len(violations), shorted, unnamed, out_file))
