@@ -46,7 +46,8 @@ top = design.top_cell()
 # Instance masters and pin directions, for the gate pins of each net.
 with open(def_file) as source:
     text = source.read()
-masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)", text, re.M))
+components = text[text.find("\nCOMPONENTS "):text.find("\nEND COMPONENTS")]
+masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components, re.M))
 directions = {}
 for path in lef_list.split(","):
     with open(path) as lef:
@@ -70,7 +71,8 @@ for match in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", nets_sec
         master = masters.get(instance, "")
         if directions.get((master, pin)) == "INPUT" and "diode" not in master:
             gates.append("%s/%s" % (instance, pin))
-    pins[match.group(1)] = gates
+    # Names are kept without the DEF's escapes, as the reader gives them.
+    pins[match.group(1).replace("\\", "")] = gates
 if not pins:
     fail("no nets read from %s" % def_file)
 
@@ -120,7 +122,7 @@ for metal, x, y, ratio, limit in violations:
         unnamed += 1
     if len(names) > 1:
         shorted += 1
-    gates = sorted({gate for name in names for gate in pins.get(name, [])})
+    gates = sorted({gate for name in names for gate in pins.get(name.replace("\\", ""), [])})
     lines.append("%s (%.3f, %.3f) ratio %.0f against %.0f: %d nets %s; gate pins %s" % (
         metal, x, y, ratio, limit, len(names), ", ".join(sorted(names)) or "-",
         ", ".join(gates[:8]) + (" and %d more" % (len(gates) - 8) if len(gates) > 8 else "")))
