@@ -11,6 +11,10 @@ SIGNOFF_OUT    := build/signoff/$(LEVEL)
 SIGNOFF_FLAGS  ?=
 OWN_CHECKS     := scan-shift check-spares check-floorplan clock-report xstate utilization
 REVB_CHECKS    := revb-signoff eco-count xor-revb
+# The GDS checks (flow/gds_checks.mk) read what the command's antenna check
+# and its DRC of the kit's macros do not see; they run after revision B's
+# chain, each on the sign-off run's share of the threads.
+GDS_OWN_CHECKS := gds-antenna gds-drc
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -84,6 +88,9 @@ signoff-level: $(BUILD)/final/unmix.odb
 	$(SIGNOFF_MAKE) THREADS=$(SIGNOFF_SHARE) signoff-run > $(LOGS)/signoff_run.make.log 2>&1 || failed=" signoff-run"; \
 	for check in $(REVB_CHECKS); do \
 	    $(SIGNOFF_MAKE) REVB_SIGNOFF_THREADS=$(SIGNOFF_SHARE) $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(GDS_OWN_CHECKS); do \
+	    $(SIGNOFF_MAKE) THREADS=$(SIGNOFF_SHARE) $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$own; \
 	failed="$$failed$$(cat $(LOGS)/own_checks.failed)"; \

@@ -104,6 +104,7 @@ r54    a13cfd0   cts       4831 x 1610   +0.043     0.000        +0.100   n/r   
 r56    2d0f475   global    4831 x 1610   -6.128     -2,039       -1.463   10,499    n/r        n/r
 r56    2d0f475   route     4831 x 1610   n/r        n/r          n/r      10,499    6,797      n/r
 r57    a442bd3   signoff   4831 x 1610   -6.318     -1,669       -1.176   10,499    2,731      1.092 mm2
+r58    561fb35   route     3867 x 1289   n/r        n/r          n/r      101,214   530,548    n/r
 B1     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B2     flow      eco       3867 x 1289   n/r        n/r          n/r      329,339   n/r        n/r
 B3     49760ad   eco       3867 x 1289   n/r        n/r          n/r      n/r       n/r        n/r

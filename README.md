@@ -53,6 +53,21 @@ gradient and rejection of each dependent rejection and the gradient and
 add that bring the dye that a drop removes. The sustained rate, 28,344
 events/s against 20,000, is met. Both misses stand in signoff/pending.
 
+The GDS breaks rules that the sign-off command does not see, because its
+antenna check reads the database and its DRC keeps the kit's SRAMs as
+black boxes. Two own checks read the GDS as streamed, the macros' own
+layouts included, and stand in for those parts (`make gds-antenna`, `make
+gds-drc`; rows `unmix_gds_antenna` and `unmix_gds_drc` in signoff/pending,
+whose reasons start with 'tool:'). On run r58, a rebuild of `unmix` from a
+clean checkout of commit 561fb35, 81 nets break the side-area antenna ratio
+on the GDS (the command's check, on the same route: 234 nets), 33 of them
+on metal that the route's shorts join across nets; 33 via and via3 cuts
+that the route drops on the macros' own cuts inside their obstruction, and
+66 via3 cuts of the power grid on the turned SP1's ring corners, are not
+rectangles (rules via.1a and via3.1). None is mended: the first two follow
+from the overflowing route, and the grid's needs a change of the grid stage
+and a full rebuild (runs/r58_gds_checks.rst).
+
 The RTL was frozen at commit 5b063da. It was changed at commit 54f0ee9
 (x, the work vector and z in four banks beside the factor lanes, run r15
 and review finding L1), at commits 4e280d4 and 662ce36 (each lane reads
@@ -126,6 +141,7 @@ sign-off command's extraction of the shorted route.
 | DRC (kit deck) | 0 | 64,335 (m1.2 26,507, m2.2 17,163, m3.2 8,946, m1.7 7,725 and 23 more rules) | 64,367 | 2,731 (m1.2 1,722, m2.2 737, m1.7 95, m3.2 75 and 12 more rules) | 2,771 |
 | LVS | clean | 2,907 shorts, 99,907 wires touching the SRAMs' inner metal | 2,902 shorts, 99,892 wires | 220 shorts, 8,150 wires touching a 512x32 SRAM's inner met1 | 237 shorts, the same 8,150 wires |
 | antennas | 0 | 245 nets | 249 nets | 193 nets | 200 nets |
+| antennas and kit rules on the GDS with the macros' layouts (own checks) | 0 | run r58: 81 nets over the side-area ratio; 16 via, 2 via2 and 83 via3 cuts merged with a macro's own cuts into cuts that are not rectangles | not run | not run | not run |
 | outline | fixed at RTL freeze, 3,867 x 1,289 um | 3,867 x 1,289 um | unchanged (frozen check 6 of 6) | 4,830.92 x 1,610.24 um, 7.779 mm2 (window 7.6 to 8.8 mm2 until routed) | unchanged (frozen check 6 of 6) |
 | utilization (a figure) | at most 70% after the tree | 46.9% placed, 50.2% final | unchanged | 23.3% final (run r56; 47.7% with the macros counted) | unchanged |
 | spare cells | 3% plus revision B's use, every row within 150 um | 390 groups, 3.39%, every row within 104.7 um | change 1: 5 gates, no flop; change 2: 10 gates, one flop | 510 groups, 4.17%, every row point within 126.4 um (run r56) | change 1: 5 gates, no flop; change 2: 10 gates, one flop |
@@ -209,6 +225,15 @@ Closed, at the commit that holds this README:
   finds its spares and nets by query and routes only its nets; the spare
   count and the XOR through licon, each seen to fail on a bad input, pass
   on run r53's databases.
+- Own checks of the GDS, each failing its bad small layouts and passing
+  the good ones in CI (`make ci-gds-checks`): antenna side-area ratios with
+  a driver or diode counted only from the metal that joins it and the
+  cells' and macros' own metal and gates (scripts/gds_antenna.py, with
+  scripts/antenna_nets.py naming the database's nets under each marker),
+  and the kit's sky130A_mr.drc on the whole GDS or a window, with the
+  macros' layouts and pin and fill shapes as metal
+  (scripts/gds_kit_drc.py). `make signoff` runs both after the sign-off
+  command.
 - Run r53: `unmix` rebuilt from a clean checkout of the APB fix to GDS,
   both changes of revision B on its route, every own check and the
   sign-off command on both revisions (section above).
@@ -229,6 +254,19 @@ Open, with the figures above; the misses of targets stand in signoff/pending:
   across the macros; their wires touch the SRAMs' inner met1 at 99,907
   places in the layout (run r53; the cause was read in run r38). More rounds remain to be tried on the
   next route.
+- The GDS of run r58 breaks rules that the sign-off command does not see
+  (rows `unmix_gds_antenna` and `unmix_gds_drc`, 'tool:'): 81 nets over the
+  side-area antenna ratio, worst 14,475 on met1 (net5915), 32 of them on
+  metal of two or more nets joined by the route's shorts and 8 on single
+  nets that the command passes; routed via and via3
+  cuts on the macros' own cuts in FA2, GR1, GR0 and FA3 (16 and 17, among
+  them the via3 at (696.905, 412.455) um) and 2 via2 cuts in FA1 and IB;
+  and 66 via3 cuts of the power grid on the turned SP1's ring corners,
+  where its stacked vias from the ring's met3 sides to met5 lie on the
+  macro's own via3 arrays. The grid's fault needs a change of the grid
+  stage and a rebuild, which no run has made. The GDS checks have run on
+  revision A of run r58 only, not on revision B or the derivative, and the
+  other figures above stay those of run r53.
 - The two cycle limits are missed (3,237 cycles against 2,900 with three
   dependent rejections; 488 cycles a drop against 300 with two drops that
   reach 14 active dyes). No change of the schedule was made to meet them.
@@ -345,7 +383,10 @@ The project needs, installed on the machine: `signoff` (the project's sign-off
 command, which judges every check), Yosys with read_slang, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Magic, Netgen, Python 3, GNU make,
 and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros under
-$PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
+$PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off. Where the
+command cannot see a fault of the layout (antennas of the GDS, the kit's
+rules across a kit macro's edge), its row in signoff/pending starts with
+'tool:' and an own check stands in: `make gds-antenna` and `make gds-drc`.
 
 ## Use
 
@@ -366,6 +407,8 @@ $PDK_ROOT. Only SIGNOFF PASS from `signoff` counts as signed off.
     make finish           # global and detailed route, timing ECO, fill, final database, netlist and GDS
     make signoff          # every level (LEVELS=...) to GDS with both changes, then the sign-off
                           # command on both revisions and every own check, one level at a time
+    make gds-antenna      # antenna ratios measured on the final GDS, with the nets under each marker
+    make gds-drc          # the kit's KLayout rules on the whole final GDS, macros' layouts included
     make handoff          # GDS, LEF, Liberty and SPEF for each corner, netlists and SDC
     make handoff-revb     # the same views of revision B, with its ECO scripts and patches
     THREADS=8 make place  # the thread count is pinned; runs repeat exactly only at a fixed count
