@@ -63,7 +63,10 @@ r58's final database (five threads):
 Its antenna check lists 234 nets; its DRC (3 of 31 items passed, 70
 minutes) keeps the SRAMs as black boxes, and its routing check flags the
 route's own overlapping cuts of two nets as cut shorts (17 on mcon, 2,154
-on via, 1,450 on via2).
+on via, 1,450 on via2). The DRC's 28 broken rules include via4.1 (the
+grid's own overlapping via4 arrays at SP1's corners) and via2.1a (the
+route's own via2 cuts), and neither via.1a nor via3.1: every cut of those
+two rules that is not a rectangle is one merged with a macro's own cut.
 
 3 Cuts that are not rectangles
 ==============================
